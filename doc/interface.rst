@@ -1,0 +1,255 @@
+Siliguri-CPE interface
+======================
+
+This document gives what is seen at the ports of ``cpe_top`` and over the
+register ring, fully enough to verify the block from. The arithmetic is in
+*Siliguri-CPE implementation plan*, section *Algorithm*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - core clock, 0.740 ns (1.35 GHz base revision, 0.709 ns after the ECO)
+   * - ``ring_clk``
+     - in
+     - register-ring clock, 5.0 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - core reset, asynchronous, active low; at least 32 cycles of ``clk`` and 4 of ``ring_clk``
+   * - ``ring_rst_n``
+     - in
+     - ring reset, asynchronous, active low; at least 4 cycles of ``ring_clk``
+   * - ``scan_en``
+     - in
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - in, out
+     - scan chains: 8 in each slice (chains ``8s`` to ``8s+7``), 7 core chains and 1 ring chain (39) in the top
+
+Each reset input has its own synchronizer. Assertion takes effect
+asynchronously and release is synchronized to the domain's clock. The minimum
+lengths cover the synchronizers, the ``core_ready`` crossing and the longest
+pipeline flush.
+
+**Core reset alone** (``rst_n`` low, ``ring_rst_n`` high). Every core register
+returns to its reset value: snapshots and predictions in flight are lost, the
+basis, history, taps and boosts are reinitialized by the sweep, and the
+counters clear. ``srs_ready`` and ``pred_valid`` are low from the assertion
+until the sweep ends (``pred_valid`` stays low until a new snapshot has been
+expanded). ``core_ready`` falls with the reset and rises when the sweep ends,
+which is 256 ``clk`` cycles after release. The ring keeps running: packets for
+other nodes pass, and every access to a core register answers with an error.
+An access that was being answered when the reset arrived answers with an
+error, never with cleared data and an OK.
+
+**Ring reset alone** (``ring_rst_n`` low, ``rst_n`` high). The ring node and
+its side of the crossings reset: ``ring_in_ready`` and ``ring_out_valid`` are
+low until release. A packet in flight is lost, and a core access in flight may
+or may not take effect in the core, but at most once. The core keeps running,
+with its basis, history, taps and configuration.
+
+**Both together**, from any state: every register reaches its reset value,
+and the block starts its sweep once both resets are released.
+
+SRS input (west, ``clk``)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``srs_valid``, ``srs_ready``
+     - in, out
+     - handshake; a beat transfers on a rising edge of ``clk`` with both high
+   * - ``srs_data[127:0]``
+     - in
+     - four antennas a beat: antenna ``4b+i`` of beat ``b`` in bits ``[32i+31:32i]``, I in the low half, Q in the high half
+   * - ``srs_user[5:0]``, ``srs_group[2:0]``
+     - in
+     - the snapshot's user and subband group, the same on all 16 beats
+   * - ``srs_last``
+     - in
+     - high on beat 15 only
+   * - ``srs_epoch_end``
+     - in
+     - on beat 15: this snapshot closes its epoch; ignored on other beats
+
+A snapshot is 16 beats. ``srs_ready`` leaves a register, so it may fall one
+cycle after the block can take no more, and the skid buffer absorbs the beat.
+``srs_ready`` is low while the core is in reset or initializing.
+
+**Malformed snapshots.** A snapshot is malformed when ``srs_last`` is high on a
+beat other than 15, or low on beat 15, or when the user or group of a beat
+differs from beat 0's. A malformed snapshot is discarded whole and counted in
+``MALFORMED``. The beat that ends it is the last beat of the malformed
+snapshot: after ``srs_last`` on an early beat, the next beat is beat 0 of a new
+snapshot; after beat 15 without ``srs_last``, beats are discarded up to and
+including the next beat that carries ``srs_last``, and the beat after that is
+beat 0. A user or group mismatch discards beats up to and including beat 15.
+A discarded snapshot does not close or open an epoch.
+
+Prediction output (east, ``clk``)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``pred_valid``, ``pred_ready``
+     - out, in
+     - handshake; a beat transfers on a rising edge of ``clk`` with both high
+   * - ``pred_data[255:0]``
+     - out
+     - eight antennas a beat: antenna ``8b+i`` of beat ``b`` in bits ``[32i+31:32i]``, I low, Q high
+   * - ``pred_user[5:0]``, ``pred_group[2:0]``
+     - out
+     - the user and group of the snapshot that this prediction answers
+   * - ``pred_last``
+     - out
+     - high on beat 7
+
+Every accepted, well-formed snapshot yields exactly one prediction of eight
+beats, in the order the snapshots were accepted. ``pred_valid`` never falls
+while a beat waits for ``pred_ready``, and data do not change while it waits.
+Back-pressure on ``pred_ready`` propagates back to ``srs_ready`` without loss.
+
+Register ring (south, ``ring_clk``)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data[31:0]``
+     - in, out, in
+     - words from the previous node
+   * - ``ring_out_valid``, ``ring_out_ready``, ``ring_out_data[31:0]``
+     - out, in, out
+     - words to the next node
+
+A packet is one or two words. The first word is the header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:30]``
+     - type: 0 read request, 1 write request, 2 response OK, 3 response error
+   * - ``[29:24]``
+     - zero
+   * - ``[23:16]``
+     - node: 0x21 for this block
+   * - ``[15:0]``
+     - register address
+
+A write request is followed by its data word. A read request has no second
+word. A response is a header (type 2 or 3, this block's node, the request's
+address) followed by a data word: the register's value for a read, zero for a
+write or an error.
+
+Requests for other nodes and every response are forwarded unchanged, both
+words. A request for this node is consumed, and its response is sent when the
+access completes. Requests are handled one at a time in arrival order; words
+behind a pending request wait. A forwarded packet and a response are never
+interleaved.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Side
+     - Access
+     - Description
+   * - 0x00
+     - ``ID``
+     - ring
+     - RO
+     - 0x43504531
+   * - 0x01
+     - ``STATUS``
+     - ring
+     - RW1C
+     - bit 0 ``core_ready`` (RO); bit 1 ``taps_defaulted``, set when the sweep loads the default taps, cleared by writing 1
+   * - 0x02
+     - ``CONFIG``
+     - core
+     - RW
+     - bits [4:0] ``MU_BASE`` (reset 8), bits [11:8] ``FLOOR`` (reset 8); other bits read 0
+   * - 0x03
+     - ``SNAPSHOTS``
+     - core
+     - RO
+     - well-formed snapshots accepted, modulo 2^32
+   * - 0x04
+     - ``MALFORMED``
+     - core
+     - RO
+     - malformed snapshots discarded
+   * - 0x05
+     - ``COMMITS``
+     - core
+     - RO
+     - basis updates committed
+   * - 0x06
+     - ``DROPS``
+     - core
+     - RO
+     - basis updates dropped by the norm floor
+   * - 0x08 to 0x0B
+     - ``TAP_STAGE0`` to ``TAP_STAGE3``
+     - core
+     - RW
+     - staged taps ``a[1]`` to ``a[4]``: Q in [31:16], I in [15:0], Q2.13
+   * - 0x0C
+     - ``TAP_LOAD``
+     - core
+     - WO
+     - bits [5:0]: user; copies the four staged taps to that user (reads 0)
+
+Any other address, and any access to a core register while ``core_ready`` is
+low, answers with an error and has no effect. Counters are 32 bits and wrap.
+A change to ``CONFIG`` applies to epochs that open after the write has been
+answered. ``FLOOR`` is compared when a column is normalized.
+
+**Tap loading.** The four taps of a user are written back to back into the
+tap store, never between the reads of one snapshot's AR filter. A snapshot
+uses one whole set: every snapshot of that user accepted after the
+``TAP_LOAD`` response left ``ring_out`` uses the new taps, and a snapshot in
+flight at that time uses either the old set or the new one.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``TAP_LOAD`` against the AR reads of a snapshot of the same user
+     - the snapshot uses the old or the new set whole (order free)
+   * - the next epoch of a user against that user's pending MGS
+     - the projection waits for the commit or drop; results are as if the epochs were processed one after the other
+   * - a ring access while the core is in reset or initializing
+     - error response, no effect
+   * - a core reset while a ring access is being answered
+     - error response
+   * - ``CONFIG`` write against an open epoch
+     - the open epoch keeps the values it opened with
