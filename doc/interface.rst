@@ -95,7 +95,9 @@ snapshot: after ``srs_last`` on an early beat, the next beat is beat 0 of a new
 snapshot; after beat 15 without ``srs_last``, beats are discarded up to and
 including the next beat that carries ``srs_last``, and the beat after that is
 beat 0. A user or group mismatch discards beats up to and including beat 15.
-A discarded snapshot does not close or open an epoch.
+When a user or group mismatch and a misplaced ``srs_last`` occur in one
+snapshot, the ``srs_last`` rules decide where it ends. A discarded snapshot
+does not close or open an epoch.
 
 Prediction output (east, ``clk``)
 ---------------------------------
@@ -224,8 +226,9 @@ Registers
      - WO
      - bits [5:0]: user; copies the four staged taps to that user (reads 0)
 
-Any other address, and any access to a core register while ``core_ready`` is
-low, answers with an error and has no effect. Counters are 32 bits and wrap.
+Any other address, a write to a read-only register, and any access to a core
+register while ``core_ready`` is low answer with an error and have no effect.
+Taps are used as written, ``-32768`` included. Counters are 32 bits and wrap.
 A change to ``CONFIG`` applies to epochs that open after the write has been
 answered. ``FLOOR`` is compared when a column is normalized.
 

@@ -1,0 +1,570 @@
+#!/usr/bin/env python3
+"""Write the test cases of tests/cases from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+from channels import Channel
+from cpe_model import (
+    BEATS, PRED_BEATS, REG_CONFIG, REG_ID, REG_SNAPSHOTS, REG_STATUS, REG_TAP_LOAD, REG_TAP_STAGE, Engine,
+)
+
+TAP_WINDOW = 20
+
+
+def q213(value):
+    return int(round(value * 8192)) & 0xFFFF
+
+
+def tap_word(re, im=0.0):
+    return (q213(im) << 16) | q213(re)
+
+
+# Stimulus
+
+class Stimulus:
+    """SRS beats and ring operations of one case, in the order the bench applies them."""
+
+    def __init__(self, seed, jitter=0.0):
+        self.rng = random.Random(seed)
+        self.jitter = jitter
+        self.beats = []
+        self.ring = []
+
+    def _idle(self, first):
+        if self.jitter and self.rng.random() < self.jitter:
+            return self.rng.randrange(1, 32 if first else 4)
+        return 0
+
+    def frame(self, user, group, samples, epoch_end=False, count=BEATS, last_at=BEATS - 1,
+              switch=None, stray_end=(), idle=None):
+        """Emit count beats. switch=(beat, user, group) changes the tag from that
+        beat on; last_at=None leaves srs_last low on every beat."""
+        for b in range(count):
+            tag_user, tag_group = user, group
+            if switch is not None and b >= switch[0]:
+                tag_user, tag_group = switch[1], switch[2]
+            data = 0
+            for i in range(4):
+                re, im = samples[4 * b + i]
+                data |= (((im & 0xFFFF) << 16) | (re & 0xFFFF)) << (32 * i)
+            last = last_at is not None and b == last_at
+            end = (epoch_end and b == count - 1) or b in stray_end
+            wait = self._idle(b == 0)
+            if b == 0 and idle is not None:
+                wait = idle
+            self.beats.append((data, tag_user, tag_group, last, end, wait))
+
+    def snapshot(self, user, group, samples, epoch_end=False, **options):
+        self.frame(user, group, samples, epoch_end=epoch_end, **options)
+
+    def ring_op(self, address, data=0, write=True, during=False, window=0):
+        index = len(self.beats) if during else 0
+        self.ring.append({"during": during, "index": index, "write": write,
+                          "address": address, "data": data, "window": window})
+
+
+# Running the model
+
+def run(stimulus, engine=None):
+    engine = engine or Engine()
+    ring_lines = []
+    pending = {}
+    for op in stimulus.ring:
+        if op["during"]:
+            pending.setdefault(op["index"], []).append(op)
+        else:
+            ring_lines.append(apply_ring(engine, op))
+
+    predictions = []
+    for index, (data, user, group, last, end, _) in enumerate(stimulus.beats, start=1):
+        predictions.extend(engine.push_beat(data, user, group, last, end))
+        for op in pending.get(index, []):
+            ring_lines.append(apply_ring(engine, op))
+    return engine, predictions, ring_lines
+
+
+def apply_ring(engine, op):
+    if op["write"]:
+        engine.ring_write(op["address"], op["data"], uncertain_for=op["window"])
+        data = op["data"]
+    else:
+        data = engine.ring_read(op["address"])
+    when = 1 if op["during"] else 0
+    return (when << 72) | (op["index"] << 56) | ((1 if op["write"] else 0) << 48) | (op["address"] << 32) | data
+
+
+# Files
+
+def write_hex(path, words, digits):
+    with open(path, "w") as out:
+        out.write(f"{len(words):x}\n")
+        for word in words:
+            out.write(f"{word:0{digits}x}\n")
+
+
+def srs_words(stimulus):
+    words = []
+    for data, user, group, last, end, idle in stimulus.beats:
+        words.append((idle << 139) | (int(end) << 138) | (int(last) << 137) | (group << 134) | (user << 128) | data)
+    return words
+
+
+def prediction_words(predictions, alternate=False):
+    words = []
+    for user, group, h_pred, h_alt in predictions:
+        samples = h_alt if alternate and h_alt is not None else h_pred
+        for b in range(PRED_BEATS):
+            data = 0
+            for i in range(8):
+                re, im = samples[8 * b + i]
+                data |= (((im & 0xFFFF) << 16) | (re & 0xFFFF)) << (32 * i)
+            last = b == PRED_BEATS - 1
+            words.append((int(last) << 265) | (group << 262) | (user << 256) | data)
+    return words
+
+
+def write_case(root, name, description, stimulus, engine=None):
+    engine, predictions, ring_lines = run(stimulus, engine)
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    for stale in ("ring.hex", "pred_alt.hex"):
+        if os.path.exists(os.path.join(folder, stale)):
+            os.remove(os.path.join(folder, stale))
+
+    write_hex(os.path.join(folder, "srs.hex"), srs_words(stimulus), 36)
+    write_hex(os.path.join(folder, "pred.hex"), prediction_words(predictions), 68)
+    if any(p[3] is not None for p in predictions):
+        write_hex(os.path.join(folder, "pred_alt.hex"), prediction_words(predictions, alternate=True), 68)
+    if ring_lines:
+        write_hex(os.path.join(folder, "ring.hex"), ring_lines, 20)
+    write_hex(os.path.join(folder, "counts.hex"), engine.counts(), 8)
+
+    snapshots, malformed, commits, drops = engine.counts()
+    with open(os.path.join(folder, "info.txt"), "w") as out:
+        out.write(description.strip() + "\n\n")
+        out.write(f"{len(stimulus.beats)} beats, {snapshots} snapshots, {malformed} malformed, "
+                  f"{commits} commits, {drops} drops.\n")
+    return engine
+
+
+README = """\
+Test cases
+==========
+
+Each folder is one case for the testbench, written by ``model/gen_cases.py``
+from the reference model and committed together with it. Run ``make model``
+to regenerate them after a change to the model or the generator. The model
+self-test fails while the committed files differ from a fresh run.
+
+Files are plain hex for ``$readmemh``. Line 0 of every ``.hex`` file holds the
+number of entries that follow, in hex, so the entries start at index 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Entry
+     - Fields
+   * - ``srs.hex``
+     - one SRS beat, 36 digits
+     - [127:0] ``srs_data``, [133:128] ``srs_user``, [136:134] ``srs_group``,
+       [137] ``srs_last``, [138] ``srs_epoch_end``, [143:139] idle cycles the
+       driver inserts before it offers the beat (0 to 31)
+   * - ``pred.hex``
+     - one expected prediction beat, 68 digits
+     - [255:0] ``pred_data``, [261:256] ``pred_user``, [264:262]
+       ``pred_group``, [265] ``pred_last``, [271:266] zero
+   * - ``pred_alt.hex``
+     - as ``pred.hex``, same line count
+     - the other allowed outcome where a case allows two
+   * - ``counts.hex``
+     - 4 entries of 8 digits
+     - ``SNAPSHOTS``, ``MALFORMED``, ``COMMITS`` and ``DROPS`` at the end
+   * - ``ring.hex``
+     - one ring operation, 20 digits
+     - [79:72] when (00 before the SRS stimulus, 01 after the beat whose
+       ``srs.hex`` entry index is in [71:56] has been accepted), [55:48] op
+       (01 write, 00 read), [47:32] register address, [31:0] data written or
+       expected
+   * - ``info.txt``
+     - plain text
+     - what the case exercises, and its counts
+
+``srs.hex`` holds malformed snapshots exactly as they are driven. Where
+``pred_alt.hex`` exists, each prediction of eight beats must match the same
+lines of either file, all eight from one file. Ring operations run one at a
+time in file order. Those before the stimulus start once ``STATUS`` bit 0
+(``core_ready``) reads 1, so ``taps`` expects ``STATUS`` to read 3 there.
+Every operation in these files answers OK. An epoch still open at the end of
+a case is never closed, so its update is in neither ``COMMITS`` nor ``DROPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Snapshots
+     - Malformed
+     - Commits
+     - Drops
+{rows}"""
+
+
+def write_readme(root, rows):
+    lines = []
+    for name, counts in rows:
+        lines.append(f"   * - ``{name}``")
+        lines.extend(f"     - {value}" for value in counts)
+    with open(os.path.join(root, "README.rst"), "w") as out:
+        out.write(README.format(rows="\n".join(lines) + "\n"))
+
+
+# Cases
+
+def case_workload():
+    rng = random.Random(11)
+    users = range(64)
+    channels = {u: Channel(1000 + u, 2 + u % 3, 2.0 ** rng.uniform(11, 13), noise_db=rng.uniform(-30, -20))
+                for u in users}
+    stimulus = Stimulus(12)
+    for rotation in range(2):
+        for u in users:
+            for g in range(8):
+                stimulus.snapshot(u, g, channels[u].sample(rotation, g), epoch_end=g == 7, idle=0)
+    text = """
+Sustained workload for the throughput figure: 64 users in rotation, each
+sending an 8-group epoch closed by srs_epoch_end on group 7, two rotations.
+Channels are rank 2 to 4 with per-antenna amplitudes of 2^11 to 2^13 and noise
+20 to 30 dB down. No idle cycles. The first rotation moves every basis from the
+canonical one to its channel, the second runs on converged bases.
+"""
+    return "workload", text, stimulus
+
+
+def case_stalls():
+    rng = random.Random(21)
+    channels = {u: Channel(2000 + u, 2 + u % 3, 2.0 ** rng.uniform(11, 13)) for u in range(16)}
+    clock = [0] * 16
+    stimulus = Stimulus(22)
+    order = []
+    for rotation in range(3):
+        for u in range(16):
+            order.append((u, 8 if (u + rotation) % 3 else 6))
+            # the same user again at once, so the next epoch waits for its commit
+            if u % 5 == rotation:
+                order.append((u, 8))
+    for u, size in order:
+        for g in range(size):
+            stimulus.snapshot(u, g, channels[u].sample(clock[u], g), epoch_end=g == size - 1, idle=0)
+        clock[u] += 1
+    text = """
+Ordinary traffic for runs with random and long pred_ready stalls added by the
+bench: 16 users in rotation with epochs of 8 and 6 groups, each closed by
+srs_epoch_end, and some users sending two epochs back to back so that a stall
+on an epoch's last snapshot meets the next epoch of the same user.
+"""
+    return "stalls", text, stimulus
+
+
+def case_malformed():
+    channels = {u: Channel(3000 + u, 3, 3000.0) for u in range(4)}
+    stimulus = Stimulus(32, jitter=0.1)
+    rng = stimulus.rng
+    stimulus.ring_op(REG_CONFIG, 0x81F)
+    clock = [0] * 4
+
+    faults = ["early_last", "late_last", "late_last_junk", "user_switch", "group_switch",
+              "first_beat_last", "foreign_user_end", "beat15_switch"]
+    for rotation in range(9):
+        for u in range(4):
+            for g in range(8):
+                h = channels[u].sample(clock[u], g)
+                stimulus.snapshot(u, g, h, epoch_end=g == 7)
+                if g in (2, 5):
+                    fault = faults[(rotation * 8 + u * 2 + (g == 5)) % len(faults)]
+                    other = channels[(u + 1) % 4].sample(clock[u], g)
+                    if fault == "early_last":
+                        count = rng.randrange(2, 15)
+                        stimulus.frame(u, g, other, count=count, last_at=count - 1)
+                    elif fault == "first_beat_last":
+                        stimulus.frame(u, (g + 1) % 8, other, count=1, last_at=0)
+                    elif fault == "late_last":
+                        # the next well-formed snapshot is swallowed up to its srs_last
+                        stimulus.frame(u, g + 1, other, last_at=None)
+                    elif fault == "late_last_junk":
+                        stimulus.frame(u, g + 1, other, last_at=None)
+                        stimulus.frame((u + 2) % 4, 1, other, count=3, last_at=2)
+                    elif fault == "user_switch":
+                        stimulus.frame(u, g + 1, other, switch=(rng.randrange(1, 15), (u + 1) % 4, g + 1))
+                    elif fault == "group_switch":
+                        stimulus.frame(u, g + 1, other, switch=(rng.randrange(1, 15), u, (g + 4) % 8))
+                    elif fault == "beat15_switch":
+                        stimulus.frame(u, g + 1, other, switch=(15, u, (g + 2) % 8), epoch_end=True)
+                    elif fault == "foreign_user_end":
+                        # another user's snapshot, malformed, with srs_epoch_end
+                        stimulus.frame((u + 3) % 4, 0, other, switch=(7, (u + 3) % 4, 1), epoch_end=True)
+            clock[u] += 1
+    text = """
+Malformed snapshots between well-formed ones: srs_last on an early beat
+(including beat 0), srs_last missing on beat 15 (followed either by a
+well-formed snapshot, which is then discarded up to its srs_last, or by three
+stray beats), and user or group changing within a snapshot (also on beat 15).
+Some malformed snapshots carry srs_epoch_end or another user's tag in the
+middle of an epoch and must neither close nor open an epoch. Four users with
+8-group epochs; some beats have idle cycles before them. CONFIG is written
+before the stimulus with MU_BASE 31, so MU is held at its limit of 22 and the
+accumulators run near their full 40 bits.
+"""
+    return "malformed", text, stimulus
+
+
+def case_taps():
+    rng = random.Random(41)
+    channels = {u: Channel(4000 + u, 2 + u % 3, 2.0 ** rng.uniform(11.5, 12.5), noise_db=-35.0, doppler=0.05)
+                for u in range(8)}
+    stimulus = Stimulus(42)
+
+    # before the stimulus
+    stimulus.ring_op(REG_ID, write=False)
+    stimulus.ring_op(REG_CONFIG, 0x808, write=False)
+    stimulus.ring_op(REG_STATUS, 0x3, write=False)
+    stimulus.ring_op(REG_STATUS, 0x2)
+    stimulus.ring_op(REG_STATUS, 0x1, write=False)
+    loads = {
+        1: [(2.0, 0.0), (-1.0, 0.0), (0.0, 0.0), (0.0, 0.0)],
+        2: [(1.25, 0.5), (-0.5, -0.25), (0.125, 0.0), (-0.0625, 0.0)],
+        3: [(0.5, 0.0), (0.25, 0.0), (0.125, 0.0), (0.0625, 0.0)],
+        6: [(-3.5, 1.75), (3.99987793, -3.99987793), (0.0, 0.0), (0.0, 0.0)],
+    }
+    for user, taps in loads.items():
+        for i, (re, im) in enumerate(taps):
+            stimulus.ring_op(REG_TAP_STAGE + i, tap_word(re, im))
+        if user == 1:
+            for i in range(4):
+                stimulus.ring_op(REG_TAP_STAGE + i, 0, write=False)
+        stimulus.ring_op(REG_TAP_LOAD, user)
+    stimulus.ring_op(REG_TAP_LOAD, 0, write=False)
+    stimulus.ring_op(REG_SNAPSHOTS, 0, write=False)
+
+    for rotation in range(5):
+        for u in range(8):
+            if rotation == 2 and u == 5:
+                # load user 5 during traffic, long after its previous snapshot
+                for i, word in enumerate([tap_word(2.0), tap_word(-1.0), 0, 0]):
+                    stimulus.ring_op(REG_TAP_STAGE + i, word, during=True)
+                stimulus.ring_op(REG_TAP_LOAD, 5, during=True, window=TAP_WINDOW)
+            for g in range(8):
+                stimulus.snapshot(u, g, channels[u].sample(rotation, g), epoch_end=g == 7, idle=0)
+    text = f"""
+AR taps loaded over the ring. Before the stimulus the bench reads ID, CONFIG
+and STATUS, clears taps_defaulted, and loads taps for users 1 (2, -1, 0, 0),
+2 and 6 (complex, 6 at the ends of the Q2.13 range) and 3, reading back the
+staged taps once. Eight users in rotation with 8-group epochs and a fast
+Doppler, five rotations, so the AR filter sees full histories. During traffic,
+user 5 gets taps (2, -1, 0, 0) just before its third epoch: its next
+{TAP_WINDOW} snapshots may use either set, pred.hex holding the old outcome and
+pred_alt.hex the new one.
+"""
+    return "taps", text, stimulus
+
+
+def case_one_user():
+    channel = Channel(5000, 3, 4096.0, doppler=0.03)
+    stimulus = Stimulus(52, jitter=0.05)
+    rng = stimulus.rng
+    time = 0
+    for epoch in range(28):
+        kind = epoch % 4
+        size = 8 if kind < 2 else rng.randrange(2, 8)
+        if kind == 3:
+            # group 0 must be among them, so that the next epoch closes this one
+            groups = [0] + rng.sample(range(1, 8), size - 1)
+            rng.shuffle(groups)
+        else:
+            groups = list(range(8))
+        for g in groups[:size]:
+            # epochs of kind 1 and 3 are closed by the next epoch's repeated group
+            stimulus.snapshot(7, g, channel.sample(time, g), epoch_end=(g == groups[size - 1] and kind in (0, 2)))
+        time += 1
+    text = """
+One user (7) only, epochs back to back, so every epoch's projection waits for
+the previous epoch's MGS. Epochs of 8 groups and of 2 to 7 groups, closed
+either by srs_epoch_end or by the next epoch repeating a group.
+"""
+    return "one_user", text, stimulus
+
+
+def case_short_epochs():
+    channels = {u: Channel(6000 + u, 2 + u % 3, 3000.0, doppler=0.03) for u in range(6)}
+    stimulus = Stimulus(62, jitter=0.1)
+    rng = stimulus.rng
+    clock = [0] * 6
+
+    # one-snapshot epochs of user 4 alternating groups 3 and 5
+    for i in range(24):
+        stimulus.snapshot(4, 3 if i % 2 == 0 else 5, channels[4].sample(clock[4], 3 + 2 * (i % 2)), epoch_end=True)
+        clock[4] += 1
+
+    # repeated groups close epochs without srs_epoch_end
+    groups = rng.sample(range(8), 3)
+    for i in range(12):
+        for g in groups:
+            stimulus.snapshot(2, g, channels[2].sample(clock[2], g))
+        clock[2] += 1
+        first = rng.choice(groups)
+        groups = [first] + rng.sample([g for g in range(8) if g != first], 2)
+
+    # short interleaved epochs, closed in every way
+    while len(stimulus.beats) < 300 * 16:
+        u = rng.randrange(6)
+        size = rng.randrange(1, 5)
+        groups = rng.sample(range(8), size)
+        style = rng.randrange(4)
+        for i, g in enumerate(groups):
+            final = i == size - 1
+            end = final and style in (0, 1)
+            if style == 3:
+                # srs_epoch_end on every snapshot: repeated one-snapshot epochs
+                end = True
+            stray = (rng.randrange(15),) if rng.random() < 0.15 else ()
+            stimulus.snapshot(u, g, channels[u].sample(clock[u], g), epoch_end=end, stray_end=stray)
+        clock[u] += 1
+    text = """
+Short epochs: one-snapshot epochs of user 4 alternating groups 3 and 5 (each
+group's history must advance on its own), epochs of three snapshots closed
+only by a repeated group, then short epochs of six users interleaved and
+closed by srs_epoch_end, by a change of user, by a repeated group, or with
+srs_epoch_end on every snapshot. Some beats other than beat 15 carry
+srs_epoch_end, which must be ignored.
+"""
+    return "short_epochs", text, stimulus
+
+
+def case_rank1():
+    los = Channel(7000, 1, 28000.0, noise_db=None, doppler=0.01)
+    strong = Channel(7001, 2, 30000.0, noise_db=None, doppler=0.0)
+    normal = Channel(7002, 3, 4096.0)
+    stimulus = Stimulus(72)
+    for rotation in range(10):
+        for u, channel in ((10, los), (11, None), (12, normal), (13, strong)):
+            for g in range(8):
+                h = channel.sample(rotation, g) if channel else [(0, 0)] * 64
+                stimulus.snapshot(u, g, h, epoch_end=g == 7, idle=0)
+    text = """
+Rank-deficient users with the default CONFIG. User 10 is a noise-free
+line-of-sight channel near full scale and user 13 a noise-free two-path
+channel that clips. Their first updates fall below the norm floor (at columns
+1 and 3) and are dropped, and with the raised mu_boost later epochs commit.
+User 11 is silent (all-zero samples), so its basis must stay as it is and its
+predictions are zero. User 12 is an ordinary rank-3 channel. 8-group epochs
+in rotation, ten rotations.
+"""
+    return "rank1", text, stimulus
+
+
+def case_unequal():
+    weak_slice3 = [1.0] * 48 + [10.0 ** (-30 / 20)] * 16
+    review = [1.0] * 48 + [1.0 / 1024] * 16
+    staircase = [10.0 ** (-10 * (n // 16) / 20) for n in range(64)]
+    channels = {
+        20: Channel(8000, 3, 4096.0, taper=weak_slice3),
+        21: Channel(8001, 1, 8192.0, noise_db=None, taper=review),
+        22: Channel(8002, 2, 6000.0, noise_db=-45.0, taper=staircase),
+        23: Channel(8003, 2, 30000.0, noise_db=-30.0),
+    }
+    stimulus = Stimulus(82)
+    rng = stimulus.rng
+    for rotation in range(9):
+        for u, channel in channels.items():
+            for g in range(8):
+                h = channel.sample(rotation, g, lowest=-32768)
+                if u == 23 and g in (1, 4):
+                    # full-scale negative samples, saturated to -32767 at ingest
+                    for n in rng.sample(range(64), 12):
+                        h[n] = (-32768, rng.choice([-32768, 32767, 0]))
+                stimulus.snapshot(u, g, h, epoch_end=g == 7, idle=0)
+    text = """
+Unequal power across slices: user 20 has antennas 48 to 63 30 dB weaker,
+user 21 a single direction at full strength on antennas 0 to 47 and 1/1024
+of it on 48 to 63, user 22 falls by 10 dB per slice. User 23 is near full
+scale and clips, and some of its snapshots hold samples of -32768 (I, Q or
+both), which are saturated to -32767 at ingest. 8-group epochs in rotation,
+nine rotations.
+"""
+    return "unequal", text, stimulus
+
+
+def case_two_users():
+    channels = {30: Channel(9000, 4, 4096.0, doppler=0.02), 31: Channel(9001, 3, 2500.0, doppler=0.02)}
+    stimulus = Stimulus(92)
+    for epoch in range(20):
+        for u in (30, 31):
+            for g in range(8):
+                stimulus.snapshot(u, g, channels[u].sample(epoch, g), epoch_end=g == 7, idle=0)
+    text = """
+Two users (30, rank 4, and 31, rank 3) alternating 8-snapshot epochs closed
+by srs_epoch_end, twenty epochs each. Each user's MGS must finish within the
+other user's epoch, so the bench measures and prints the rate that two users
+reach.
+"""
+    return "two_users", text, stimulus
+
+
+def case_config():
+    paths = [Channel(10000 + i, 1, 16000.0, noise_db=None, doppler=0.01) for i in range(4)]
+    channels = {41: Channel(10010, 2, 6000.0, noise_db=-40.0), 42: Channel(10011, 4, 4096.0)}
+    stimulus = Stimulus(102)
+    stimulus.ring_op(REG_CONFIG, 0x702)
+    stimulus.ring_op(REG_CONFIG, 0, write=False)
+    for rotation in range(12):
+        for u in (40, 41, 42):
+            for g in range(8):
+                if u == 40:
+                    # the line of sight moves every fourth epoch
+                    h = paths[(rotation // 4) % 4].sample(rotation, g)
+                else:
+                    h = channels[u].sample(rotation, g)
+                stimulus.snapshot(u, g, h, epoch_end=g == 7, idle=0)
+    text = """
+CONFIG written before the stimulus with MU_BASE 2 and FLOOR 7, and read back.
+User 40 is a line-of-sight channel whose direction moves every fourth epoch,
+so its updates are dropped until mu_boost reaches its limit of 8, then commit
+while the boost falls, and drop again after a move (failing at columns 1
+and 2). User 41 is a strong rank-2 channel that drops twice before it commits,
+user 42 an ordinary rank-4 channel. 8-group epochs in rotation, twelve
+rotations.
+"""
+    return "config", text, stimulus
+
+
+CASES = [case_workload, case_stalls, case_malformed, case_taps, case_one_user,
+         case_short_epochs, case_rank1, case_unequal, case_two_users, case_config]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    args = parser.parse_args()
+
+    known = {builder.__name__[5:]: builder for builder in CASES}
+    names = args.cases or list(known)
+    for name in names:
+        if name not in known:
+            sys.exit(f"unknown case {name}")
+    print(f"{'case':14s} {'beats':>6s} {'snapshots':>9s} {'malformed':>9s} {'commits':>7s} {'drops':>5s}")
+    rows = []
+    for name in names:
+        case_name, text, stimulus = known[name]()
+        engine = write_case(args.out, case_name, text, stimulus)
+        snapshots, malformed, commits, drops = engine.counts()
+        rows.append((case_name, engine.counts()))
+        print(f"{case_name:14s} {len(stimulus.beats):6d} {snapshots:9d} {malformed:9d} {commits:7d} {drops:5d}")
+    if not args.cases:
+        write_readme(args.out, rows)
+
+
+if __name__ == "__main__":
+    main()
