@@ -313,3 +313,128 @@ Coefficients reach the slice on ``coef_*``: ``C[0..3]`` (``coef_sel`` 0 to
 3), ``P[0..3]`` (4 to 7) and ``MGS[ctx][col]`` (``8 + 4*ctx + col``), 32 bits
 (Q in the high half) with a signed 8-bit exponent. A coefficient written in
 cycle ``t`` is seen by commands in cycle ``t+1`` and later.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+Every slice operation has a fixed latency, so the sequencer schedules the
+slices by counting cycles and no handshake crosses the boundary. Cycles are
+counted from the command's input register (cycle 0), as above. A register
+written in cycle ``n`` takes its new value at the clock edge that ends cycle
+``n``. Lane operations read their registers (context columns, pivots,
+exponents, coefficients, ``H_proj`` and ``H_acc``) in their cycle 1, while
+commits, ``hshift`` and port operations read in cycle 0. A value written in
+cycle ``n`` is therefore seen by lane operations issued in cycle ``n`` or
+later and by commits, ``hshift`` and port operations issued in ``n+1`` or
+later. The slice is built for ``LANES`` = 8 only.
+
+.. list-table:: Lane pipeline stages
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - decode; basis and working-store access; commit read of the context column; ``hshift``
+   * - 1
+     - register reads; operands chosen among registers
+   * - 2
+     - basis word from the SRAM register; operand registers; a first ``ACC`` replaces ``y[col]`` with ``q << mu``; ``H_RD`` and ``WLOAD`` data written
+   * - 3, 4
+     - complex multiply (byte products, then their sum)
+   * - 5
+     - accumulation into ``y`` or the expansion sum; first level of the adder tree; update difference ``T = A - B``
+   * - 6
+     - second level of the adder tree into the ``part_*`` register; magnitude mask and norm shift over the slice; expansion beats saturated
+   * - 7
+     - rounding and saturation into the spill register or the context column
+
+.. list-table:: Operation timing
+   :header-rows: 1
+
+   * - Operation
+     - Reads (cycle)
+     - Result
+   * - ``PROJ``
+     - basis (0), ``H_proj`` (1)
+     - ``part_*`` in cycle 7, exponent 0
+   * - ``ACC``
+     - basis if first (0), ``C[col]`` and ``H_acc`` (1)
+     - ``y[col]`` written in 2 (first) and in 5; with last, as ``SPILL``
+   * - ``SPILL``
+     - ``y[col]`` (6 and 7)
+     - spill register (column and exponent) written in 7, used by ``SPILL_WR`` from cycle 8
+   * - ``EXP``
+     - basis (0), ``P[col]`` (1)
+     - expansion sum written in 5; after col 3, ``expn_*`` beats 0 to 3 in cycles 8 to 11
+   * - ``NORM_R``
+     - column and ``e`` (1)
+     - ``part_*`` in cycle 7, exponent ``2e``
+   * - ``PROJ_R``
+     - column, pivot and ``e`` (1)
+     - ``part_*`` in cycle 7, exponent ``e``
+   * - ``NORM_S``
+     - column, ``e``, ``MGS[ctx][col]`` (1)
+     - column and pivot written in 7, exponent 0
+   * - ``PROJ_U``
+     - column, ``e``, pivot, ``MGS[ctx][col]`` (1)
+     - column and exponent written in 7
+   * - ``INIT_ONE``, ``INIT_ZERO``
+     - none
+     - basis written in 0
+   * - ``H_RD``
+     - working store (0)
+     - ``H_next`` half written in 2
+   * - ``WLOAD``
+     - working store (0), exponent table (2)
+     - context half and exponent written in 2
+   * - ``SPILL_WR``
+     - spill register (0)
+     - working store written in 0; exponent table written in 0 (half 0)
+   * - ``SNAP_WR``
+     - snapshot buffer (0)
+     - working store written in 0
+   * - commit
+     - context column (0)
+     - basis written in 0
+
+The ``LAT_*`` parameters follow from this table. A column update is seen by
+lane operations ``LAT_UPDATE`` = 7 cycles later and by a commit one cycle
+after that, at 8. A ``WLOAD`` is seen by lane operations 2 cycles later and by
+a commit at ``LAT_WLOAD`` = 3. An ``hshift`` moves the data of an ``H_RD``
+issued ``LAT_HRD`` = 3 or more cycles before it. A snapshot beat in the
+slice's ``snap_*`` input register in cycle ``a`` can be written by a
+``SNAP_WR`` from cycle ``a+1``. A coefficient in the ``coef_*`` input register
+in cycle ``t`` is written in ``t``, so it may reach the slice together with
+the command that uses it, and commands issued before ``t`` read the old
+value. ``r1`` and ``rm`` are taken from the I half and the complex word of
+``coef_data``, ``G`` and ``ER`` from ``coef_exp``, and the exponents of
+``C`` and ``P`` are not used.
+
+For example, a ``PROJ_R`` issued in cycle 0 has its partial in the ``part_*``
+register in cycle 7. If its coefficient reaches the slice in cycle 12
+together with the ``PROJ_U``, the updated column is written in cycle 19 and
+the next ``PROJ_R`` or ``NORM_R`` of it can be issued in cycle 19. A
+``NORM_R`` in cycle 0 with its ``NORM_S`` in cycle 20 gives the scaled column
+in cycle 27.
+
+Some registers are read a few cycles after a later command could overwrite
+them, so the sequencer keeps the spacings below. The slice checks the rules
+for ``NORM_S`` and ``PROJ_U``, for ``EXP`` and for ``WLOAD`` with assertions.
+
+.. list-table:: Command spacing
+   :header-rows: 1
+
+   * - Commands
+     - Rule
+   * - ``NORM_S``, ``PROJ_U``
+     - at least 2 cycles apart, in any context
+   * - ``ACC`` first of column ``k``
+     - at least 4 cycles after an ``ACC`` of column ``k``, and 5 after a ``SPILL`` or last ``ACC`` of column ``k``
+   * - other ``ACC`` of column ``k``
+     - at least 2 cycles after a ``SPILL`` or last ``ACC`` of column ``k``
+   * - ``SPILL_WR``
+     - both halves of a spill issued in cycle ``t`` between ``t+8`` and ``t'+7``, where ``t'`` is the next ``SPILL`` or last ``ACC``
+   * - ``EXP`` of col 3
+     - at least 4 cycles apart
+   * - ``WLOAD``, ``NORM_S``, ``PROJ_U``
+     - never written into the same context column in the same cycle

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL by readers who had only the
+requirements and the plan. Each row below is a fault that a reviewer showed
+with a concrete case, the fix now in the specification (*Siliguri-CPE
+implementation plan*) or the reason for none, and the bench run, assertion or
+flow run that covers it. Bench runs are named by their plusargs (see the
+testbench's README).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The basis is rewritten while a snapshot of the same user sits between projection and expansion (two epochs of one user back to back, or a ``pred_ready`` stall at an epoch end), so the output depends on stall timing.
+     - serious
+     - New columns are built apart (MGS context registers) and committed together, only when no snapshot of that user is in the pipeline. The next epoch of that user waits for the commit.
+     - ``test=one_user``, ``test=long_stalls``, ``test=stalls``
+   * - 2
+     - One history pointer per user: one-snapshot epochs alternating groups read slots that the group never wrote.
+     - serious
+     - A 2-bit pointer per user and group. A repeated group closes the epoch.
+     - ``test=short_epochs``
+   * - 3
+     - A registered ``pred_ready`` cannot carry valid/ready: a beat is lost or duplicated when ready toggles.
+     - serious
+     - ``pred_ready`` drives only the enable of the pin registers, with a skid buffer behind.
+     - ``test=stalls``, ``test=long_stalls``; port timing at sign-off
+   * - 4
+     - The per-column norm fallback leaves a non-orthogonal basis for a line-of-sight user.
+     - serious
+     - A column that falls below the floor drops the user's whole update (counted).
+     - ``test=rank1_unequal``; the model's orthonormality check after every commit
+   * - 5
+     - One spill shift across four slices with nothing to agree it tilts ``q0`` for a user strong on one slice.
+     - serious
+     - Each slice keeps its own exponent per column, partials carry it, the reduction aligns them.
+     - ``test=rank1_unequal``
+   * - 6
+     - The MGS return pass has no lane slot, so steps exceed 20 and 28 cycles and two contexts fall behind the epoch rate.
+     - serious
+     - MGS slots at fixed positions every fourth slot; the sequencer's frame schedule.
+     - RTL assertions on step latency; ``FIGURE snapshot_cycles`` of ``test=workload``
+   * - 7
+     - The crossing of two 12 um arms cannot hold the spine logic (144 um2 against 2,000 to 3,000 um2).
+     - serious
+     - A vertical spine about 78 um wide.
+     - top floorplan script and placement density map
+   * - 8
+     - A 1.12:1 top outline relaxed the required 1.3:1.
+     - serious
+     - 478 x 368 um (1.30:1).
+     - floorplan target check in CI
+   * - 9
+     - The 256-bit working-store port takes two cycles a column, so step latencies were understated and adjacent MGS slots collided on the port.
+     - moderate
+     - MGS columns are held in context registers, so MGS passes do not use the port; step table recounted.
+     - RTL assertions on step latency
+   * - 10
+     - The 16-cycle rate holds only for epochs of six or more snapshots with two or more users.
+     - moderate
+     - The specification states the traffic for which the rate holds; shorter epochs are back-pressured.
+     - ``test=workload`` for the figure; ``test=short_epochs`` for correctness
+   * - 11
+     - Ten macros in the slice's row leave too little pin channel for 1,664 M4 pins.
+     - moderate
+     - Only the eight basis SRAMs in the row, with four 15 um shared channels; the working store stands apart.
+     - slice global route (not yet run)
+   * - 12
+     - A core-only reset loses tap writes acknowledged during initialization, and a short core reset may never reach the ring side.
+     - moderate
+     - ``core_ready`` low from reset until the sweep ends, synchronized to ``ring_clk``; core accesses answer with an error while it is low; sticky ``taps_defaulted``; minimum reset lengths.
+     - ``test=core_reset``, ``test=both_resets``
+   * - 13
+     - Taps written one at a time over several frames give a prediction 6 dB high in between.
+     - moderate
+     - A user's four taps are staged and written back to back, never inside a read burst.
+     - ``test=taps``
+   * - 14
+     - A clock gate blocks the synchronous reset of the registers behind it.
+     - moderate
+     - Every clock gate's enable includes its domain's reset.
+     - four-state reset simulation
+   * - 15
+     - Six or seven lanes take two cycles a column, like four.
+     - minor
+     - Only ``LANES`` = 4 or 8.
+     - the throughput goal
+   * - 16
+     - A complex product at -32768 overflows 32 bits.
+     - minor
+     - Symmetric saturation at ingest.
+     - ``test=rank1_unequal``
+   * - 17
+     - "One user at a time" against two interleaved MGS contexts.
+     - minor
+     - Read as each user's basis being orthonormalized on its own columns.
+     - none needed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A slice that chose its exponent for a weak share of a column saturates when a projection round adds a strong correction there (``y1`` strong on 48 antennas and 1/1024 on the rest), and a non-orthogonal basis is committed.
+     - serious
+     - Each projection update picks a new exponent per slice from the exact difference, with eight guard bits.
+     - ``test=rank1_unequal``
+   * - 19
+     - Dropping the whole update keeps a strong line-of-sight user on its reset basis for ever.
+     - serious
+     - A boost of ``mu`` per user: up by 2 after a drop, down by 1 after a commit.
+     - ``test=rank1_unequal``
+   * - 20
+     - Two users in rotation with eight-snapshot epochs cannot sustain 16 cycles a snapshot, because the MGS chain is longer than the other user's epoch.
+     - moderate
+     - None yet. The rate is stated for three or more users in rotation; two users are back-pressured.
+     - ``test=two_users`` prints its figure
+   * - 21
+     - The AR filter mixes coefficients measured on different bases after a commit.
+     - serious
+     - None yet: the history is not rotated into the new basis at commit. Listed as open.
+     - open
+   * - 22
+     - The working-store port is oversubscribed for six-snapshot epochs.
+     - moderate
+     - MGS columns stay in context registers; the port then carries 4 cycles a snapshot plus 32 an epoch.
+     - ``test=short_epochs``; frame schedule
+   * - 23
+     - A core reset during a ring read returns cleared data with an OK.
+     - moderate
+     - The ring node waits three ring cycles after capturing read data and answers with an error if the synchronized ``core_ready`` fell.
+     - ``test=both_resets``
