@@ -53,7 +53,8 @@ error, never with cleared data and an OK.
 its side of the crossings reset: ``ring_in_ready`` and ``ring_out_valid`` are
 low until release. A packet in flight is lost, and a core access in flight may
 or may not take effect in the core, but at most once. The core keeps running,
-with its basis, history, taps and configuration.
+with its basis, history, taps and configuration. ``taps_defaulted`` reads 0
+after a ring reset, because the taps were not set to default.
 
 **Both together**, from any state: every register reaches its reset value,
 and the block starts its sweep once both resets are released.

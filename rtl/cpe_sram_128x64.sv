@@ -1,0 +1,36 @@
+// 128 x 64 single-port SRAM with a registered read
+module cpe_sram_128x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_rdata;
+  logic        read_issued;
+
+  fakeram7_128x64 u_ram (
+    .rd_out  (macro_rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+  // Capture read data
+  // The macro output is only good in the cycle after a read, so it is
+  // captured then and held until the next read returns.
+  always_ff @(posedge clk) begin
+    read_issued <= ce & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issued) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule
