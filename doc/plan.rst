@@ -326,7 +326,7 @@ exponents, coefficients, ``H_proj`` and ``H_acc``) in their cycle 1, while
 commits, ``hshift`` and port operations read in cycle 0. A value written in
 cycle ``n`` is therefore seen by lane operations issued in cycle ``n`` or
 later and by commits, ``hshift`` and port operations issued in ``n+1`` or
-later. The slice is built for ``LANES`` = 8 only.
+later. The tables below are for ``LANES`` = 8; four lanes follow at the end.
 
 .. list-table:: Lane pipeline stages
    :header-rows: 1
@@ -438,3 +438,69 @@ for ``NORM_S`` and ``PROJ_U``, for ``EXP`` and for ``WLOAD`` with assertions.
      - at least 4 cycles apart
    * - ``WLOAD``, ``NORM_S``, ``PROJ_U``
      - never written into the same context column in the same cycle
+
+At four lanes (``LANES`` = 4, ``SLOT_CYCLES`` = 2) lane ``l`` serves antennas
+``4l`` to ``4l+3`` and basis SRAMs ``2l`` and ``2l+1``, both read in cycle 0.
+A lane operation occupies two cycles, so the command after it carries no lane
+operation (``INIT_ONE`` and ``INIT_ZERO`` do not count, because they never
+enter the lanes). That command may still carry a port operation, a commit, an
+``hshift`` and a coefficient, and none of them changes what the lane operation
+before it reads, apart from the MGS coefficient described below. Every register is still read in cycle 1 for all four
+antennas. Phase 0 (antennas ``4l`` and ``4l+1``) then passes the two MAC units
+in the cycles of the eight-lane table, and phase 1 (``4l+2`` and ``4l+3``)
+follows one cycle behind. The partial is summed over both phases, so it is
+produced once per operation, and every stage from there on comes one cycle
+later than at eight lanes.
+
+.. list-table:: Operation timing at four lanes (where it differs)
+   :header-rows: 1
+
+   * - Operation
+     - Reads (cycle)
+     - Result
+   * - ``PROJ``, ``NORM_R``, ``PROJ_R``
+     - as at eight lanes
+     - ``part_*`` in cycle 8
+   * - ``ACC``
+     - as at eight lanes
+     - ``y[col]`` written in 2 and 3 (first) and in 5 and 6; with last, as ``SPILL``
+   * - ``SPILL``
+     - ``y[col]`` (7)
+     - spill register written in 8, used by ``SPILL_WR`` from cycle 9
+   * - ``EXP``
+     - as at eight lanes
+     - expansion sum written in 5 and 6; after col 3, ``expn_*`` beats 0 to 3 in cycles 9 to 12
+   * - ``NORM_S``
+     - as at eight lanes, ``MGS[ctx][col]`` also from the ``coef_*`` input register (1)
+     - column and pivot written in 8, exponent 0
+   * - ``PROJ_U``
+     - as ``NORM_S``, but phase 1 of the column in cycle 2
+     - column and exponent written in 8
+
+This gives ``LAT_PART`` = 8, ``LAT_EXPN`` = 9, ``LAT_SPILL`` = 9 and
+``LAT_UPDATE`` = 8, while ``LAT_WLOAD`` and ``LAT_HRD`` stay at 3. A commit
+sees a column update 9 cycles after it. ``PROJ_U`` takes the column of phase 1
+a cycle late, because the next update may reload the phase 0 copy before
+phase 1 has used it. The difference is never visible, since no command
+changes a column in the cycle after a lane operation on it. Port operations
+and commits keep their eight-lane timing, and ``H_RD`` and ``WLOAD`` of half
+``h`` fill lanes ``2h`` and ``2h+1``.
+
+Two passes through the lanes would put one step of MGS one cycle over its
+limit at four lanes, because the eight-lane slice already spends one cycle
+more than the budget of 18, on the operand register of cycle 2. To win it
+back, ``NORM_S`` and ``PROJ_U`` take their ``MGS[ctx][col]`` coefficient
+straight from the ``coef_*`` input register when it holds that coefficient in
+their cycle 1. At four lanes the coefficient may therefore reach the slice in
+the cycle of its command or in the cycle after (``COEF_LEAD`` = 1, 0 at eight
+lanes), and ``C`` and ``P`` keep the eight-lane rule. A ``PROJ_R`` in cycle 0
+then has its partial in cycle 8 and its coefficient back in cycle 13, so the
+``PROJ_U`` is issued in cycle 12 and the next ``PROJ_R`` or ``NORM_R`` of the
+column in cycle 20. A ``NORM_R`` in cycle 0 has its ``NORM_S`` in cycle 20
+(coefficient in 21) and the scaled column in cycle 28. Both steps are exactly
+at their limits of 20 and 28.
+
+The spacing rules keep their form. Updates may still be 2 cycles apart, a
+first ``ACC`` of column ``k`` needs 4 cycles after an ``ACC`` of ``k`` and 5
+after a ``SPILL`` or last ``ACC`` of ``k``, and both halves of a spill issued
+in cycle ``t`` are written between ``t+9`` and ``t'+8``.

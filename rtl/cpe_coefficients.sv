@@ -1,4 +1,9 @@
 // Coefficient registers C[4], P[4] and MGS[2][4], read in cycle 1
+//
+// Commands read the registers in their cycle 1. At four lanes an MGS
+// coefficient still in the coef input register is taken from there, so that
+// NORM_S and PROJ_U may be issued one cycle before their coefficient arrives
+// and the MGS steps stay within their limits.
 module cpe_coefficients
   import cpe_pkg::*;
 (
@@ -48,18 +53,29 @@ module cpe_coefficients
   end
 
   // Cycle 1 selection
-  logic [3:0] mgs_index;
+  logic [3:0]  mgs_index;
+  logic [31:0] mgs_value;
 
   assign mgs_index = COEF_MGS + 4'({ctx, col});
-  assign mgs_exponent = exponents[{ctx, col}];
+
+  if (COEF_LEAD == 0) begin : g_registered
+    assign mgs_value = values[mgs_index];
+    assign mgs_exponent = exponents[{ctx, col}];
+  end else begin : g_early
+    logic arriving;
+
+    assign arriving = write & (write_select == mgs_index);
+    assign mgs_value = arriving ? write_data : values[mgs_index];
+    assign mgs_exponent = arriving ? write_exponent : exponents[{ctx, col}];
+  end
 
   // r1 of a normalization is real, so its Q half is cleared
   always_comb begin
     case (op)
       LOP_ACC: selected = values[COEF_C + 4'(col)];
       LOP_EXP: selected = values[COEF_P + 4'(col)];
-      LOP_NORM_S: selected = {16'd0, values[mgs_index][15:0]};
-      default: selected = values[mgs_index];
+      LOP_NORM_S: selected = {16'd0, mgs_value[15:0]};
+      default: selected = mgs_value;
     endcase
   end
 

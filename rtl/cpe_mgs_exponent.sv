@@ -4,7 +4,9 @@
 // keeps them, gives the exponent of every partial, and turns the exponent of a
 // returned coefficient into the shifts that the lanes apply: the alignment of
 // the working column (cycle 3), the product shift (cycle 5) and the final
-// rounding shift (cycle 7), where the column's new exponent is written.
+// rounding shift (cycle 7, or 8 at four lanes), where the column's new exponent
+// is written. At four lanes the alignment and product shifts are held for the
+// second phase.
 module cpe_mgs_exponent
   import cpe_pkg::*;
 (
@@ -22,15 +24,18 @@ module cpe_mgs_exponent
   input  logic [2:0]  load_column,
   input  logic [7:0]  load_exponent,
 
-  // cycle 2: partial exponent; cycles 3 and 5: shifts for the lanes
+  // cycle 2: partial exponent; cycles 3 and 5: shifts for the lanes, loaded
+  // in cycles 2 and 4
+  input  logic        a_shift_load,
+  input  logic        b_shift_load,
   output logic [7:0]  part_exponent,
   output logic [4:0]  a_shift,
   output logic [4:0]  b_shift,
 
-  // cycle 6: rounding shift of a scaled column
+  // cycle 6 (7): rounding shift of a scaled column
   output logic        scale_round,
 
-  // cycle 7: column write with the rounding shift f' of an update
+  // cycle 7 (8): column write with the rounding shift f' of an update
   input  logic        update,
   input  logic        update_is_projection,
   input  logic [2:0]  update_column,
@@ -112,39 +117,39 @@ module cpe_mgs_exponent
     end
   end
 
+  // stages of the slice-wide norm shift and of the rounding
+  localparam int MASK_STAGE = 5 + SLOT_CYCLES;
+  localparam int ROUND_STAGE = 6 + SLOT_CYCLES;
+
   logic [4:0]        b_shift_3;
   logic [4:0]        b_shift_4;
-  logic signed [9:0] w_3;
-  logic signed [9:0] w_4;
-  logic signed [9:0] w_5;
-  logic signed [9:0] w_6;
-  logic signed [9:0] w_7;
-  logic              scale_rounds_3;
-  logic              scale_rounds_4;
-  logic              scale_rounds_5;
-  logic              scale_rounds_6;
+  logic signed [9:0] w [3:ROUND_STAGE];
+  logic              scale_rounds [3:MASK_STAGE];
 
   always_ff @(posedge clk) begin
-    a_shift <= a_shift_2;
+    if (a_shift_load) begin
+      a_shift <= a_shift_2;
+    end
     b_shift_3 <= b_shift_2;
     b_shift_4 <= b_shift_3;
-    b_shift <= b_shift_4;
-    w_3 <= w_2;
-    w_4 <= w_3;
-    w_5 <= w_4;
-    w_6 <= w_5;
-    w_7 <= w_6;
-    scale_rounds_3 <= scale_rounds_2;
-    scale_rounds_4 <= scale_rounds_3;
-    scale_rounds_5 <= scale_rounds_4;
-    scale_rounds_6 <= scale_rounds_5;
+    if (b_shift_load) begin
+      b_shift <= b_shift_4;
+    end
+    w[3] <= w_2;
+    for (int s = 4; s <= ROUND_STAGE; s++) begin
+      w[s] <= w[s-1];
+    end
+    scale_rounds[3] <= scale_rounds_2;
+    for (int s = 4; s <= MASK_STAGE; s++) begin
+      scale_rounds[s] <= scale_rounds[s-1];
+    end
   end
 
-  // Cycle 6: a scale arrives pre-shifted and rounds by one bit, unless G = e
-  assign scale_round = scale_rounds_6;
+  // Cycle 6 (7): a scale arrives pre-shifted and rounds by one bit, unless G = e
+  assign scale_round = scale_rounds[MASK_STAGE];
 
-  // Cycle 7: e' = w + f' for an update, 0 for a scaled column
-  assign new_exponent = update_is_projection ? 8'(w_7 + 10'(update_shift)) : 8'sd0;
+  // Cycle 7 (8): e' = w + f' for an update, 0 for a scaled column
+  assign new_exponent = update_is_projection ? 8'(w[ROUND_STAGE] + 10'(update_shift)) : 8'sd0;
 
   // A column is never loaded and updated in the same cycle
   always_ff @(posedge clk) begin

@@ -6,8 +6,10 @@
 // basis store and working store are accessed in cycle 0, lanes read their
 // contexts and coefficients in cycle 1 and multiply in cycles 3 and 4, and
 // partials, spills, updates and expansion beats complete in cycles 7 to 11.
-// Every port meets a register with no logic in between. The slice is built
-// for eight lanes.
+// At four lanes every lane operation takes two cycles: the second antenna pair
+// of each lane follows the first one cycle behind, and the slice-wide stages
+// from the partial on move one cycle later. Every port meets a register with
+// no logic in between.
 module cpe_slice
   import cpe_pkg::*;
 (
@@ -78,22 +80,29 @@ module cpe_slice
   assign commit0 = command_valid & command.commit;
   assign hshift0 = command_valid & command.hshift;
 
-  // Lane operation pipeline, cycles 1 to 7
-  lane_op_t   op [1:7];
-  logic [1:0] col [1:7];
-  logic       ctx [1:7];
-  logic       first [1:2];
-  logic       last [1:6];
-  logic [4:0] mu [1:2];
+  // Sizes, and the stages of the slice-wide norm shift and of the rounding
+  localparam int PHASES = SLOT_CYCLES;
+  localparam int MASK = 5 + SLOT_CYCLES;
+  localparam int ROUND = 6 + SLOT_CYCLES;
+  localparam int LANE_BITS = 32 * LANE_ANTENNAS;
+  localparam int HALF_LANES = LANES / 2;
+
+  // Lane operation pipeline, cycles 1 to ROUND
+  lane_op_t   op [1:ROUND];
+  logic [1:0] col [1:ROUND];
+  logic       ctx [1:ROUND];
+  logic       first [1:1+PHASES];
+  logic       last [1:MASK];
+  logic [4:0] mu [1:1+PHASES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int s = 1; s <= 7; s++) begin
+      for (int s = 1; s <= ROUND; s++) begin
         op[s] <= LOP_NOP;
       end
     end else begin
       op[1] <= op0;
-      for (int s = 2; s <= 7; s++) begin
+      for (int s = 2; s <= ROUND; s++) begin
         op[s] <= op[s-1];
       end
     end
@@ -105,15 +114,17 @@ module cpe_slice
     first[1] <= command.first;
     last[1] <= command.last;
     mu[1] <= command.mu;
-    for (int s = 2; s <= 7; s++) begin
+    for (int s = 2; s <= ROUND; s++) begin
       col[s] <= col[s-1];
     end
-    for (int s = 2; s <= 7; s++) begin
+    for (int s = 2; s <= ROUND; s++) begin
       ctx[s] <= ctx[s-1];
     end
-    first[2] <= first[1];
-    mu[2] <= mu[1];
-    for (int s = 2; s <= 6; s++) begin
+    for (int s = 2; s <= 1 + PHASES; s++) begin
+      first[s] <= first[s-1];
+      mu[s] <= mu[s-1];
+    end
+    for (int s = 2; s <= MASK; s++) begin
       last[s] <= last[s-1];
     end
   end
@@ -159,6 +170,40 @@ module cpe_slice
     return (lane_op == LOP_NORM_S) | (lane_op == LOP_PROJ_U);
   endfunction
 
+  function automatic logic spills(input lane_op_t lane_op, input logic is_last);
+    return ((lane_op == LOP_ACC) & is_last) | (lane_op == LOP_SPILL);
+  endfunction
+
+  // Per-phase stages 1 to 5
+  // At four lanes phase 1 of the operation in stage s+1 uses the MAC units in
+  // stage s, which the two-cycle lane operation leaves free.
+  lane_op_t   group_op [1:5];
+  logic       group_phase [1:5];
+  logic [1:0] group_col [1:5];
+  logic       group_ctx [1:5];
+  logic       group_first;
+  logic [4:0] group_mu;
+
+  if (PHASES == 1) begin : g_one_phase
+    for (genvar s = 1; s <= 5; s++) begin : g_stage
+      assign group_op[s] = op[s];
+      assign group_phase[s] = 1'b0;
+      assign group_col[s] = col[s];
+      assign group_ctx[s] = ctx[s];
+    end
+    assign group_first = first[2];
+    assign group_mu = mu[2];
+  end else begin : g_two_phases
+    for (genvar s = 1; s <= 5; s++) begin : g_stage
+      assign group_phase[s] = uses_multiplier(op[s+1]);
+      assign group_op[s] = group_phase[s] ? op[s+1] : op[s];
+      assign group_col[s] = group_phase[s] ? col[s+1] : col[s];
+      assign group_ctx[s] = group_phase[s] ? ctx[s+1] : ctx[s];
+    end
+    assign group_first = group_phase[2] ? first[3] : first[2];
+    assign group_mu = group_phase[2] ? mu[3] : mu[2];
+  end
+
   // Snapshot buffers
   logic [255:0] snapshot_word;
 
@@ -175,6 +220,7 @@ module cpe_slice
   );
 
   // Working store (cycle 0 access)
+  logic [511:0] spill_lanes;
   logic [63:0]  spill_data [8];
   logic [255:0] spill_word;
   logic [255:0] work_wdata;
@@ -211,9 +257,18 @@ module cpe_slice
   );
 
   // Basis store (cycle 0 access)
-  logic [63:0] commit_data [8];
-  logic [63:0] basis_rdata [8];
-  logic        basis_read;
+  logic [511:0] commit_lanes;
+  logic [511:0] basis_lanes;
+  logic [63:0]  commit_data [8];
+  logic [63:0]  basis_rdata [8];
+  logic         basis_read;
+
+  // SRAM s holds antennas 2s and 2s+1, lane l antennas LANE_ANTENNAS*l and up
+  for (genvar s = 0; s < 8; s++) begin : g_sram_word
+    assign commit_data[s] = commit_lanes[64*s +: 64];
+    assign spill_data[s] = spill_lanes[64*s +: 64];
+    assign basis_lanes[64*s +: 64] = basis_rdata[s];
+  end
 
   assign basis_read = (op0 == LOP_PROJ) | (op0 == LOP_EXP) | ((op0 == LOP_ACC) & command.first);
 
@@ -260,6 +315,8 @@ module cpe_slice
     .clk                  (clk),
     .rst                  (reset),
     .op_read              (op[1]),
+    .a_shift_load         ((PHASES == 1) | uses_multiplier(op[2])),
+    .b_shift_load         ((PHASES == 1) | uses_multiplier(op[4])),
     .ctx_read             (ctx[1]),
     .col_read             (col[1]),
     .coefficient_exponent (coefficient_exponent),
@@ -270,9 +327,9 @@ module cpe_slice
     .a_shift              (a_shift),
     .b_shift              (b_shift),
     .scale_round          (scale_round),
-    .update               (updates_column(op[7])),
-    .update_is_projection (op[7] == LOP_PROJ_U),
-    .update_column        ({ctx[7], col[7]}),
+    .update               (updates_column(op[ROUND])),
+    .update_is_projection (op[ROUND] == LOP_PROJ_U),
+    .update_column        ({ctx[ROUND], col[ROUND]}),
     .update_shift         (round_shift)
   );
 
@@ -285,9 +342,9 @@ module cpe_slice
   logic [7:0] wload_column;
   logic [7:0] context_update;
   logic [1:0] pivot_update;
-  logic       spill5;
-  logic       spill6;
-  logic       spill7;
+  logic       spill_before_mask;
+  logic       spill_mask;
+  logic       spill_round;
 
   // operand sources: 0 column, 1 pivot, 2 coefficient (x) or H_proj (y), 3 H_acc (y)
   assign preselect_load = uses_multiplier(op[1]);
@@ -307,42 +364,42 @@ module cpe_slice
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_column_enable
-    assign first_load[k] = (op[2] == LOP_ACC) & first[2] & (col[2] == 2'(k));
-    assign accumulate[k] = (op[5] == LOP_ACC) & (col[5] == 2'(k));
+    assign first_load[k] = (group_op[2] == LOP_ACC) & group_first & (group_col[2] == 2'(k));
+    assign accumulate[k] = (group_op[5] == LOP_ACC) & (group_col[5] == 2'(k));
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_context_enable
     assign wload_column[i] = (port_op[2] == POP_WLOAD) & (port_column[2] == 3'(i));
-    assign context_update[i] = updates_column(op[7]) & ({ctx[7], col[7]} == 3'(i));
+    assign context_update[i] = updates_column(op[ROUND]) & ({ctx[ROUND], col[ROUND]} == 3'(i));
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_pivot_enable
-    assign pivot_update[c] = (op[7] == LOP_NORM_S) & (ctx[7] == 1'(c));
+    assign pivot_update[c] = (op[ROUND] == LOP_NORM_S) & (ctx[ROUND] == 1'(c));
   end
 
-  assign spill5 = ((op[5] == LOP_ACC) & last[5]) | (op[5] == LOP_SPILL);
-  assign spill6 = ((op[6] == LOP_ACC) & last[6]) | (op[6] == LOP_SPILL);
+  assign spill_before_mask = spills(op[MASK-1], last[MASK-1]);
+  assign spill_mask = spills(op[MASK], last[MASK]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      spill7 <= 1'b0;
+      spill_round <= 1'b0;
     end else begin
-      spill7 <= spill6;
+      spill_round <= spill_mask;
     end
   end
 
   // Lanes
-  logic signed [31:0] product_re [16];
-  logic signed [31:0] product_im [16];
-  logic [38:0]        lane_round_mask [8];
-  logic [63:0]        beat_data [8];
+  logic signed [31:0] product_re [2*LANES];
+  logic signed [31:0] product_im [2*LANES];
+  logic [38:0]        lane_round_mask [LANES];
+  logic [511:0]       beat_lanes;
 
-  for (genvar l = 0; l < 8; l++) begin : g_lane
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic               half_match;
     logic signed [31:0] lane_product_re [2];
     logic signed [31:0] lane_product_im [2];
 
-    assign half_match = (port_half[2] == 1'(l / 4));
+    assign half_match = (port_half[2] == 1'(l / HALF_LANES));
     assign product_re[2*l] = lane_product_re[0];
     assign product_re[2*l+1] = lane_product_re[1];
     assign product_im[2*l] = lane_product_im[0];
@@ -354,59 +411,63 @@ module cpe_slice
       .scan_en         (scan_en),
       .commit_ctx      (command.commit_ctx),
       .commit_col      (command.commit_col),
-      .commit_data     (commit_data[l]),
+      .commit_data     (commit_lanes[LANE_BITS*l +: LANE_BITS]),
       .hshift          (hshift0),
       .preselect_load  (preselect_load),
-      .read_ctx        (ctx[1]),
-      .read_col        (col[1]),
+      .read_ctx        (group_ctx[1]),
+      .read_col        (group_col[1]),
+      .read_phase      (group_phase[1]),
       .coefficient     (coefficient),
       .x_source        (x_source),
       .y_source        (y_source),
-      .x_from_basis    (op[1] == LOP_PROJ),
-      .y_from_basis    (op[1] == LOP_EXP),
-      .conjugate       ((op[1] == LOP_PROJ) | (op[1] == LOP_ACC) | (op[1] == LOP_NORM_R) | (op[1] == LOP_PROJ_R)),
-      .m_load          (op[1] == LOP_PROJ_U),
-      .basis_rdata     (basis_rdata[l]),
-      .work_rdata      (work_rdata[64*(l%4) +: 64]),
+      .x_from_basis    (group_op[1] == LOP_PROJ),
+      .y_from_basis    (group_op[1] == LOP_EXP),
+      .conjugate       ((group_op[1] == LOP_PROJ) | (group_op[1] == LOP_ACC) | (group_op[1] == LOP_NORM_R) | (group_op[1] == LOP_PROJ_R)),
+      .m_load          (group_op[1] == LOP_PROJ_U),
+      .basis_rdata     (basis_lanes[LANE_BITS*l +: LANE_BITS]),
+      .work_rdata      (work_rdata[LANE_BITS*(l%HALF_LANES) +: LANE_BITS]),
       .hnext_load      ((port_op[2] == POP_H_RD) & half_match),
       .context_load    (wload_column & {8{half_match}}),
-      .operand_load    (uses_multiplier(op[2])),
+      .operand_load    (uses_multiplier(group_op[2])),
+      .operand_phase   (group_phase[2]),
       .first_load      (first_load),
-      .mu              (mu[2]),
-      .multiply_load   (uses_multiplier(op[3])),
-      .a_load          (op[3] == LOP_PROJ_U),
+      .mu              (group_mu),
+      .multiply_load   (uses_multiplier(group_op[3])),
+      .a_load          (group_op[3] == LOP_PROJ_U),
+      .a_phase         (group_phase[3]),
       .a_shift         (a_shift),
-      .product_load    (uses_multiplier(op[4])),
-      .accumulate_col  (col[5]),
+      .product_load    (uses_multiplier(group_op[4])),
+      .accumulate_phase (group_phase[5]),
+      .accumulate_col  (group_col[5]),
       .accumulate      (accumulate),
-      .expand          (op[5] == LOP_EXP),
-      .expand_first    (col[5] == 2'd0),
-      .t_load          (updates_column(op[5])),
-      .t_subtract      (op[5] == LOP_PROJ_U),
+      .expand          (group_op[5] == LOP_EXP),
+      .expand_first    (group_col[5] == 2'd0),
+      .t_load          (updates_column(group_op[5])),
+      .t_subtract      (group_op[5] == LOP_PROJ_U),
       .b_shift         (b_shift),
       .product_re      (lane_product_re),
       .product_im      (lane_product_im),
-      .spill_select_next (spill5),
-      .spill_col_next  (col[5]),
-      .round_load      (spill6 | updates_column(op[6])),
+      .spill_select_next (spill_before_mask),
+      .spill_col_next  (col[MASK-1]),
+      .round_load      (spill_mask | updates_column(op[MASK])),
       .round_mask      (lane_round_mask[l]),
-      .beat_load       ((op[6] == LOP_EXP) & (col[6] == 2'd3)),
-      .beat_data       (beat_data[l]),
+      .beat_load       ((op[MASK] == LOP_EXP) & (col[MASK] == 2'd3)),
+      .beat_data       (beat_lanes[LANE_BITS*l +: LANE_BITS]),
       .round_shift     (round_shift),
-      .spill_load      (spill7),
-      .spill_data      (spill_data[l]),
+      .spill_load      (spill_round),
+      .spill_data      (spill_lanes[LANE_BITS*l +: LANE_BITS]),
       .context_update  (context_update),
       .pivot_update    (pivot_update)
     );
   end
 
-  // Cycle 6: norm shift over the slice, for a spill (e) or an update (f')
+  // Cycle 6 (7): norm shift over the slice, for a spill (e) or an update (f')
   logic [38:0] round_mask;
   logic [4:0]  norm_shift;
 
   always_comb begin
     round_mask = '0;
-    for (int l = 0; l < 8; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       round_mask = round_mask | lane_round_mask[l];
     end
   end
@@ -417,16 +478,16 @@ module cpe_slice
   );
 
   always_ff @(posedge clk) begin
-    if (op[6] == LOP_NORM_S) begin
+    if (op[MASK] == LOP_NORM_S) begin
       round_shift <= {4'd0, scale_round};
     end else begin
       round_shift <= norm_shift;
     end
   end
 
-  // Spill exponent, in the spill register from cycle 8
+  // Spill exponent, in the spill register from cycle LAT_SPILL
   always_ff @(posedge clk) begin
-    if (spill7) begin
+    if (spill_round) begin
       spill_exponent <= {3'd0, round_shift};
     end
   end
@@ -439,28 +500,29 @@ module cpe_slice
     .clk         (clk),
     .rst         (reset),
     .scan_en     (scan_en),
-    .load        (gives_partial(op[5])),
+    .load        (gives_partial(group_op[5])),
+    .hold_load   (gives_partial(op[MASK-1])),
     .product_re  (product_re),
     .product_im  (product_im),
     .sum_re      (sum_re),
     .sum_im      (sum_im)
   );
 
-  // Partial exponent, cycles 3 to 6
-  logic [7:0] part_exponent_delay [3:6];
+  // Partial exponent, cycles 3 to MASK
+  logic [7:0] part_exponent_delay [3:MASK];
 
   always_ff @(posedge clk) begin
     part_exponent_delay[3] <= part_exponent_2;
-    for (int s = 4; s <= 6; s++) begin
+    for (int s = 4; s <= MASK; s++) begin
       part_exponent_delay[s] <= part_exponent_delay[s-1];
     end
   end
 
-  // Partial output register (cycle 7)
+  // Partial output register (cycle LAT_PART)
   logic part_load;
   logic clk_part;
 
-  assign part_load = gives_partial(op[6]);
+  assign part_load = gives_partial(op[MASK]);
 
   cpe_clock_gate u_gate_part (.clk(clk), .en(part_load | reset), .test_en(scan_en), .gclk(clk_part));
 
@@ -474,17 +536,17 @@ module cpe_slice
 
   always_ff @(posedge clk_part) begin
     part_data <= {sum_im, sum_re};
-    part_exp <= part_exponent_delay[6];
+    part_exp <= part_exponent_delay[MASK];
   end
 
-  // Expansion beats (cycles 8 to 11)
+  // Expansion beats (cycles LAT_EXPN to LAT_EXPN+3)
   logic       beat_first;
   logic [2:0] beat_follow;
   logic       beat_any;
   logic [1:0] beat_index;
   logic       clk_expn;
 
-  assign beat_first = (op[7] == LOP_EXP) & (col[7] == 2'd3);
+  assign beat_first = (op[ROUND] == LOP_EXP) & (col[ROUND] == 2'd3);
   assign beat_any = beat_first | (|beat_follow);
 
   always_comb begin
@@ -512,7 +574,7 @@ module cpe_slice
   cpe_clock_gate u_gate_expn (.clk(clk), .en(beat_any | reset), .test_en(scan_en), .gclk(clk_expn));
 
   always_ff @(posedge clk_expn) begin
-    expn_data <= {beat_data[2*beat_index+1], beat_data[2*beat_index]};
+    expn_data <= beat_lanes[128*beat_index +: 128];
   end
 
   // Protocol checks
@@ -522,6 +584,9 @@ module cpe_slice
       assert (!(commit0 && (basis_read || op0 == LOP_INIT_ONE || op0 == LOP_INIT_ZERO)));
       // column updates at least two cycles apart (m and A are held one extra cycle)
       assert (!(updates_column(op[4]) && updates_column(op[5])));
+      // at four lanes a lane operation is followed by a cycle without one
+      assert (!(PHASES == 2 && uses_multiplier(op[1]) && (uses_multiplier(op0) || op0 == LOP_SPILL)));
+      assert (!(PHASES == 2 && op[1] == LOP_SPILL && (uses_multiplier(op0) || op0 == LOP_SPILL)));
       // expansion beats of two predictions never overlap
       assert (!(beat_first && (|beat_follow)));
     end
