@@ -1,0 +1,317 @@
+// MGS scheduling of two contexts in the frame's MGS slots
+//
+// Each MGS slot carries one lane operation. A reduction operation (NORM_R or
+// PROJ_R) is issued only if the slot where its coefficient returns is free,
+// and that slot is then reserved for its update (NORM_S five slots later,
+// PROJ_U three slots later), so every step runs at its minimum latency. Free
+// slots go to the older context first and then to the younger, which
+// interleaves the two users' rounds. Commits ride in the same commands.
+module cpe_mgs_scheduler
+  import cpe_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              tick,
+
+  // spill queue head
+  input  logic                              head_valid,
+  input  logic [3:0]                        head_spilled,
+  input  logic [2:0]                        head_index,
+  input  logic [5:0]                        head_user,
+  input  logic [3:0]                        head_floor,
+  output logic                              head_pop,
+
+  // norm-floor results
+  input  logic                              drop_valid,
+  input  logic                              drop_ctx,
+  input  logic                              drop,
+
+  // snapshots between projection and expansion
+  input  logic [7:0]                        window_valid,
+  input  logic [7:0][5:0]                   window_user,
+
+  // command fields for this MGS slot
+  output logic                              op_valid,
+  output lane_op_t                          op_lop,
+  output logic                              op_ctx,
+  output logic [1:0]                        op_col,
+  output logic                              tag_valid,
+  output reduce_kind_t                      tag_kind,
+
+  output logic                              commit,
+  output logic                              commit_ctx,
+  output logic [1:0]                        commit_col,
+  output logic [5:0]                        commit_user,
+
+  output logic                              load_valid,
+  output logic                              load_ctx,
+  output logic [1:0]                        load_col,
+  output logic                              load_half,
+  output logic [6:0]                        load_addr,
+
+  // contexts
+  output logic [1:0]                        ctx_busy,
+  output logic [1:0][5:0]                   ctx_user,
+  output logic [1:0][3:0]                   ctx_floor,
+
+  output logic                              finish_commit,
+  output logic                              finish_drop,
+  output logic [5:0]                        finish_user
+);
+
+  localparam int RESERVE_SLOTS = MGS_SCALE_SLOTS + 1;
+
+  typedef struct packed {
+    logic       valid;
+    logic       scale;
+    logic       ctx;
+    logic [1:0] col;
+  } reservation_t;
+
+  // Contexts
+  logic [1:0]       start;
+  logic [1:0]       loading;
+  logic [1:0]       load_each;
+  logic [1:0][1:0]  load_col_each;
+  logic [1:0]       load_half_each;
+  logic [1:0][6:0]  load_addr_each;
+  logic [1:0]       load_done;
+  logic [1:0]       want_op;
+  mgs_op_t          want_kind [2];
+  logic [1:0][1:0]  want_col;
+  logic [1:0]       grant_op;
+  logic [1:0]       want_commit;
+  logic [1:0][1:0]  want_commit_col;
+  logic [1:0]       grant_commit;
+  logic [1:0]       result_each;
+  logic [1:0]       done_commit;
+  logic [1:0]       done_drop;
+
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    cpe_mgs_context u_context (
+      .clk           (clk),
+      .rst           (rst),
+      .tick          (tick),
+      .start         (start[c]),
+      .start_entry   (head_index),
+      .start_user    (head_user),
+      .start_floor   (head_floor),
+      .spilled       (head_spilled),
+      .busy          (ctx_busy[c]),
+      .loading       (loading[c]),
+      .user          (ctx_user[c]),
+      .floor_shift   (ctx_floor[c]),
+      .load_valid    (load_each[c]),
+      .load_col      (load_col_each[c]),
+      .load_half     (load_half_each[c]),
+      .load_addr     (load_addr_each[c]),
+      .load_done     (load_done[c]),
+      .op_valid      (want_op[c]),
+      .op_kind       (want_kind[c]),
+      .op_col        (want_col[c]),
+      .op_grant      (grant_op[c]),
+      .commit_valid  (want_commit[c]),
+      .commit_col    (want_commit_col[c]),
+      .commit_grant  (grant_commit[c]),
+      .result        (result_each[c]),
+      .drop          (drop),
+      .finish_commit (done_commit[c]),
+      .finish_drop   (done_drop[c])
+    );
+
+    assign result_each[c] = drop_valid & (drop_ctx == c[0]);
+  end
+
+  // Start a load when the port is free, into an idle context
+  logic older;
+
+  always_comb begin
+    start = '0;
+    if (head_valid && head_spilled[0] && loading == 2'b00) begin
+      if (!ctx_busy[0]) begin
+        start[0] = 1'b1;
+      end else if (!ctx_busy[1]) begin
+        start[1] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older <= 1'b0;
+    end else if (start[0] && !ctx_busy[1]) begin
+      older <= 1'b0;
+    end else if (start[1] && !ctx_busy[0]) begin
+      older <= 1'b1;
+    end else if (start[0]) begin
+      older <= 1'b1;
+    end else if (start[1]) begin
+      older <= 1'b0;
+    end
+  end
+
+  // The entry is freed after its last load, or when its context drops
+  // before the load is over
+  assign head_pop = (|load_done) | (|(done_drop & loading));
+
+  assign load_valid = |load_each;
+  assign load_ctx = load_each[1];
+  assign load_col = load_col_each[load_each[1]];
+  assign load_half = load_half_each[load_each[1]];
+  assign load_addr = load_addr_each[load_each[1]];
+
+  // Reservation table, one entry per coming MGS slot
+  reservation_t reserved [RESERVE_SLOTS];
+  logic [1:0]   fits;
+  logic         pick;
+  logic         picked;
+  logic [2:0]   followup [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_fit
+    always_comb begin
+      case (want_kind[c])
+        MGS_NORM_AFTER: followup[c] = 3'(MGS_SCALE_SLOTS);
+        MGS_PROJ: followup[c] = 3'(MGS_UPDATE_SLOTS);
+        default: followup[c] = 3'd0;
+      endcase
+    end
+
+    assign fits[c] = want_op[c] & ((followup[c] == 3'd0) | ~reserved[followup[c]].valid);
+  end
+
+  always_comb begin
+    grant_op = '0;
+    picked = 1'b0;
+    pick = older;
+    if (tick && !reserved[0].valid) begin
+      if (fits[older]) begin
+        picked = 1'b1;
+        pick = older;
+      end else if (fits[~older]) begin
+        picked = 1'b1;
+        pick = ~older;
+      end
+    end
+    grant_op[pick] = picked;
+  end
+
+  reservation_t kept [RESERVE_SLOTS];
+
+  // A dropped context gives back its scale slot
+  always_comb begin
+    for (int i = 0; i < RESERVE_SLOTS; i++) begin
+      kept[i] = reserved[i];
+      if (drop_valid && drop && reserved[i].ctx == drop_ctx) begin
+        kept[i].valid = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < RESERVE_SLOTS; i++) begin
+        reserved[i] <= '0;
+      end
+    end else if (tick) begin
+      for (int i = 0; i < RESERVE_SLOTS - 1; i++) begin
+        reserved[i] <= kept[i+1];
+      end
+      reserved[RESERVE_SLOTS-1] <= '0;
+      if (picked && followup[pick] != 3'd0) begin
+        reserved[followup[pick] - 3'd1] <= '{1'b1, want_kind[pick] == MGS_NORM_AFTER, pick, want_col[pick]};
+      end
+    end else begin
+      for (int i = 0; i < RESERVE_SLOTS; i++) begin
+        reserved[i] <= kept[i];
+      end
+    end
+  end
+
+  // Lane operation of the slot
+  always_comb begin
+    op_valid = 1'b0;
+    op_lop = LOP_NOP;
+    op_ctx = 1'b0;
+    op_col = 2'd0;
+    tag_valid = 1'b0;
+    tag_kind = RED_NORM_PRE;
+    if (tick && reserved[0].valid) begin
+      op_valid = 1'b1;
+      op_lop = reserved[0].scale ? LOP_NORM_S : LOP_PROJ_U;
+      op_ctx = reserved[0].ctx;
+      op_col = reserved[0].col;
+    end else if (picked) begin
+      op_valid = 1'b1;
+      op_ctx = pick;
+      op_col = want_col[pick];
+      tag_valid = 1'b1;
+      case (want_kind[pick])
+        MGS_PROJ: begin
+          op_lop = LOP_PROJ_R;
+          tag_kind = RED_PROJ_R;
+        end
+        MGS_NORM_AFTER: begin
+          op_lop = LOP_NORM_R;
+          tag_kind = RED_NORM_AFTER;
+        end
+        default: begin
+          op_lop = LOP_NORM_R;
+          tag_kind = RED_NORM_PRE;
+        end
+      endcase
+    end
+  end
+
+  // Commits, once no snapshot of the user is between projection and expansion
+  logic [1:0] user_in_flight;
+  logic       commit_pick;
+
+  for (genvar c = 0; c < 2; c++) begin : g_flight
+    logic [7:0] match;
+
+    for (genvar w = 0; w < 8; w++) begin : g_window
+      assign match[w] = window_valid[w] & (window_user[w] == ctx_user[c]);
+    end
+
+    assign user_in_flight[c] = |match;
+  end
+
+  always_comb begin
+    grant_commit = '0;
+    commit = 1'b0;
+    commit_pick = older;
+    if (tick) begin
+      if (want_commit[older] && !user_in_flight[older]) begin
+        commit = 1'b1;
+        commit_pick = older;
+      end else if (want_commit[~older] && !user_in_flight[~older]) begin
+        commit = 1'b1;
+        commit_pick = ~older;
+      end
+    end
+    grant_commit[commit_pick] = commit;
+  end
+
+  assign commit_ctx = commit_pick;
+  assign commit_col = want_commit_col[commit_pick];
+  assign commit_user = ctx_user[commit_pick];
+
+  // Results
+  assign finish_commit = |done_commit;
+  assign finish_drop = |done_drop;
+  assign finish_user = (done_commit[1] | done_drop[1]) ? ctx_user[1] : ctx_user[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((done_commit | done_drop) != 2'b11 && !(finish_commit && finish_drop))
+        else $error("two MGS contexts finished in one cycle");
+      assert (!(drop_valid && tick))
+        else $error("norm-floor result in an MGS slot cycle");
+      for (int i = 0; i < RESERVE_SLOTS; i++) begin
+        assert (!(drop_valid && drop && reserved[i].valid && !reserved[i].scale && reserved[i].ctx == drop_ctx))
+          else $error("MGS context dropped with an update outstanding");
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,84 @@
+// Queue of spilled epochs waiting for an MGS context
+module cpe_spill_queue
+  import cpe_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+
+  // entry taken when an epoch's spill is planned
+  input  logic                          push,
+  input  logic [5:0]                    push_user,
+  input  logic [3:0]                    push_floor,
+  output logic [2:0]                    push_index,
+  output logic                          room,
+
+  // last spill write of a column issued
+  input  logic                          mark_ready,
+  input  logic [2:0]                    mark_index,
+  input  logic [1:0]                    mark_col,
+
+  // oldest entry, freed once its columns are loaded
+  output logic                          head_valid,
+  output logic [3:0]                    head_spilled,
+  output logic [2:0]                    head_index,
+  output logic [5:0]                    head_user,
+  output logic [3:0]                    head_floor,
+  input  logic                          pop,
+
+  output logic [SPILL_ENTRIES-1:0]      entry_valid,
+  output logic [SPILL_ENTRIES-1:0][5:0] entry_user
+);
+
+  logic [SPILL_ENTRIES-1:0][3:0] spilled;
+  logic [SPILL_ENTRIES-1:0][3:0] entry_floor;
+  logic [2:0]                    tail;
+  logic [3:0]                    count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      spilled <= '0;
+      tail <= '0;
+      head_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        entry_valid[tail] <= 1'b1;
+        spilled[tail] <= '0;
+        tail <= tail + 3'd1;
+      end
+      if (mark_ready) begin
+        spilled[mark_index][mark_col] <= 1'b1;
+      end
+      if (pop) begin
+        entry_valid[head_index] <= 1'b0;
+        head_index <= head_index + 3'd1;
+      end
+      count <= count + 4'(push) - 4'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_user[tail] <= push_user;
+      entry_floor[tail] <= push_floor;
+    end
+  end
+
+  assign push_index = tail;
+  assign room = (count != 4'(SPILL_ENTRIES));
+  assign head_valid = entry_valid[head_index];
+  assign head_spilled = spilled[head_index];
+  assign head_user = entry_user[head_index];
+  assign head_floor = entry_floor[head_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && !room))
+        else $error("spill queue overflow");
+      assert (!(pop && !head_valid))
+        else $error("spill queue popped while empty");
+    end
+  end
+
+endmodule
