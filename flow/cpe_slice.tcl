@@ -1,0 +1,61 @@
+# Antenna-slice partition, drawn as instance u_slice0 (R0): outer edge north, inner edge east
+
+set sdc_file sdc/cpe_slice_func.sdc
+set sram_masters {fakeram_256x64 fakeram7_128x64}
+set block_views {}
+
+# Outline: the core is sized from the synthesized cell area for the starting
+# utilization at 1.5:1, but never narrower than the basis row. Once the RTL is
+# frozen the figures that it prints go here in place of the sizing.
+set outline auto
+set aspect_ratio 1.5
+set core_margin 1.08
+set target_utilization 62.0
+set macro_halo 2.0
+
+# what the floorplan check holds the layout to
+set aspect_limits {1.45 1.55}
+set utilization_tolerance 2.0
+set min_pin_channel 12.0
+
+# basis store: one row along the north edge, pairs facing across a pin channel
+set basis_master fakeram_256x64
+set basis_channel 15.0
+
+# working store: two stacks facing each other, west of the pin band on the east edge
+set work_master fakeram7_128x64
+set work_channel 15.0
+set pin_band 20.0
+
+# pins, all on the east edge, from south to north in the order of the spine:
+# edge, anchor, stretch in um from the anchor, ports. Pins use M4 alone,
+# because under MX an M4 track and an M6 track can't both line up with the
+# top's, wherever the slice is placed.
+set pin_layers_h {M4}
+set pin_layers_v {M5}
+set pin_groups {
+    {right south 2 19 {part_*}}
+    {right south 19 26 {cmd_*}}
+    {right south 26 35 {coef_*}}
+    {right south 35 61 {snap_*}}
+    {right south 61 82 {expn_*}}
+    {right south 82 87 {clk rst scan_*}}
+}
+
+proc pin_anchors {} {
+    return {south 0}
+}
+
+# routing and grid
+set min_routing_layer M2
+set max_routing_layer M6
+set grid_pin_layer M6
+
+# scan: the scan_in and scan_out bits of each clock's chains
+set scan_chains {clk {0 1 2 3 4 5 6 7}}
+set scan_band_height 10.0
+set scan_pin_edge right
+set scan_exclude {}
+
+# placement
+set place_density 0.70

@@ -1,0 +1,67 @@
+# Top level: four slices round a central spine, SRAM row along the north edge
+
+set sdc_file sdc/cpe_top_func.sdc
+set sram_masters {fakeram_256x128 fakeram7_256x32}
+set slice_view [file normalize $build_dir/../cpe_slice/cpe_slice]
+set block_views [list $slice_view]
+
+# Outline: set by the slices, the spine, the channel and the SRAM row
+set outline auto
+set core_margin 1.08
+set macro_halo 2.0
+
+# what the floorplan check holds the layout to
+set aspect_limits {1.25 1.35}
+set min_pin_channel 8.0
+
+# slices 2x2 round a 78 um spine, a 12 um channel between the rows;
+# quadrants in antenna order, each with its inner edge toward the spine
+set slice_master cpe_slice
+set spine_width 78.0
+set slice_margin 4.05
+set slice_channel 12.0
+set row_gap 4.0
+set slice_quadrants {{north west R0} {north east MY} {south west MX} {south east R180}}
+
+# SRAM row along the north edge, centred on the spine: history pairs facing
+# across pin channels, the tap SRAM in the middle behind a channel of its own
+set history_master fakeram_256x128
+set history_channel 15.0
+set tap_master fakeram7_256x32
+set tap_channel 10.0
+
+# pins: SRS west and prediction east, both at the channel between the slice
+# rows; ring, clocks, resets and test south, at the foot of the spine
+set pin_layers_h {M4 M6}
+set pin_layers_v {M5}
+# edge, anchor, stretch in um from the anchor, ports
+set pin_groups {
+    {left channel -14 14 {srs_*}}
+    {right channel -20 20 {pred_*}}
+    {bottom spine -35 -1 {clk rst_n ring_clk ring_rst_n scan_*}}
+    {bottom spine 1 35 {ring_in_* ring_out_*}}
+}
+
+proc pin_anchors {} {
+    global slice_master slice_margin slice_channel
+    set die [[ord::get_db_block] getDieArea]
+    set slice_height [expr {[[[ord::get_db] findMaster $slice_master] getHeight] / 1000.0}]
+    dict create \
+        channel [expr {$slice_margin + $slice_height + $slice_channel / 2.0}] \
+        spine [expr {([$die xMin] + [$die xMax]) / 2000.0}]
+}
+
+# routing and grid
+set min_routing_layer M2
+set max_routing_layer M7
+set grid_pin_layer M9
+
+# scan: seven core chains and the ring's chain; chains 0 to 31 run in the
+# slices. The flops of the crossings' synchronizers stay plain.
+set scan_chains {clk {32 33 34 35 36 37 38} ring_clk {39}}
+set scan_band_height 10.0
+set scan_pin_edge bottom
+set scan_exclude {*.u_req_sync.* *.u_ack_sync.*}
+
+# placement
+set place_density 0.70

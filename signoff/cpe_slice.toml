@@ -1,0 +1,78 @@
+# Antenna-slice partition, hardened once and placed four times by the top
+include = "signoff/cpe_slice.limits.toml"
+design = "designs/cpe_slice.json"
+
+[files]
+synth = "build/flow/cpe_slice/synth.v"
+def = "build/flow/cpe_slice/final.def"
+gds = "build/flow/cpe_slice/final.gds"
+
+# Port budgets. Every slice port meets a register on each side with no logic
+# between, and the top's side also carries the route along the spine and the
+# skew between the two trees, so the top takes 60% of the period and the
+# slice keeps 40% for the wire between its pin and the port register.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "snap_*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "cmd_*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "coef_*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "part_*"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "expn_*"
+output_pct = [0, 60]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# The top's SRAMs, for the bench that tests the slice where it stands
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cpe_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cpe_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -1,0 +1,99 @@
+# Top level with its four slices as hardened blocks
+include = "signoff/cpe_top.limits.toml"
+design = "designs/cpe_top.json"
+
+[files]
+synth = "build/flow/cpe_top/synth.v"
+def = "build/flow/cpe_top/final.def"
+gds = "build/flow/cpe_top/final.gds"
+
+# Scan ports have 40% outside in both modes, and in shift so has every
+# other port, of the tester's period.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "srs_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "pred_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[macro]]
+name = "cpe_slice"
+lef = "build/flow/cpe_slice/cpe_slice.lef"
+gds = "build/flow/cpe_slice/final.gds"
+lib = { slow = "build/flow/cpe_slice/cpe_slice_slow.lib", typical = "build/flow/cpe_slice/cpe_slice_typical.lib", fast = "build/flow/cpe_slice/cpe_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cpe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cpe_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Shift holds the synchronized resets inactive through scan_en, so the reset
+# pins reach the synchronizers alone only in functional mode.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_en holds both synchronized resets inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.*"]
+to = ["u_crossing.u_req_sync.first_stage*"]
+reason = "ring request into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.*"]
+to = ["u_crossing.u_ack_sync.first_stage*"]
+reason = "core acknowledge and core_ready into the ring clock"
