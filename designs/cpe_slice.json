@@ -39,8 +39,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
-      "+test=long_stalls",
+      "+test=stalls +seed=1",
+      "+test=long_stalls +seed=2",
       "+test=malformed",
       "+test=taps",
       "+test=one_user",
@@ -49,7 +49,7 @@
       "+test=two_users",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets"
+      "+test=both_resets +seed=3"
     ],
     "files": [
       "rtl/cpe_sram_256x128.sv",

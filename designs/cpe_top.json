@@ -70,8 +70,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
-      "+test=long_stalls",
+      "+test=stalls +seed=1",
+      "+test=long_stalls +seed=2",
       "+test=malformed",
       "+test=taps",
       "+test=one_user",
@@ -80,7 +80,7 @@
       "+test=two_users",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets"
+      "+test=both_resets +seed=3"
     ],
     "files": [
       "tb/cpe_tb_ports.sv",

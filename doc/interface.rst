@@ -229,7 +229,11 @@ Registers
 
 Any other address, a write to a read-only register, and any access to a core
 register while ``core_ready`` is low answer with an error and have no effect.
-Taps are used as written, ``-32768`` included. Counters are 32 bits and wrap.
+Taps are used as written, ``-32768`` included. Counters are 32 bits and wrap. ``COMMITS`` and ``DROPS`` count an epoch when
+its MGS ends, which is up to about 200 cycles after the epoch's last
+accumulation when no other epoch waits for an MGS context. They are up to date
+once 1,000 cycles have passed after the last prediction with no snapshot
+offered.
 A change to ``CONFIG`` applies to epochs that open after the write has been
 answered. ``FLOOR`` is compared when a column is normalized.
 

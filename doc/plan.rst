@@ -312,7 +312,7 @@ lane operation that does not use the basis store.
 Coefficients reach the slice on ``coef_*``: ``C[0..3]`` (``coef_sel`` 0 to
 3), ``P[0..3]`` (4 to 7) and ``MGS[ctx][col]`` (``8 + 4*ctx + col``), 32 bits
 (Q in the high half) with a signed 8-bit exponent. A coefficient written in
-cycle ``t`` is seen by commands in cycle ``t+1`` and later.
+cycle ``t`` is seen by commands in cycle ``t`` and later.
 
 Slice pipeline
 ~~~~~~~~~~~~~~
@@ -504,3 +504,412 @@ The spacing rules keep their form. Updates may still be 2 cycles apart, a
 first ``ACC`` of column ``k`` needs 4 cycles after an ``ACC`` of ``k`` and 5
 after a ``SPILL`` or last ``ACC`` of ``k``, and both halves of a spill issued
 in cycle ``t`` are written between ``t+9`` and ``t'+8``.
+
+Frame schedule
+--------------
+
+The sequencer works in frames of 16 slots. At eight lanes a slot is one cycle
+and a frame 16 cycles, the time one snapshot takes to arrive. Frame cycles
+are counted at the top's boundary registers: in frame cycle ``f`` a command
+and a coefficient leave the top together, and the slices hold them in their
+input registers in ``f+1``, their cycle 0. A coefficient and the command that
+uses it may therefore leave in the same frame cycle (*Slice pipeline*).
+
+Every cycle has a fixed role for the lanes, for the working-store port and
+for the coefficient port. Each snapshot spends one frame in projection, the
+next in accumulation and a later one in expansion, so in a full pipeline the
+three lane slots of a frame belong to three different snapshots.
+
+.. list-table:: Frame at eight lanes
+   :header-rows: 1
+
+   * - Cycle
+     - Lane operation
+     - Port operation
+     - Coefficient
+   * - 0
+     - ``PROJ`` col 0, with ``hshift``
+     - ``SNAP_WR`` half 0
+     - ``C[1]`` of the previous frame's projection
+   * - 1
+     - ``ACC`` or ``SPILL`` col 0
+     - ``SPILL_WR`` half 0 of col 2 (previous frame's spill)
+     - ``P[0]``
+   * - 2
+     - ``EXP`` col 0
+     - ``SPILL_WR`` half 1 of col 2 (previous frame's spill)
+     -
+   * - 3
+     - MGS operation, commit
+     - ``WLOAD``
+     - ``MGS`` coefficient of this cycle's ``NORM_S`` or ``PROJ_U``
+   * - 4
+     - ``PROJ`` col 1
+     - ``SNAP_WR`` half 1
+     - ``C[2]`` of the previous frame's projection
+   * - 5
+     - ``ACC`` or ``SPILL`` col 1
+     - ``SPILL_WR`` half 0 of col 3 (previous frame's spill)
+     - ``P[1]``
+   * - 6
+     - ``EXP`` col 1
+     - ``SPILL_WR`` half 1 of col 3 (previous frame's spill)
+     -
+   * - 7
+     - MGS operation, commit
+     - ``WLOAD``
+     - ``MGS``
+   * - 8
+     - ``PROJ`` col 2
+     - ``H_RD`` half 0
+     - ``C[3]`` of the previous frame's projection
+   * - 9
+     - ``ACC`` or ``SPILL`` col 2
+     - ``SPILL_WR`` half 0 of col 0
+     - ``P[2]``
+   * - 10
+     - ``EXP`` col 2
+     - ``SPILL_WR`` half 1 of col 0
+     -
+   * - 11
+     - MGS operation, commit
+     - ``WLOAD``
+     - ``MGS``
+   * - 12
+     - ``PROJ`` col 3
+     - ``H_RD`` half 1
+     - ``C[0]``
+   * - 13
+     - ``ACC`` or ``SPILL`` col 3
+     - ``SPILL_WR`` half 0 of col 1
+     - ``P[3]``
+   * - 14
+     - ``EXP`` col 3
+     - ``SPILL_WR`` half 1 of col 1
+     -
+   * - 15
+     - MGS operation, commit
+     - ``WLOAD``
+     - ``MGS``
+
+The roles follow from the latencies. ``C[k]`` of a projection in cycle ``4k``
+comes back twelve cycles later (see *MGS step latencies*, the projection
+path is the same) and is used by the ``ACC`` of column ``k`` one frame after
+the projection. It overwrites ``C[k]`` ten cycles after the previous
+snapshot's ``ACC`` of that column read it. An ``ACC`` with ``last`` or a
+``SPILL`` in cycle ``4k+1`` fills the spill register eight cycles later, and
+its two halves are written out in cycles ``4k+9`` and ``4k+10``, before the
+next column's spill arrives in ``4k+13``. Columns 2 and 3 of a spill are
+therefore written early in the following frame. ``P[k]`` is written one
+cycle before its ``EXP``, well after the previous frame's ``EXP`` of column
+``k`` read it. The ``H_RD`` pair has filled ``H_next`` three cycles after
+cycle 12 (``LAT_HRD``), in time for the ``hshift`` in cycle 0 of the next
+frame. ``WLOAD`` shares the MGS cycles, where no other port operation can
+occur.
+
+A frame's plan is fixed in cycle 14 of the frame before, from registered
+state: whether ``hshift`` is sent, which snapshot is projected, accumulated
+(with ``first``, ``last`` and ``mu``) or spilled, which is expanded, and which
+snapshot is written into or read out of the ring. MGS operations, commits and
+``WLOAD`` are chosen cycle by cycle (see *Sequencer*).
+
+Working store
+~~~~~~~~~~~~~
+
+The working store holds the snapshot ring and the spill queue. A snapshot
+with sequence number ``n`` (see *Sequencer*) uses ring slot ``n mod 16``.
+
+.. list-table:: Working-store map
+   :header-rows: 1
+
+   * - Addresses
+     - Contents
+   * - 0 to 31
+     - snapshot ring, slot ``i`` at ``2i`` (antennas 0 to 7 of each slice) and ``2i+1`` (8 to 15)
+   * - 32 to 95
+     - spill queue, entry ``e`` column ``k`` half ``h`` at ``32 + 8e + 2k + h``; its exponent in table entry ``16 + 4e + k``
+   * - 96 to 127
+     - unused
+
+.. list-table:: Port use per frame at eight lanes
+   :header-rows: 1
+
+   * - Operation
+     - Cycles available
+     - Use
+   * - ``SNAP_WR``
+     - 2
+     - 2 per snapshot, one snapshot a frame
+   * - ``H_RD``
+     - 2
+     - 2 per snapshot, finished before the frame's last cycle
+   * - ``SPILL_WR``
+     - 8
+     - 8 per closed epoch, 1 a frame on average for 8-snapshot epochs
+   * - ``WLOAD``
+     - 4
+     - 8 per MGS user, 1 a frame on average
+
+All 16 cycles can be busy in a frame, and on average 6 are.
+
+Epoch-end spill
+~~~~~~~~~~~~~~~
+
+An epoch ends in the lane accumulators in one of two ways. Normally the
+snapshot that closes it is known when the epoch's last snapshot is
+accumulated, and the ``ACC`` commands of cycles 1, 5, 9 and 13 carry
+``last``. ``SPILL_WR`` then writes columns 0 to 3 to the queue entry in cycles
+9 and 10, 13 and 14, and 1 and 2, 5 and 6 of the next frame.
+When the closing snapshot arrives only after that ``ACC`` (a gap in the
+traffic), or the spill queue is full, the columns stay in the accumulators
+and a later frame sends ``SPILL`` in the four ``ACC`` slots, with the same
+write pattern. That frame's ``ACC`` slots are always free, because the
+snapshot that would use them is the closing one, and it is projected in that
+frame at the earliest. Either way every accumulator column is in the spill
+register before the next epoch's first ``ACC`` overwrites it.
+
+Four lanes
+~~~~~~~~~~
+
+At four lanes a slot takes two cycles, the frame 32, and a lane operation
+leaves the top in the first cycle of its slot. The MGS slots cannot simply
+be every fourth slot: being eight cycles apart, a ``PROJ_U`` would wait until
+sixteen cycles after its ``PROJ_R`` and the step would take 24 cycles. The
+four-lane frame therefore places its MGS slots at cycles 0, 8, 12 and 20,
+where a ``PROJ_R`` may start in 0, 8 and 20 (its ``PROJ_U`` twelve cycles
+later lands in 12, 20 and 0) and a ``NORM_R`` in 0, 12 and 20 (its ``NORM_S``
+twenty cycles later in 20, 0 and 8).
+
+.. list-table:: Frame at four lanes (lane operations; each holds its slot for two cycles)
+   :header-rows: 1
+
+   * - Cycles
+     - Lane operation
+     - Coefficient
+   * - 0, 8, 12, 20
+     - MGS operation, commit
+     - ``MGS`` in the same cycle or the next (``COEF_LEAD``)
+   * - 2, 10, 18, 26
+     - ``PROJ`` col 0 to 3 (``hshift`` with col 0)
+     - ``C[k]`` returns in 15, 23, 31 and 7
+   * - 4, 14, 22, 28
+     - ``ACC`` or ``SPILL`` col 0 to 3
+     -
+   * - 6, 16, 24, 30
+     - ``EXP`` col 0 to 3
+     - ``P[k]`` in the same cycle
+
+The port has 32 cycles a frame for the same six operations on average. A
+spill in cycle ``t`` must be written between ``t+9`` and eight cycles after the
+next spill, so ``SPILL_WR`` takes cycles 13 and 15 (column 0), 23 and 25
+(column 1), 31 and 1 (column 2) and 5 and 7 (column 3), the last three early
+in the next frame. ``SNAP_WR`` takes cycles 3 and 9, ``H_RD`` 17 and 19, and
+``WLOAD`` the MGS cycles. The sequencer RTL is built for eight lanes only,
+like the slice.
+
+MGS step latencies
+------------------
+
+One MGS step crosses the hierarchy twice: partials go from the slices to the
+top's reduction, and a coefficient comes back to every slice. The table
+counts each register from the reduction command in the slices' command
+registers (cycle 0) to the cycle in which the updated column can be read by
+the next lane operation, at eight lanes.
+
+.. list-table:: MGS steps at eight lanes
+   :header-rows: 1
+
+   * - Stage
+     - Projection (``PROJ_R``)
+     - Normalization (``NORM_R``)
+   * - command in the slice's command register
+     - 0
+     - 0
+   * - slice pipeline to the ``part_*`` output register (``LAT_PART``)
+     - 7
+     - 7
+   * - top capture register
+     - 8
+     - 8
+   * - reduction stage 1: largest exponent, partials aligned to it
+     - 9
+     - 9
+   * - reduction stage 2: four-way sum (and ``f`` of a projection coefficient)
+     - 10
+     - 10 (``N``)
+   * - rounding to ``rm``, ``ER`` into the top's coefficient register
+     - 11
+     -
+   * - reciprocal square root: ``j``, ``xq``, table, products, pair sums, ``w``, ``r0 * w`` pieces, Newton step
+     -
+     - 11 to 18
+   * - clamp of ``r1`` into the top's coefficient register
+     -
+     - 19
+   * - slice coefficient register, ``PROJ_U`` or ``NORM_S`` in the command register
+     - 12
+     - 20
+   * - updated column readable (``LAT_UPDATE`` = 7)
+     - 19
+     - 27
+   * - limit
+     - 20
+     - 28
+
+The floor test of a normalization takes three stages after ``N`` and is known
+in cycle 13, six cycles before ``NORM_S`` would leave the top. The MGS slots
+are four cycles apart, and the two returns, 12 and 20 cycles, are multiples
+of four. A ``PROJ_U`` therefore leaves exactly three MGS slots after its
+``PROJ_R`` and a ``NORM_S`` five slots after its ``NORM_R``, so no step waits
+for a slot. The next operation on the column can go two MGS slots after the
+update (eight cycles, against seven needed), and a commit of it too (eight,
+against eight). The sequencer checks both limits on every step with
+assertions. At four lanes the slices add a cycle to each pass through the
+lanes (``LAT_PART`` = 8, ``LAT_UPDATE`` = 8), and the coefficient may arrive a
+cycle after its command (``COEF_LEAD`` = 1), so with the four-lane MGS slots
+of *Frame schedule* the steps take 20 and 28 cycles.
+
+Compared with the architecture's budget of 18 and 25 cycles, the slices
+spend one cycle more on their operand register, the reduction two stages on
+alignment and sum and one on rounding, and the reciprocal square root eight
+stages, because its two products are each split over two stages to fit the
+clock.
+
+Sequencer
+---------
+
+Snapshots
+~~~~~~~~~
+
+Every well-formed snapshot gets a sequence number (modulo 32) when the ingest
+reports it complete, and a descriptor of it is kept under that number: user,
+group, ``srs_epoch_end``, its ingest buffer, and whether it opens an epoch.
+``MU_BASE`` and ``FLOOR`` are sampled into the descriptor at the same moment,
+so that a ``CONFIG`` write applies to epochs that open after it. Snapshots
+then move in order through the ring, ``H_next``, projection, accumulation and
+expansion. At most 2 are in the ingest buffers, 16 in the ring, 2 in
+``H_next`` and ``H_proj`` waiting for projection and 6 between projection
+and the end of expansion, which is why 32 numbers suffice.
+
+.. list-table:: Sequencer sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - snapshot descriptors
+     - 32
+   * - snapshot ring
+     - 16 slots
+   * - snapshots between projection and the end of expansion, and stored ``p``
+     - 6
+   * - spill queue
+     - 8 epochs
+   * - MGS contexts
+     - 2
+   * - reserved MGS slots
+     - 6
+
+The oldest complete snapshot is copied into the ring in cycles 0 and 4 once
+its last beat has had four cycles to reach the slice buffers and the ring
+has a free slot, and its ingest buffer is released with the second write.
+The next snapshot is read into ``H_next`` in cycles 8 and 12 when ``H_next``
+is free after the frame's ``hshift``. ``hshift`` is sent when ``H_proj``
+holds a snapshot projected in the frame before (which then accumulates) or
+holds nothing while ``H_next`` is full.
+
+Epochs
+~~~~~~
+
+A snapshot opens an epoch when no epoch is open, when its user differs from
+the open epoch's, or when its group already occurred in it. A snapshot with
+``srs_epoch_end`` closes its epoch. The accumulation of a snapshot carries
+``first`` if it opens an epoch, with ``mu = min(MU_BASE + mu_boost[u], 22)``,
+``MU_BASE`` as sampled for the epoch and ``mu_boost[u]`` as it stands then.
+It carries ``last`` if the epoch is known to be closed by then (its own
+``srs_epoch_end``, or a later snapshot that opens an epoch has arrived) and
+the spill queue has room. Otherwise the epoch stays in the accumulators and
+is spilled by ``SPILL`` in a later frame, as described under *Epoch-end
+spill*. An epoch still open when traffic stops is never spilled.
+
+Scoreboard and projection
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A snapshot is projected in a frame when fewer than 6 snapshots lie between
+projection and the end of expansion, and, if it opens an epoch, when two
+conditions hold. No earlier epoch of its user may be unfinished: the
+sequencer compares the user with the epoch in the accumulators, the
+snapshot accumulated in the same frame, the spill queue and both MGS
+contexts. And the accumulators must be empty by its accumulation, that is,
+the epoch in them is spilled in this frame (by a last ``ACC`` or by
+``SPILL``) or before. A snapshot that continues an epoch is never held back by
+the scoreboard. The next epoch of a user is therefore projected only after
+the MGS of the previous one has committed or dropped, and ``mu_boost`` is
+up to date when its first accumulation reads it.
+
+Expansion
+~~~~~~~~~
+
+The oldest projected snapshot is expanded in a frame when its ``p`` has
+arrived from the AR unit and the prediction output reports ``space``.
+``meta_valid`` leaves in cycle 0 of that frame, ``P[0..3]`` in cycles 1, 5,
+9 and 13, and the slices' expansion beats reach the prediction output in
+cycles 24 to 27. Since a prediction is reserved in the frame decision and
+its buffer is free again about eight cycles after its last beat arrives, a
+reservation lives some 37 cycles. One expansion a frame therefore needs
+room for three predictions in the prediction output; with two, expansions
+run two frames in three.
+
+MGS contexts
+~~~~~~~~~~~~
+
+A closed epoch takes the next spill queue entry, in order. An idle context
+takes the oldest entry once column 0 has been written, and loads the entry's
+eight halves with ``WLOAD``, each column as soon as its spill is written; only
+one context loads at a time, and the entry is freed after its last load. The
+context then issues the thirteen reduction operations of the algorithm in
+this order: ``NORM_R`` of column 0, the "before" ``NORM_R`` of columns 1 to
+3, ``PROJ_R`` of columns 1 to 3, ``NORM_R`` of column 1, ``PROJ_R`` of columns
+2 and 3, ``NORM_R`` of column 2, ``PROJ_R`` of column 3 and ``NORM_R`` of
+column 3. An operation waits until the columns it reads (the column, and for
+``PROJ_R`` the pivot) are loaded and their last update can be read.
+
+Every MGS slot carries one operation. A reserved update (``NORM_S`` or
+``PROJ_U``) takes the slot first. Otherwise a context may issue its next
+reduction operation if the slot where its update will fall (three slots on
+for ``PROJ_R``, five for ``NORM_R`` after the "before" norms) is still free,
+and that slot is then reserved. The older context is served first, and the
+younger takes the slots that are left, so the two users' rounds interleave.
+
+The norm-floor test of each normalization returns before its ``NORM_S``. On a
+drop the context gives back its reserved ``NORM_S`` slot and becomes idle (if
+it was still loading, its entry is freed), ``DROPS`` counts one and
+``mu_boost[u]`` rises by 2, to at most 8. Once the test of column 3 has
+passed, the context commits its columns, one per MGS slot, column 3 last and
+at least eight cycles after its ``NORM_S``, as soon as no snapshot of the user
+lies between projection and the end of its expansion frame. After the fourth
+commit ``COMMITS`` counts one, ``mu_boost[u]`` falls by 1 (not below 0), and
+the user's next epoch may be projected. A user's MGS takes about 200 cycles
+from its last accumulation to its last commit, of which 172 are the chain of
+four normalization and three projection steps.
+
+Rate
+~~~~
+
+One snapshot a frame is absorbed when the traffic keeps a user's epochs
+about 13 frames apart or more, for instance three or more users in rotation
+with epochs of eight snapshots, and when the prediction output takes one
+prediction a frame. Two users with eight-snapshot epochs take about 21
+cycles a snapshot even then, because each user's next epoch waits for its
+MGS. Shorter
+epochs and a single user are slower still, and back-pressure absorbs the
+difference: the projection waits, ``H_next`` and the ring fill, the ingest
+buffers are not released, and ``srs_ready`` falls.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset the sequencer sends 256 ``INIT`` commands, one a cycle,
+for users 0 to 63 and columns 0 to 3 (``INIT_ONE`` to slice 0, ``INIT_ZERO`` to
+the others), while the AR unit clears its history and loads the default
+taps. ``core_ready`` and the ingest's enable rise when both have finished, and
+every ``mu_boost`` is 0.

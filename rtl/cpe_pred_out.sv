@@ -31,26 +31,26 @@ module cpe_pred_out (
   } beat_t;
 
   // Region allocation
-  logic       meta_region;
+  logic [1:0] meta_region;
   logic [1:0] allocated;
   logic [1:0] allocated_next;
-  logic [1:0][5:0] region_user;
-  logic [1:0][2:0] region_group;
+  logic [2:0][5:0] region_user;
+  logic [2:0][2:0] region_group;
   logic       region_freed;
 
   assign allocated_next = allocated + 2'(meta_valid) - 2'(region_freed);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      meta_region <= 1'b0;
+      meta_region <= 2'd0;
       allocated <= '0;
       space <= 1'b0;
     end else begin
       if (meta_valid) begin
-        meta_region <= ~meta_region;
+        meta_region <= (meta_region == 2'd2) ? 2'd0 : meta_region + 2'd1;
       end
       allocated <= allocated_next;
-      space <= (allocated_next < 2'd2);
+      space <= (allocated_next < 2'd3);
     end
   end
 
@@ -65,22 +65,22 @@ module cpe_pred_out (
   // Slice s beat i of a prediction lands in store[region][i][s]; output beat j is then
   // slice j/2's beats 2(j%2) and 2(j%2)+1.
   logic [1:0] in_beat;
-  logic       write_region;
-  logic [1:0] filled;
-  logic       read_region;
+  logic [1:0] write_region;
+  logic [2:0] filled;
+  logic [1:0] read_region;
   logic [2:0] read_beat;
   logic       read_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_beat <= '0;
-      write_region <= 1'b0;
+      write_region <= 2'd0;
       filled <= '0;
     end else begin
       if (expn_valid) begin
         in_beat <= in_beat + 2'd1;
         if (in_beat == 2'd3) begin
-          write_region <= ~write_region;
+          write_region <= (write_region == 2'd2) ? 2'd0 : write_region + 2'd1;
           filled[write_region] <= 1'b1;
         end
       end
@@ -90,15 +90,15 @@ module cpe_pred_out (
     end
   end
 
-  logic [1:0][3:0][3:0][127:0] store;
+  logic [2:0][3:0][3:0][127:0] store;
 
-  for (genvar r = 0; r < 2; r++) begin : g_region
+  for (genvar r = 0; r < 3; r++) begin : g_region
     for (genvar i = 0; i < 4; i++) begin : g_beat
       logic write_clk;
 
       cpe_clock_gate u_write_gate (
         .clk     (clk),
-        .en      ((expn_valid & (write_region == 1'(r)) & (in_beat == 2'(i))) | rst),
+        .en      ((expn_valid & (write_region == 2'(r)) & (in_beat == 2'(i))) | rst),
         .test_en (scan_en),
         .gclk    (write_clk)
       );
@@ -138,14 +138,14 @@ module cpe_pred_out (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_region <= 1'b0;
+      read_region <= 2'd0;
       read_beat <= '0;
       bus_valid <= 1'b0;
     end else begin
       if (read_take) begin
         read_beat <= read_beat + 3'd1;
         if (read_beat == 3'd7) begin
-          read_region <= ~read_region;
+          read_region <= (read_region == 2'd2) ? 2'd0 : read_region + 2'd1;
         end
       end
       bus_valid <= read_take | (bus_valid & ~bus_moves);
@@ -218,7 +218,7 @@ module cpe_pred_out (
     if (!rst) begin
       assert (!(expn_valid && in_beat == 2'd0 && filled[write_region]))
         else $error("expansion beats for a region that is still full");
-      assert (!(meta_valid && allocated == 2'd2))
+      assert (!(meta_valid && allocated == 2'd3))
         else $error("prediction started without space");
     end
   end
