@@ -44,7 +44,9 @@ basis, history, taps and boosts are reinitialized by the sweep, and the
 counters clear. ``srs_ready`` and ``pred_valid`` are low from the assertion
 until the sweep ends (``pred_valid`` stays low until a new snapshot has been
 expanded). ``core_ready`` falls with the reset and rises when the sweep ends,
-which is 256 ``clk`` cycles after release. The ring keeps running: packets for
+which is at least 256 and at most 288 ``clk`` cycles after the rising edge
+of ``rst_n`` (the synchronizer, the command registers and the 256-command
+sweep). ``srs_ready`` rises with it. The ring keeps running: packets for
 other nodes pass, and every access to a core register answers with an error.
 An access that was being answered when the reset arrived answers with an
 error, never with cleared data and an OK.
@@ -87,6 +89,13 @@ SRS input (west, ``clk``)
 A snapshot is 16 beats. ``srs_ready`` leaves a register, so it may fall one
 cycle after the block can take no more, and the skid buffer absorbs the beat.
 ``srs_ready`` is low while the core is in reset or initializing.
+
+**Rate.** At eight lanes the block takes one snapshot every 16 cycles, and at
+four lanes one every 32, when each user's epochs are at least 13 frames apart
+(for example three or more users in rotation with epochs of six to eight
+snapshots) and ``pred_ready`` keeps up. A user's next epoch waits for the
+MGS of its previous one, which takes about 200 cycles, so shorter epochs or
+fewer users lower the rate, and ``srs_ready`` absorbs the difference.
 
 **Malformed snapshots.** A snapshot is malformed when ``srs_last`` is high on a
 beat other than 15, or low on beat 15, or when the user or group of a beat
@@ -235,7 +244,8 @@ accumulation when no other epoch waits for an MGS context. They are up to date
 once 1,000 cycles have passed after the last prediction with no snapshot
 offered.
 A change to ``CONFIG`` applies to epochs that open after the write has been
-answered. ``FLOOR`` is compared when a column is normalized.
+answered: an epoch's accumulation and its MGS use the ``MU_BASE`` and
+``FLOOR`` sampled when its first snapshot completed.
 
 **Tap loading.** The four taps of a user are written back to back into the
 tap store, never between the reads of one snapshot's AR filter. A snapshot

@@ -240,6 +240,105 @@ every pointer, loads the default taps for every user and clears every
 ``mu_boost``. ``srs_ready`` stays low and ``core_ready`` stays low until this
 initialization sweep ends; it takes 256 cycles of ``clk``.
 
+Floorplan
+---------
+
+Both outlines follow from synthesis until the RTL is frozen: the flow sizes
+each core from the synthesized standard-cell area and prints the figures,
+which are then written into the settings as fixed outlines.
+
+**Slice.** The core is the synthesized cell area over 62% plus the macros
+with their 2 um halos, at 1.5:1, and never narrower than the basis row. The
+eight basis SRAMs stand in one row along the outer edge (north in the R0
+view), SRAM ``l`` above lane ``l``, neighbouring macros facing each other
+across four 15 um pin channels. The four working-store SRAMs stand in two
+facing stacks near the inner edge (east in R0), where the snapshots enter.
+Every slice pin is on the inner edge, on M4, grouped from south to north in
+the order of the spine's logic: ``part_*``, ``cmd_*``, ``coef_*``,
+``snap_*``, ``expn_*``, then clock, reset and scan. The slice routes on M2 to
+M6, with its supply pins on M6.
+
+At eight lanes the first synthesis gave 23,777 um2 of cells, so
+
+- core = 23,777 / 0.62 + 9,747 (macros and halos) = 48,100 um2,
+- 268.6 x 179.1 um of core, a die of 270.81 x 181.44 um (1.49:1),
+- 61.9% starting utilization as placed.
+
+**Top.** The slices stand 2x2 (NW ``R0``, NE ``MY``, SW ``MX``, SE ``R180``),
+each inner edge toward a central spine 78 um wide, with a plain 12 um channel
+between the slice rows. The spine holds the reduction, the reciprocal square
+root, the sequencer, the slice port registers and the pairing of expansion
+beats. The history SRAMs and the tap SRAM stand in one row along the north
+edge, centred on the spine. SRS pins are on the west edge and prediction pins
+on the east edge, both where the channel meets the edge; ring, clock, reset
+and test pins are on the south edge at the foot of the spine. Macros are
+never turned by 90 degrees. The top routes on M1 to M7 and builds its grid on
+M8 and M9, with M7 straps down to the slices' M6 supply pins. With the eight
+-lane slice the outline is 627.75 x 471.15 um (1.33:1): two slices and the
+spine across, and two slices, the channel and the 84 um SRAM row up.
+
+Clocks, ports and budgets
+-------------------------
+
+``clk`` runs at 0.740 ns (0.709 ns after the ECO) and ``ring_clk`` at 5.0 ns,
+asynchronous. Setup uncertainty is 3% of the period (22.2 ps) and hold
+uncertainty 8 ps. Every path is timed with 5% derates, early and late, and
+the SRAMs' typical-only views carry 10%.
+
+.. list-table:: Port budgets (share of the period outside the block)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside at 0.740 ns
+   * - SRS input and ``srs_ready``
+     - ``clk``
+     - 40%
+     - 444 ps
+   * - prediction output and ``pred_ready``
+     - ``clk``
+     - 65%
+     - 259 ps
+   * - ring
+     - ``ring_clk``
+     - 40%
+     - 3,000 ps
+   * - slice ports
+     - ``clk``
+     - 60%
+     - 296 ps
+
+Every SRS and prediction port meets a register with no logic between. Inside
+the 259 ps of the prediction ports (248 ps after the ECO, about 197 ps after
+uncertainty and port-register skew) ``pred_ready`` drives only the enable of
+the prediction pin registers, which therefore stand within about 60 um of
+the east pins. Every slice port is flop to flop, a register on each side and
+no logic between, so the slice gives 60% of the period to the wire and the
+top's register and keeps 40% for itself.
+
+The asynchronous resets only clear their own synchronizers, and the ring to
+core requests and acknowledges cross through two-flop synchronizers with
+their data held, so each of these paths is bounded by one core period
+without clock latency and has no hold check. The ring crossing is a
+four-phase request and acknowledge: the ring side raises ``req`` with the
+access held, the core answers by raising ``ack`` with its data held, the ring
+side lowers ``req`` once it has captured the answer, and the core lowers
+``ack``. Each side sees the other's reset through the crossing: the ring side
+answers with an error while the synchronized ``core_ready`` is low, and after
+a ring reset it raises a new ``req`` only when it sees ``ack`` low.
+
+Power and IR drop
+-----------------
+
+Static IR drop is held to 3% of the 0.63 V supply per rail, 18.9 mV, shared
+2.0% to the top and 1.0% to each slice, because the drops of the levels add.
+IR analysis takes the specification's SRAM power in place of the macros'
+placeholder views: 2.0 mW per 256x64 and 1.2 mW per 128x64, so 20.8 mW of
+SRAM in each slice, and 3.5 mW per 256x128 and 1.0 mW per 256x32, so 29.0 mW
+at the top. The top's grid is fed from a bump array modelled as sources on
+M9.
+
 Slice command interface
 -----------------------
 
