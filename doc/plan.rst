@@ -770,41 +770,162 @@ register before the next epoch's first ``ACC`` overwrites it.
 Four lanes
 ~~~~~~~~~~
 
-At four lanes a slot takes two cycles, the frame 32, and a lane operation
-leaves the top in the first cycle of its slot. The MGS slots cannot simply
-be every fourth slot: being eight cycles apart, a ``PROJ_U`` would wait until
-sixteen cycles after its ``PROJ_R`` and the step would take 24 cycles. The
-four-lane frame therefore places its MGS slots at cycles 0, 8, 12 and 20,
-where a ``PROJ_R`` may start in 0, 8 and 20 (its ``PROJ_U`` twelve cycles
-later lands in 12, 20 and 0) and a ``NORM_R`` in 0, 12 and 20 (its ``NORM_S``
-twenty cycles later in 20, 0 and 8).
+At four lanes a slot takes two cycles and the frame 32. Every lane operation
+leaves the top in an even cycle, so the odd cycles carry none, as the slice
+requires, and they take most of the port operations and returning
+coefficients instead. The MGS slots cannot simply be every fourth slot. Being
+eight cycles apart, they would make a ``PROJ_U`` wait until sixteen cycles
+after its ``PROJ_R``, and the step would take 24 cycles. The four-lane frame
+therefore places its MGS slots at cycles 0, 8, 12 and 20. A ``PROJ_R`` may
+start in 0, 8 and 20, because its ``PROJ_U`` twelve cycles later lands in
+12, 20 and 0, and a ``NORM_R`` that is followed by a ``NORM_S`` may start in
+0, 12 and 20, because twenty cycles later is 20, 0 and 8. A "before"
+``NORM_R`` has no update and may take any MGS slot.
 
-.. list-table:: Frame at four lanes (lane operations; each holds its slot for two cycles)
+.. list-table:: Frame at four lanes
    :header-rows: 1
 
-   * - Cycles
+   * - Cycle
      - Lane operation
+     - Port operation
      - Coefficient
-   * - 0, 8, 12, 20
+   * - 0
      - MGS operation, commit
-     - ``MGS`` in the same cycle or the next (``COEF_LEAD``)
-   * - 2, 10, 18, 26
-     - ``PROJ`` col 0 to 3 (``hshift`` with col 0)
-     - ``C[k]`` returns in 15, 23, 31 and 7
-   * - 4, 14, 22, 28
-     - ``ACC`` or ``SPILL`` col 0 to 3
+     - ``WLOAD``
      -
-   * - 6, 16, 24, 30
-     - ``EXP`` col 0 to 3
-     - ``P[k]`` in the same cycle
+   * - 1
+     -
+     - ``SPILL_WR`` half 1 of col 2 (previous frame's spill)
+     - ``MGS`` of the update in cycle 0
+   * - 2
+     - ``PROJ`` col 0, with ``hshift``
+     -
+     -
+   * - 3
+     -
+     - ``SNAP_WR`` half 0
+     -
+   * - 4
+     - ``ACC`` or ``SPILL`` col 0
+     -
+     -
+   * - 5
+     -
+     - ``SPILL_WR`` half 0 of col 3 (previous frame's spill)
+     -
+   * - 6
+     - ``EXP`` col 0
+     -
+     - ``P[0]``
+   * - 7
+     -
+     - ``SPILL_WR`` half 1 of col 3 (previous frame's spill)
+     - ``C[3]`` of the previous frame's projection
+   * - 8
+     - MGS operation, commit
+     - ``WLOAD``
+     -
+   * - 9
+     -
+     - ``SNAP_WR`` half 1
+     - ``MGS`` of the update in cycle 8
+   * - 10
+     - ``PROJ`` col 1
+     -
+     -
+   * - 12
+     - MGS operation, commit
+     - ``WLOAD``
+     -
+   * - 13
+     -
+     - ``SPILL_WR`` half 0 of col 0
+     - ``MGS`` of the update in cycle 12
+   * - 14
+     - ``ACC`` or ``SPILL`` col 1
+     -
+     -
+   * - 15
+     -
+     - ``SPILL_WR`` half 1 of col 0
+     - ``C[0]``
+   * - 16
+     - ``EXP`` col 1
+     -
+     - ``P[1]``
+   * - 17
+     -
+     - ``H_RD`` half 0
+     -
+   * - 18
+     - ``PROJ`` col 2
+     -
+     -
+   * - 19
+     -
+     - ``H_RD`` half 1
+     -
+   * - 20
+     - MGS operation, commit
+     - ``WLOAD``
+     -
+   * - 21
+     -
+     -
+     - ``MGS`` of the update in cycle 20
+   * - 22
+     - ``ACC`` or ``SPILL`` col 2
+     -
+     -
+   * - 23
+     -
+     - ``SPILL_WR`` half 0 of col 1
+     - ``C[1]``
+   * - 24
+     - ``EXP`` col 2
+     -
+     - ``P[2]``
+   * - 25
+     -
+     - ``SPILL_WR`` half 1 of col 1
+     -
+   * - 26
+     - ``PROJ`` col 3
+     -
+     -
+   * - 28
+     - ``ACC`` or ``SPILL`` col 3
+     -
+     -
+   * - 30
+     - ``EXP`` col 3
+     -
+     - ``P[3]``
+   * - 31
+     -
+     - ``SPILL_WR`` half 0 of col 2
+     - ``C[2]``
 
-The port has 32 cycles a frame for the same six operations on average. A
-spill in cycle ``t`` must be written between ``t+9`` and eight cycles after the
-next spill, so ``SPILL_WR`` takes cycles 13 and 15 (column 0), 23 and 25
-(column 1), 31 and 1 (column 2) and 5 and 7 (column 3), the last three early
-in the next frame. ``SNAP_WR`` takes cycles 3 and 9, ``H_RD`` 17 and 19, and
-``WLOAD`` the MGS cycles. The sequencer RTL is built for eight lanes only,
-like the slice.
+Cycles 11, 27 and 29 carry nothing. An update's ``MGS`` coefficient comes one
+cycle after its command (``COEF_LEAD``), and ``C[k]`` thirteen cycles after
+its ``PROJ``. Each ``C[k]`` therefore arrives after this frame's ``ACC`` of
+column ``k`` has read the old value and before the next frame's reads the new
+one. ``P[k]`` goes with its ``EXP``, because ``C[0]`` and ``C[1]`` already hold
+the cycles before the ``EXP`` of columns 1 and 2.
+A spill issued in cycle ``t`` must be written between ``t+9`` and eight
+cycles after the next spill, so each column's halves are written nine and
+eleven cycles after its ``ACC`` slot, the last three columns' partly in the
+next frame. The ``H_RD`` pair has filled ``H_next`` by cycle 22, well before
+the ``hshift`` in cycle 2 of the next frame. The port is busy in at most 16
+of the 32 cycles, and on average in about 6, as at eight lanes. The frame's
+plan is fixed in cycle 30 of the frame before. The norm-floor result of a
+``NORM_R`` reaches the sequencer 16 cycles after it (in cycle 16, 28 or 4),
+never in an MGS slot.
+
+The sequencer checks the frame map with assertions: at most one port
+operation a cycle, MGS operations, commits and ``WLOAD`` only in MGS slots,
+every reserved update in an MGS slot, MGS slots at least ``LAT_WLOAD``
+cycles apart, and both step limits.
 
 MGS step latencies
 ------------------
@@ -813,60 +934,96 @@ One MGS step crosses the hierarchy twice: partials go from the slices to the
 top's reduction, and a coefficient comes back to every slice. The table
 counts each register from the reduction command in the slices' command
 registers (cycle 0) to the cycle in which the updated column can be read by
-the next lane operation, at eight lanes.
+the next lane operation. At four lanes the slices add a cycle to each pass
+through the lanes (``LAT_PART`` = 8, ``LAT_UPDATE`` = 8), and the update
+leaves one cycle ahead of its coefficient (``COEF_LEAD`` = 1).
 
-.. list-table:: MGS steps at eight lanes
+.. list-table:: MGS steps at eight and four lanes
    :header-rows: 1
 
    * - Stage
-     - Projection (``PROJ_R``)
-     - Normalization (``NORM_R``)
+     - Projection, 8 lanes
+     - Projection, 4 lanes
+     - Normalization, 8 lanes
+     - Normalization, 4 lanes
    * - command in the slice's command register
+     - 0
+     - 0
      - 0
      - 0
    * - slice pipeline to the ``part_*`` output register (``LAT_PART``)
      - 7
+     - 8
      - 7
+     - 8
    * - top capture register
      - 8
+     - 9
      - 8
+     - 9
    * - reduction stage 1: largest exponent, partials aligned to it
      - 9
+     - 10
      - 9
+     - 10
    * - reduction stage 2: four-way sum (and ``f`` of a projection coefficient)
      - 10
+     - 11
      - 10 (``N``)
+     - 11 (``N``)
    * - rounding to ``rm``, ``ER`` into the top's coefficient register
      - 11
+     - 12
+     -
      -
    * - reciprocal square root: ``j``, ``xq``, table, products, pair sums, ``w``, ``r0 * w`` pieces, Newton step
      -
+     -
      - 11 to 18
+     - 12 to 19
    * - clamp of ``r1`` into the top's coefficient register
      -
+     -
      - 19
-   * - slice coefficient register, ``PROJ_U`` or ``NORM_S`` in the command register
+     - 20
+   * - ``PROJ_U`` or ``NORM_S`` in the command register
+     - 12
      - 12
      - 20
-   * - updated column readable (``LAT_UPDATE`` = 7)
+     - 20
+   * - coefficient in the slice's coefficient register
+     - 12
+     - 13
+     - 20
+     - 21
+   * - updated column readable (``LAT_UPDATE``)
      - 19
+     - 20
      - 27
+     - 28
    * - limit
      - 20
+     - 20
+     - 28
      - 28
 
 The floor test of a normalization takes three stages after ``N`` and is known
-in cycle 13, six cycles before ``NORM_S`` would leave the top. The MGS slots
-are four cycles apart, and the two returns, 12 and 20 cycles, are multiples
-of four. A ``PROJ_U`` therefore leaves exactly three MGS slots after its
-``PROJ_R`` and a ``NORM_S`` five slots after its ``NORM_R``, so no step waits
-for a slot. The next operation on the column can go two MGS slots after the
-update (eight cycles, against seven needed), and a commit of it too (eight,
-against eight). The sequencer checks both limits on every step with
-assertions. At four lanes the slices add a cycle to each pass through the
-lanes (``LAT_PART`` = 8, ``LAT_UPDATE`` = 8), and the coefficient may arrive a
-cycle after its command (``COEF_LEAD`` = 1), so with the four-lane MGS slots
-of *Frame schedule* the steps take 20 and 28 cycles.
+in cycle 13 (14 at four lanes), well before ``NORM_S`` would leave the top.
+
+The sequencer places the updates by cycle. A context may issue a ``PROJ_R``
+only if the cycle ``MGS_UPDATE_CYCLES`` (12) later is an MGS slot that no
+other update holds, and a ``NORM_R`` followed by a ``NORM_S`` only if the
+cycle ``MGS_SCALE_CYCLES`` (20) later is. That cycle is then reserved for
+the update, so no step ever waits for a slot. At eight lanes the MGS slots
+are four cycles apart and 12 and 20 are multiples of four, so every MGS slot
+qualifies. At four lanes the slot grid of *Frame schedule* admits a
+``PROJ_R`` in three of the four slots and a ``NORM_R`` in three, and both
+steps then take exactly their limits of 20 and 28 cycles. The next operation
+on a column can go ``LAT_UPDATE`` cycles after its update and a commit of it
+one cycle later, in the first MGS slot at or after that point. For example,
+at four lanes a ``NORM_S`` in cycle 20 is seen by lane operations from cycle
+28, so the next ``PROJ_R`` of that pivot goes in cycle 0 of the next frame.
+The sequencer checks both limits on every step with assertions.
 
 Compared with the architecture's budget of 18 and 25 cycles, the slices
 spend one cycle more on their operand register, the reduction two stages on
@@ -905,14 +1062,14 @@ and the end of expansion, which is why 32 numbers suffice.
      - 8 epochs
    * - MGS contexts
      - 2
-   * - reserved MGS slots
-     - 6
+   * - update reservations
+     - 21 cycles
 
-The oldest complete snapshot is copied into the ring in cycles 0 and 4 once
-its last beat has had four cycles to reach the slice buffers and the ring
-has a free slot, and its ingest buffer is released with the second write.
-The next snapshot is read into ``H_next`` in cycles 8 and 12 when ``H_next``
-is free after the frame's ``hshift``. ``hshift`` is sent when ``H_proj``
+The oldest complete snapshot is copied into the ring in cycles 0 and 4 (3
+and 9 at four lanes) once its last beat has had four cycles to reach the
+slice buffers and the ring has a free slot, and its ingest buffer is released
+with the second write. The next snapshot is read into ``H_next`` in cycles 8
+and 12 (17 and 19) when ``H_next`` is free after the frame's ``hshift``. ``hshift`` is sent when ``H_proj``
 holds a snapshot projected in the frame before (which then accumulates) or
 holds nothing while ``H_next`` is full.
 
@@ -956,7 +1113,9 @@ cycles 24 to 27. Since a prediction is reserved in the frame decision and
 its buffer is free again about eight cycles after its last beat arrives, a
 reservation lives some 37 cycles. One expansion a frame therefore needs
 room for three predictions in the prediction output; with two, expansions
-run two frames in three.
+run two frames in three. At four lanes ``P[0..3]`` leave in cycles 6, 16, 24
+and 30, the beats arrive in cycles 9 to 12 of the next frame, and a
+reservation lives some 53 cycles, less than two frames.
 
 MGS contexts
 ~~~~~~~~~~~~
@@ -974,9 +1133,9 @@ column 3. An operation waits until the columns it reads (the column, and for
 
 Every MGS slot carries one operation. A reserved update (``NORM_S`` or
 ``PROJ_U``) takes the slot first. Otherwise a context may issue its next
-reduction operation if the slot where its update will fall (three slots on
-for ``PROJ_R``, five for ``NORM_R`` after the "before" norms) is still free,
-and that slot is then reserved. The older context is served first, and the
+reduction operation if the cycle where its update will fall (12 cycles on
+for ``PROJ_R``, 20 for ``NORM_R`` after the "before" norms) is an MGS slot
+and still free, and that cycle is then reserved. The older context is served first, and the
 younger takes the slots that are left, so the two users' rounds interleave.
 
 The norm-floor test of each normalization returns before its ``NORM_S``. On a
@@ -984,12 +1143,16 @@ drop the context gives back its reserved ``NORM_S`` slot and becomes idle (if
 it was still loading, its entry is freed), ``DROPS`` counts one and
 ``mu_boost[u]`` rises by 2, to at most 8. Once the test of column 3 has
 passed, the context commits its columns, one per MGS slot, column 3 last and
-at least eight cycles after its ``NORM_S``, as soon as no snapshot of the user
+at least ``LAT_UPDATE`` + 1 cycles (8, or 9 at four lanes) after its
+``NORM_S``, as soon as no snapshot of the user
 lies between projection and the end of its expansion frame. After the fourth
 commit ``COMMITS`` counts one, ``mu_boost[u]`` falls by 1 (not below 0), and
 the user's next epoch may be projected. A user's MGS takes about 200 cycles
 from its last accumulation to its last commit, of which 172 are the chain of
-four normalization and three projection steps.
+four normalization and three projection steps. At four lanes an operation
+that becomes ready between MGS slots waits for the next one more often, and
+in the workload run a context takes 256 cycles (eight frames) from its first
+``NORM_R`` to its last commit, against 176 to 188 cycles at eight lanes.
 
 Rate
 ~~~~
@@ -998,8 +1161,8 @@ One snapshot a frame is absorbed when the traffic keeps a user's epochs
 about 13 frames apart or more, for instance three or more users in rotation
 with epochs of eight snapshots, and when the prediction output takes one
 prediction a frame. Two users with eight-snapshot epochs take about 21
-cycles a snapshot even then, because each user's next epoch waits for its
-MGS. Shorter
+cycles a snapshot even then (34 at four lanes), because each user's next
+epoch waits for its MGS. Shorter
 epochs and a single user are slower still, and back-pressure absorbs the
 difference: the projection waits, ``H_next`` and the ring fill, the ingest
 buffers are not released, and ``srs_ready`` falls.

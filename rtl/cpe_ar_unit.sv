@@ -418,9 +418,18 @@ module cpe_ar_unit
     end
   end
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Protocol checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(c_valid && (init_start || init_active)))
         else $error("coefficient during the initialization sweep");
       assert (!(snapshot_in && (job_pending || (job_active && job_step <= 3'd5))))

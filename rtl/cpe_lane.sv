@@ -470,9 +470,18 @@ module cpe_lane
 
   end
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Context and accumulator writes come from one source at a time
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert ((context_load & context_update) == 8'd0);
       assert (!((operand_phase == accumulate_phase) && ((first_load & accumulate) != 4'd0)));
     end

@@ -6,7 +6,7 @@
 // norm of column 0, the "before" norms of columns 1 to 3, then the projection
 // and normalization rounds). An operation waits until the columns it reads
 // are loaded and rewritten by earlier updates; the scheduler places its update
-// at a fixed slot offset. Once the floor test of column 3 has passed, the
+// at a fixed cycle offset. Once the floor test of column 3 has passed, the
 // columns are committed one per MGS slot, column 3 last.
 module cpe_mgs_context
   import cpe_pkg::*;
@@ -64,7 +64,7 @@ module cpe_mgs_context
   logic [3:0] load_count;
   logic [3:0] loaded;
   logic [3:0] step;
-  logic [2:0] ready [4];
+  logic [4:0] ready [4];
   logic       floor_passed;
   logic [1:0] commit_count;
 
@@ -92,17 +92,19 @@ module cpe_mgs_context
     endcase
   end
 
-  // An operation may go once the columns it reads are loaded and written back
+  // An operation may go once the columns it reads are loaded and written back.
+  // A column's count reaches 1 when lane operations see its last update and 0
+  // when commits do.
   logic col_free;
   logic pivot_free;
 
-  assign col_free = loaded[op_col] & (ready[op_col] == 3'd0);
-  assign pivot_free = loaded[pivot] & (ready[pivot] == 3'd0);
+  assign col_free = loaded[op_col] & (ready[op_col] <= 5'd1);
+  assign pivot_free = loaded[pivot] & (ready[pivot] <= 5'd1);
   assign op_valid = (state == RUN) & col_free & ((op_kind != MGS_PROJ) | pivot_free);
 
   // Columns 0 to 2 are final once column 3 has passed its floor test, and
   // column 3 once its scale is seen by commits.
-  assign commit_valid = (state == COMMIT) & floor_passed & ((commit_count != 2'd3) | (ready[3] == 3'd0));
+  assign commit_valid = (state == COMMIT) & floor_passed & ((commit_count != 2'd3) | (ready[3] == 5'd0));
   assign commit_col = commit_count;
 
   // Loads, each column after its spill
@@ -180,17 +182,15 @@ module cpe_mgs_context
         load_count <= 4'd8;
       end
 
-      // Column readiness, in ticks: an update at tick s is seen by lane
-      // operations from tick s + 2
-      if (tick) begin
-        for (int c = 0; c < 4; c++) begin
-          if (op_grant && op_col == 2'(c) && op_kind == MGS_NORM_AFTER) begin
-            ready[c] <= 3'(MGS_SCALE_SLOTS + 1);
-          end else if (op_grant && op_col == 2'(c) && op_kind == MGS_PROJ) begin
-            ready[c] <= 3'(MGS_UPDATE_SLOTS + 1);
-          end else if (ready[c] != 3'd0) begin
-            ready[c] <= ready[c] - 3'd1;
-          end
+      // Column readiness in cycles, from the grant of the reduction
+      // operation to the cycle after its update is seen by lane operations
+      for (int c = 0; c < 4; c++) begin
+        if (op_grant && op_col == 2'(c) && op_kind == MGS_NORM_AFTER) begin
+          ready[c] <= 5'(MGS_SCALE_CYCLES + LAT_UPDATE);
+        end else if (op_grant && op_col == 2'(c) && op_kind == MGS_PROJ) begin
+          ready[c] <= 5'(MGS_UPDATE_CYCLES + LAT_UPDATE);
+        end else if (ready[c] != 5'd0) begin
+          ready[c] <= ready[c] - 5'd1;
         end
       end
     end
@@ -204,8 +204,17 @@ module cpe_mgs_context
     end
   end
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!op_grant || (tick && op_valid))
         else $error("MGS operation granted out of turn");
       assert (!commit_grant || (tick && commit_valid))

@@ -151,9 +151,18 @@ module cpe_mgs_exponent
   // Cycle 7 (8): e' = w + f' for an update, 0 for a scaled column
   assign new_exponent = update_is_projection ? 8'(w[ROUND_STAGE] + 10'(update_shift)) : 8'sd0;
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A column is never loaded and updated in the same cycle
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(load && update && load_column == update_column));
     end
   end

@@ -1,17 +1,20 @@
 // MGS scheduling of two contexts in the frame's MGS slots
 //
 // Each MGS slot carries one lane operation. A reduction operation (NORM_R or
-// PROJ_R) is issued only if the slot where its coefficient returns is free,
-// and that slot is then reserved for its update (NORM_S five slots later,
-// PROJ_U three slots later), so every step runs at its minimum latency. Free
-// slots go to the older context first and then to the younger, which
-// interleaves the two users' rounds. Commits ride in the same commands.
+// PROJ_R) is issued only if its coefficient returns in an MGS slot that is
+// still free, and that slot is then reserved for its update (NORM_S
+// MGS_SCALE_CYCLES later, PROJ_U MGS_UPDATE_CYCLES later), so every step runs
+// at its minimum latency. Free slots go to the older context first and then to
+// the younger, which interleaves the two users' rounds. Commits ride in the
+// same commands.
 module cpe_mgs_scheduler
   import cpe_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst,
   input  logic                              tick,
+  input  logic                              update_slot,
+  input  logic                              scale_slot,
 
   // spill queue head
   input  logic                              head_valid,
@@ -59,7 +62,7 @@ module cpe_mgs_scheduler
   output logic [5:0]                        finish_user
 );
 
-  localparam int RESERVE_SLOTS = MGS_SCALE_SLOTS + 1;
+  localparam int RESERVE_CYCLES = MGS_SCALE_CYCLES + 1;
 
   typedef struct packed {
     logic       valid;
@@ -160,23 +163,22 @@ module cpe_mgs_scheduler
   assign load_half = load_half_each[load_each[1]];
   assign load_addr = load_addr_each[load_each[1]];
 
-  // Reservation table, one entry per coming MGS slot
-  reservation_t reserved [RESERVE_SLOTS];
+  // Reservation table, one entry per coming cycle. update_slot and
+  // scale_slot tell whether the cycles where a coefficient issued now would
+  // return are MGS slots.
+  reservation_t reserved [RESERVE_CYCLES];
   logic [1:0]   fits;
   logic         pick;
   logic         picked;
-  logic [2:0]   followup [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_fit
     always_comb begin
       case (want_kind[c])
-        MGS_NORM_AFTER: followup[c] = 3'(MGS_SCALE_SLOTS);
-        MGS_PROJ: followup[c] = 3'(MGS_UPDATE_SLOTS);
-        default: followup[c] = 3'd0;
+        MGS_NORM_AFTER: fits[c] = want_op[c] & scale_slot & ~reserved[MGS_SCALE_CYCLES].valid;
+        MGS_PROJ: fits[c] = want_op[c] & update_slot & ~reserved[MGS_UPDATE_CYCLES].valid;
+        default: fits[c] = want_op[c];
       endcase
     end
-
-    assign fits[c] = want_op[c] & ((followup[c] == 3'd0) | ~reserved[followup[c]].valid);
   end
 
   always_comb begin
@@ -195,11 +197,11 @@ module cpe_mgs_scheduler
     grant_op[pick] = picked;
   end
 
-  reservation_t kept [RESERVE_SLOTS];
+  reservation_t kept [RESERVE_CYCLES];
 
   // A dropped context gives back its scale slot
   always_comb begin
-    for (int i = 0; i < RESERVE_SLOTS; i++) begin
+    for (int i = 0; i < RESERVE_CYCLES; i++) begin
       kept[i] = reserved[i];
       if (drop_valid && drop && reserved[i].ctx == drop_ctx) begin
         kept[i].valid = 1'b0;
@@ -209,20 +211,18 @@ module cpe_mgs_scheduler
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < RESERVE_SLOTS; i++) begin
+      for (int i = 0; i < RESERVE_CYCLES; i++) begin
         reserved[i] <= '0;
       end
-    end else if (tick) begin
-      for (int i = 0; i < RESERVE_SLOTS - 1; i++) begin
+    end else begin
+      for (int i = 0; i < RESERVE_CYCLES - 1; i++) begin
         reserved[i] <= kept[i+1];
       end
-      reserved[RESERVE_SLOTS-1] <= '0;
-      if (picked && followup[pick] != 3'd0) begin
-        reserved[followup[pick] - 3'd1] <= '{1'b1, want_kind[pick] == MGS_NORM_AFTER, pick, want_col[pick]};
-      end
-    end else begin
-      for (int i = 0; i < RESERVE_SLOTS; i++) begin
-        reserved[i] <= kept[i];
+      reserved[RESERVE_CYCLES-1] <= '0;
+      if (picked && want_kind[pick] == MGS_NORM_AFTER) begin
+        reserved[MGS_SCALE_CYCLES-1] <= '{1'b1, 1'b1, pick, want_col[pick]};
+      end else if (picked && want_kind[pick] == MGS_PROJ) begin
+        reserved[MGS_UPDATE_CYCLES-1] <= '{1'b1, 1'b0, pick, want_col[pick]};
       end
     end
   end
@@ -301,13 +301,24 @@ module cpe_mgs_scheduler
   assign finish_drop = |done_drop;
   assign finish_user = (done_commit[1] | done_drop[1]) ? ctx_user[1] : ctx_user[0];
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert ((done_commit | done_drop) != 2'b11 && !(finish_commit && finish_drop))
         else $error("two MGS contexts finished in one cycle");
       assert (!(drop_valid && tick))
         else $error("norm-floor result in an MGS slot cycle");
-      for (int i = 0; i < RESERVE_SLOTS; i++) begin
+      assert (!reserved[0].valid || tick)
+        else $error("MGS update reserved outside an MGS slot");
+      for (int i = 0; i < RESERVE_CYCLES; i++) begin
         assert (!(drop_valid && drop && reserved[i].valid && !reserved[i].scale && reserved[i].ctx == drop_ctx))
           else $error("MGS context dropped with an update outstanding");
       end

@@ -1,7 +1,7 @@
 package cpe_pkg;
 
   // sizing
-  parameter int LANES = 8;
+  parameter int LANES = 4;
   parameter int SLOT_CYCLES = 8 / LANES;
   parameter int FRAME_SLOTS = 16;
   parameter int FRAME_CYCLES = FRAME_SLOTS * SLOT_CYCLES;
@@ -122,11 +122,8 @@ package cpe_pkg;
   // coefficient: slice pipeline, slice output and top capture registers, the
   // reduction stages and, for a normalization, the reciprocal square root,
   // less the lead allowed at four lanes
-  parameter int MGS_SLOT_CYCLES = 4 * SLOT_CYCLES;
   parameter int MGS_UPDATE_CYCLES = LAT_PART + 2 + LAT_REDUCE - COEF_LEAD;
   parameter int MGS_SCALE_CYCLES = LAT_PART + 2 + (LAT_REDUCE - 1) + LAT_RSQRT + 1 - COEF_LEAD;
-  parameter int MGS_UPDATE_SLOTS = MGS_UPDATE_CYCLES / MGS_SLOT_CYCLES;
-  parameter int MGS_SCALE_SLOTS = MGS_SCALE_CYCLES / MGS_SLOT_CYCLES;
 
   // step limits, from the reduction command at the slice to the column seen
   parameter int PROJECTION_STEP_LIMIT = 20;

@@ -213,9 +213,18 @@ module cpe_pred_out (
 
   assign {pred_last, pred_group, pred_user} = pin_info;
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Protocol checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(expn_valid && in_beat == 2'd0 && filled[write_region]))
         else $error("expansion beats for a region that is still full");
       assert (!(meta_valid && allocated == 2'd3))

@@ -358,9 +358,18 @@ module cpe_reduce
   assign c_user = tag2.user;
   assign c_group = tag2.group;
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Partials return exactly when their tags say, from all four slices
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (part_valid == {SLICES{tag0.valid}})
         else $error("partials out of step with their commands: valid %b, expected %b", part_valid, tag0.valid);
       assert (!(root_valid & (proj_done | proj_r_done)))

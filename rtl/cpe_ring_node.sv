@@ -340,9 +340,18 @@ module cpe_ring_node
     end
   end
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Protocol checks
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst) begin
+    if (reset_seen && !ring_rst) begin
       assert (!(req && state != WAIT_ACK))
         else $error("req up outside WAIT_ACK");
     end

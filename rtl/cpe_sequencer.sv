@@ -1,13 +1,13 @@
 // Sequencer: one command word a cycle for the four slices
 //
-// Work runs in frames of 16 slots. Slot 4k projects column k of one snapshot,
-// 4k+1 accumulates (or spills) column k of the snapshot projected in the frame
-// before, 4k+2 expands column k of the oldest snapshot whose prediction is
-// ready, and 4k+3 carries an MGS operation and possibly a basis commit. The
-// working-store port has a fixed role in every cycle of the frame: spill
-// writes in 4k+1 and 4k+2, context loads in 4k+3, snapshot writes in 0 and 4
-// and H reads in 8 and 12. Whether the frame projects, accumulates, spills or
-// expands is decided in the last cycle of the frame before it.
+// Work runs in frames of 16 slots, one cycle each at eight lanes and two at
+// four. Every frame projects the four columns of one snapshot, accumulates (or
+// spills) those of the snapshot projected in the frame before, expands those
+// of the oldest snapshot whose prediction is ready, and has four MGS slots for
+// reduction and update operations and basis commits. Each cycle of the frame
+// has a fixed role for the lanes and for the working-store port (frame_slot
+// below). Whether the frame projects, accumulates, spills or expands is
+// decided in the last cycle of the frame before it.
 module cpe_sequencer
   import cpe_pkg::*;
 (
@@ -94,25 +94,99 @@ module cpe_sequencer
 
   assign running = core_ready;
 
+  // Frame map
+  localparam int PHASE_BITS = $clog2(FRAME_CYCLES);
+
+  typedef enum logic [2:0] {
+    ROLE_NONE = 3'd0,
+    ROLE_PROJ = 3'd1,
+    ROLE_ACC  = 3'd2,
+    ROLE_EXP  = 3'd3,
+    ROLE_MGS  = 3'd4
+  } lane_role_t;
+
+  typedef struct packed {
+    lane_role_t role;
+    logic [1:0] col;
+  } frame_slot_t;
+
+  // At four lanes every lane operation sits in an even cycle, so the odd
+  // cycles carry none. The MGS slots at 0, 8, 12 and 20 are placed so that a
+  // PROJ_U twelve cycles after a PROJ_R in 0, 8 or 20, and a NORM_S twenty
+  // cycles after a NORM_R in 0, 12 or 20, lands in an MGS slot again.
+  function automatic frame_slot_t frame_slot(input logic [PHASE_BITS-1:0] p);
+    frame_slot_t result;
+    result.role = ROLE_NONE;
+    result.col = 2'd0;
+    if (SLOT_CYCLES == 1) begin
+      result.col = p[3:2];
+      case (p[1:0])
+        2'd0: result.role = ROLE_PROJ;
+        2'd1: result.role = ROLE_ACC;
+        2'd2: result.role = ROLE_EXP;
+        default: result.role = ROLE_MGS;
+      endcase
+    end else begin
+      case (int'(p))
+        0, 8, 12, 20: result.role = ROLE_MGS;
+        2: begin result.role = ROLE_PROJ; result.col = 2'd0; end
+        10: begin result.role = ROLE_PROJ; result.col = 2'd1; end
+        18: begin result.role = ROLE_PROJ; result.col = 2'd2; end
+        26: begin result.role = ROLE_PROJ; result.col = 2'd3; end
+        4: begin result.role = ROLE_ACC; result.col = 2'd0; end
+        14: begin result.role = ROLE_ACC; result.col = 2'd1; end
+        22: begin result.role = ROLE_ACC; result.col = 2'd2; end
+        28: begin result.role = ROLE_ACC; result.col = 2'd3; end
+        6: begin result.role = ROLE_EXP; result.col = 2'd0; end
+        16: begin result.role = ROLE_EXP; result.col = 2'd1; end
+        24: begin result.role = ROLE_EXP; result.col = 2'd2; end
+        30: begin result.role = ROLE_EXP; result.col = 2'd3; end
+        default: result.role = ROLE_NONE;
+      endcase
+    end
+    return result;
+  endfunction
+
+  // Port cycles: snapshot writes, H reads; P goes with its EXP at four lanes
+  // and one cycle ahead of it at eight
+  localparam int SNAP_WRITE_CYCLE0 = (SLOT_CYCLES == 1) ? 0 : 3;
+  localparam int SNAP_WRITE_CYCLE1 = (SLOT_CYCLES == 1) ? 4 : 9;
+  localparam int H_READ_CYCLE0 = (SLOT_CYCLES == 1) ? 8 : 17;
+  localparam int H_READ_CYCLE1 = (SLOT_CYCLES == 1) ? 12 : 19;
+  localparam int HSHIFT_CYCLE = (SLOT_CYCLES == 1) ? 0 : 2;
+  localparam int P_LEAD = (SLOT_CYCLES == 1) ? 1 : 0;
+
   // Frame phase of the command being assembled
-  logic [3:0] phase;
-  logic [1:0] slot_col;
-  logic [1:0] slot_role;
-  logic       decide;
-  logic       tick;
+  logic [PHASE_BITS-1:0] phase;
+  frame_slot_t           slot;
+  frame_slot_t           p_slot;
+  logic [1:0]            slot_col;
+  logic                  decide;
+  logic                  tick;
+  logic                  update_slot;
+  logic                  scale_slot;
+  logic                  snap_write_cycle;
+  logic                  h_read_cycle;
+  logic                  port_half;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= '0;
     end else begin
-      phase <= phase + 4'd1;
+      phase <= phase + PHASE_BITS'(1);
     end
   end
 
-  assign slot_col = phase[3:2];
-  assign slot_role = phase[1:0];
-  assign decide = running & (phase == 4'd15);
-  assign tick = running & (slot_role == 2'd3);
+  assign slot = frame_slot(phase);
+  assign p_slot = frame_slot(phase + PHASE_BITS'(P_LEAD));
+  assign slot_col = slot.col;
+  assign decide = running & (phase == PHASE_BITS'(FRAME_CYCLES - 1));
+  assign tick = running & (slot.role == ROLE_MGS);
+  assign update_slot = (frame_slot(phase + PHASE_BITS'(MGS_UPDATE_CYCLES)).role == ROLE_MGS);
+  assign scale_slot = (frame_slot(phase + PHASE_BITS'(MGS_SCALE_CYCLES)).role == ROLE_MGS);
+  assign snap_write_cycle = (phase == PHASE_BITS'(SNAP_WRITE_CYCLE0)) | (phase == PHASE_BITS'(SNAP_WRITE_CYCLE1));
+  assign h_read_cycle = (phase == PHASE_BITS'(H_READ_CYCLE0)) | (phase == PHASE_BITS'(H_READ_CYCLE1));
+  assign port_half = (phase == PHASE_BITS'(SNAP_WRITE_CYCLE1)) | (phase == PHASE_BITS'(H_READ_CYCLE1));
 
   // Snapshot descriptors
   logic [4:0]                    done_count;
@@ -241,6 +315,8 @@ module cpe_sequencer
     .clk           (clk),
     .rst           (rst),
     .tick          (tick),
+    .update_slot   (update_slot),
+    .scale_slot    (scale_slot),
     .head_valid    (queue_head_valid),
     .head_spilled  (queue_head_spilled),
     .head_index    (queue_head_index),
@@ -547,26 +623,29 @@ module cpe_sequencer
     end
   end
 
-  // Spill writes follow an ACC-last or SPILL by the slice's spill latency
+  // Spill writes follow an ACC-last or SPILL by the slice's spill latency,
+  // the second half one slot after the first
+  localparam int SPILL_LINE = LAT_SPILL + SLOT_CYCLES;
+
   typedef struct packed {
     logic       valid;
     logic [2:0] entry;
     logic [1:0] col;
   } spill_write_t;
 
-  spill_write_t spill_line [LAT_SPILL + 1];
+  spill_write_t spill_line [SPILL_LINE];
   logic         spill_issue;
 
-  assign spill_issue = running & (slot_role == 2'd1) & ((plan_acc & plan_acc_last) | plan_spill);
+  assign spill_issue = running & (slot.role == ROLE_ACC) & ((plan_acc & plan_acc_last) | plan_spill);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i <= LAT_SPILL; i++) begin
+      for (int i = 0; i < SPILL_LINE; i++) begin
         spill_line[i] <= '0;
       end
     end else begin
       spill_line[0] <= '{spill_issue, plan_spill_entry, slot_col};
-      for (int i = 1; i <= LAT_SPILL; i++) begin
+      for (int i = 1; i < SPILL_LINE; i++) begin
         spill_line[i] <= spill_line[i-1];
       end
     end
@@ -576,7 +655,7 @@ module cpe_sequencer
   spill_write_t spill_second;
 
   assign spill_first = spill_line[LAT_SPILL - 1];
-  assign spill_second = spill_line[LAT_SPILL];
+  assign spill_second = spill_line[SPILL_LINE - 1];
   assign queue_mark = spill_second.valid;
   assign queue_mark_index = spill_second.entry;
   assign queue_mark_col = spill_second.col;
@@ -605,9 +684,9 @@ module cpe_sequencer
     end else if (running) begin
 
       // Lane operation of the slot
-      case (slot_role)
-        2'd0: begin
-          cmd.hshift = plan_shift & (phase == 4'd0);
+      case (slot.role)
+        ROLE_PROJ: begin
+          cmd.hshift = plan_shift & (phase == PHASE_BITS'(HSHIFT_CYCLE));
           if (plan_proj) begin
             cmd.lop = LOP_PROJ;
             cmd.user = plan_proj_user;
@@ -616,7 +695,7 @@ module cpe_sequencer
             tag_kind = RED_PROJ;
           end
         end
-        2'd1: begin
+        ROLE_ACC: begin
           if (plan_acc) begin
             cmd.lop = LOP_ACC;
             cmd.user = plan_acc_user;
@@ -629,14 +708,14 @@ module cpe_sequencer
             cmd.col = slot_col;
           end
         end
-        2'd2: begin
+        ROLE_EXP: begin
           if (plan_expand) begin
             cmd.lop = LOP_EXP;
             cmd.user = plan_expand_user;
             cmd.col = slot_col;
           end
         end
-        default: begin
+        ROLE_MGS: begin
           if (mgs_valid) begin
             cmd.lop = mgs_lop;
             cmd.ctx = mgs_ctx;
@@ -653,32 +732,34 @@ module cpe_sequencer
             cmd.user = mgs_commit_user;
           end
         end
+        default: begin
+        end
       endcase
 
       // Working-store port operation of the cycle
-      if (slot_role == 2'd1 && spill_first.valid) begin
+      if (spill_first.valid) begin
         cmd.pop = POP_SPILL_WR;
         cmd.half = 1'b0;
         cmd.waddr = SPILL_BASE + {1'b0, spill_first.entry, spill_first.col, 1'b0};
-      end else if (slot_role == 2'd2 && spill_second.valid) begin
+      end else if (spill_second.valid) begin
         cmd.pop = POP_SPILL_WR;
         cmd.half = 1'b1;
         cmd.waddr = SPILL_BASE + {1'b0, spill_second.entry, spill_second.col, 1'b1};
-      end else if (slot_role == 2'd3 && load_valid) begin
+      end else if (load_valid) begin
         cmd.pop = POP_WLOAD;
         cmd.psel = load_ctx;
         cmd.pcol = load_col;
         cmd.half = load_half;
         cmd.waddr = load_addr;
-      end else if ((phase == 4'd0 || phase == 4'd4) && plan_write) begin
+      end else if (snap_write_cycle && plan_write) begin
         cmd.pop = POP_SNAP_WR;
         cmd.psel = plan_write_buffer;
-        cmd.half = phase[2];
-        cmd.waddr = {2'b00, plan_write_slot, phase[2]};
-      end else if ((phase == 4'd8 || phase == 4'd12) && plan_read) begin
+        cmd.half = port_half;
+        cmd.waddr = {2'b00, plan_write_slot, port_half};
+      end else if (h_read_cycle && plan_read) begin
         cmd.pop = POP_H_RD;
-        cmd.half = phase[2];
-        cmd.waddr = {2'b00, plan_read_slot, phase[2]};
+        cmd.half = port_half;
+        cmd.waddr = {2'b00, plan_read_slot, port_half};
       end
     end
   end
@@ -691,10 +772,10 @@ module cpe_sequencer
     coef_sel = reduce_coef_sel;
     coef_data = reduce_coef_data;
     coef_exp = reduce_coef_exp;
-    if (running && slot_role == 2'd1 && plan_expand) begin
+    if (running && p_slot.role == ROLE_EXP && plan_expand) begin
       coef_valid = 1'b1;
-      coef_sel = COEF_P + {2'b00, slot_col};
-      coef_data = p_store[p_read][32*slot_col +: 32];
+      coef_sel = COEF_P + {2'b00, p_slot.col};
+      coef_data = p_store[p_read][32*p_slot.col +: 32];
       coef_exp = 8'd0;
     end
   end
@@ -722,8 +803,8 @@ module cpe_sequencer
       snap_release <= 1'b0;
       meta_valid <= 1'b0;
     end else begin
-      snap_release <= running & (phase == 4'd4) & plan_write;
-      meta_valid <= running & (phase == 4'd0) & plan_expand;
+      snap_release <= running & (phase == PHASE_BITS'(SNAP_WRITE_CYCLE1)) & plan_write;
+      meta_valid <= running & (phase == '0) & plan_expand;
     end
   end
 
@@ -777,19 +858,41 @@ module cpe_sequencer
     end
   end
 
+  // Port requests of the cycle, at most one of which may be served
+  logic [4:0] port_requests;
+
+  assign port_requests = {spill_first.valid,
+                          spill_second.valid,
+                          load_valid,
+                          snap_write_cycle & plan_write & running,
+                          h_read_cycle & plan_read & running};
+
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       // Frame map assumptions on the slice latencies
-      assert (LANES == 8)
-        else $error("the sequencer's frame map is built for eight lanes");
-      assert (12 + LAT_HRD <= FRAME_CYCLES)
-        else $error("H_RD in cycle 12 does not finish before the next hshift");
-      assert (LAT_SPILL % MGS_SLOT_CYCLES == 0)
-        else $error("spill writes would leave their port cycles");
-      assert (MGS_UPDATE_CYCLES % MGS_SLOT_CYCLES == 0 && MGS_SCALE_CYCLES % MGS_SLOT_CYCLES == 0)
-        else $error("MGS coefficients do not return in an MGS slot");
-      assert (2 * MGS_SLOT_CYCLES >= LAT_UPDATE + 1 && MGS_SLOT_CYCLES >= LAT_WLOAD)
-        else $error("MGS readiness counts too few slots");
+      assert (LANES == 8 || LANES == 4)
+        else $error("the frame map is built for four or eight lanes");
+      assert (H_READ_CYCLE1 + LAT_HRD <= FRAME_CYCLES + HSHIFT_CYCLE)
+        else $error("the second H_RD does not finish before the next hshift");
+      for (int p = 0; p < FRAME_CYCLES; p++) begin
+        for (int d = 1; d < LAT_WLOAD; d++) begin
+          assert (!(frame_slot(PHASE_BITS'(p)).role == ROLE_MGS && frame_slot(PHASE_BITS'(p + d)).role == ROLE_MGS))
+            else $error("MGS slots closer than a context load takes");
+        end
+      end
+      assert ((port_requests & (port_requests - 5'd1)) == 5'd0)
+        else $error("working-store port requests collide: %b", port_requests);
+      assert (!(running && slot.role != ROLE_MGS && (mgs_valid || mgs_commit || load_valid)))
+        else $error("MGS operation outside an MGS slot");
       for (int c = 0; c < 2; c++) begin
         assert (normalization_age[c] == '0 || int'(normalization_age[c]) + LAT_UPDATE <= NORMALIZATION_STEP_LIMIT)
           else $error("normalization step of context %0d over %0d cycles", c, NORMALIZATION_STEP_LIMIT);
@@ -798,10 +901,12 @@ module cpe_sequencer
             else $error("projection step of context %0d column %0d over %0d cycles", c, k, PROJECTION_STEP_LIMIT);
         end
       end
-      assert (!(coef_valid && reduce_coef_valid && running && slot_role == 2'd1 && plan_expand))
+      assert (!(reduce_coef_valid && running && p_slot.role == ROLE_EXP && plan_expand))
         else $error("prediction and reduction coefficients in the same cycle");
-      assert (!(spill_issue && (spill_line[0].valid || spill_line[1].valid || spill_line[2].valid)))
-        else $error("spill register overwritten before it was written out");
+      for (int i = 0; i <= SLOT_CYCLES + 1; i++) begin
+        assert (!(spill_issue && spill_line[i].valid))
+          else $error("spill register overwritten before it was written out");
+      end
       assert (!(p_valid && p_count == 4'(EXPAND_DEPTH)))
         else $error("prediction store overflow");
       assert (!(decide && plan_expand && p_count == 4'd0))

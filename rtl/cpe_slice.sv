@@ -577,9 +577,18 @@ module cpe_slice
     expn_data <= beat_lanes[128*beat_index +: 128];
   end
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Protocol checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       // a commit may not share the basis store with a lane operation
       assert (!(commit0 && (basis_read || op0 == LOP_INIT_ONE || op0 == LOP_INIT_ZERO)));
       // column updates at least two cycles apart (m and A are held one extra cycle)

@@ -72,8 +72,17 @@ module cpe_spill_queue
   assign head_user = entry_user[head_index];
   assign head_floor = entry_floor[head_index];
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(push && !room))
         else $error("spill queue overflow");
       assert (!(pop && !head_valid))

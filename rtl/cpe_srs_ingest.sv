@@ -257,9 +257,18 @@ module cpe_srs_ingest (
 
   assign count_accepted = snap_done;
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Protocol checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!snap_release || buffer_busy[snap_release_buf])
         else $error("snapshot buffer %0d released while free", snap_release_buf);
       assert (!(pin_taken && !fifo_pop && fifo_count == 2'(FIFO_DEPTH)))

@@ -524,9 +524,18 @@ module cpe_top
     .core_ready_sync (ring_core_ready)
   );
 
+  // Checks start once the module has seen its reset
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The four slices return partials and expansion beats in lockstep
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (expn_valid_q == {4{expn_valid_q[0]}})
         else $error("expansion beats of the slices out of step");
     end
