@@ -148,3 +148,70 @@ Second review
      - moderate
      - The ring node waits three ring cycles after capturing read data and answers with an error if the synchronized ``core_ready`` fell.
      - ``test=both_resets``
+
+Review of the revised plan
+--------------------------
+
+The plan was reviewed again after the first synthesis, which moved the MGS
+columns into context registers, added per-update exponents and the ``mu``
+boost, grew the outlines and moved the lane count to four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - Sign-off capacity: a level fits one sign-off run up to about 110,000 synthesized cells. The slice is about 120,000 at four lanes and 168,000 at eight, and two lanes would break both step limits (24 and 32 cycles), so no lane count both fits and meets the steps.
+     - serious
+     - None yet. The context registers with their pivots (about 5,100 flops) and the accumulators (5,120 flops) are the area to cut. Listed as open.
+     - synthesis cell count, ``runs/runs.rst``
+   * - 25
+     - The sequencer was specified for eight lanes only; at four lanes a commit eight cycles after ``NORM_S`` reads the column before the scale is written and commits unscaled mantissas.
+     - serious
+     - The sequencer is generic in the slot length; commits wait ``LAT_UPDATE`` + 1 cycles, updates are reserved by cycle.
+     - all bench runs at four lanes; RTL assertions on commit and update spacing
+   * - 26
+     - Floorplan, clocking, port budgets and the IR split were missing from the plan.
+     - serious
+     - Sections *Floorplan*, *Clocks, ports and budgets* and *Power and IR drop*.
+     - floorplan target check in CI
+   * - 27
+     - The outline was sized for eight lanes, so four lanes would start at 44% to 57% utilization.
+     - moderate
+     - The flow sizes the outline from the synthesized area until the RTL is frozen.
+     - floorplan target check (utilization within 2 points of 62%)
+   * - 28
+     - A toggle handshake across the ring crossing answers OK with cleared data after a core reset, and with stale data after a ring reset.
+     - moderate
+     - A four-phase request and acknowledge, stated in the plan; the ring side errors while the synchronized ``core_ready`` is low and waits for ``ack`` low after its own reset.
+     - ``test=core_reset``, ``test=ring_reset``, ``test=both_resets``
+   * - 29
+     - The rate depends on the traffic, and the interface did not say so.
+     - moderate
+     - The interface states the traffic for which the rate holds.
+     - ``test=workload``; ``test=two_users`` prints its figure
+   * - 30
+     - ``FLOOR`` had two sources: the plan sampled it per epoch, the interface at normalization.
+     - minor
+     - The interface now says an epoch's MGS uses the ``CONFIG`` sampled when the epoch opened.
+     - ``test=rank1_unequal`` (its configuration case)
+   * - 31
+     - The MGS chain is 176 cycles, not 172, when a ``PROJ_U`` takes the slot where a column first becomes readable.
+     - minor
+     - Figure corrected in the plan; the rate is measured in the sustained run.
+     - ``test=workload``
+   * - 32
+     - The cycle in which ``core_ready`` rises after reset was not exact.
+     - minor
+     - The interface gives the range, 256 to 288 cycles after ``rst_n`` rises.
+     - ``test=core_reset`` (checks the window)
+   * - 33
+     - The plan quoted step budgets of 18 and 25 beside limits of 20 and 28; at four lanes both steps sit exactly at the limits.
+     - minor
+     - Wording corrected. No register may be added on the ``part_*`` and ``coef_*`` paths; placement must meet timing without one.
+     - step-latency assertions in every bench run

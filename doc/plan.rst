@@ -1025,8 +1025,8 @@ at four lanes a ``NORM_S`` in cycle 20 is seen by lane operations from cycle
 28, so the next ``PROJ_R`` of that pivot goes in cycle 0 of the next frame.
 The sequencer checks both limits on every step with assertions.
 
-Compared with the architecture's budget of 18 and 25 cycles, the slices
-spend one cycle more on their operand register, the reduction two stages on
+Against the stage table of the architecture (18 and 25 cycles at eight
+lanes), the slices spend one cycle more on their operand register, the reduction two stages on
 alignment and sum and one on rounding, and the reciprocal square root eight
 stages, because its two products are each split over two stages to fit the
 clock.
@@ -1147,9 +1147,11 @@ at least ``LAT_UPDATE`` + 1 cycles (8, or 9 at four lanes) after its
 ``NORM_S``, as soon as no snapshot of the user
 lies between projection and the end of its expansion frame. After the fourth
 commit ``COMMITS`` counts one, ``mu_boost[u]`` falls by 1 (not below 0), and
-the user's next epoch may be projected. A user's MGS takes about 200 cycles
-from its last accumulation to its last commit, of which 172 are the chain of
-four normalization and three projection steps. At four lanes an operation
+the user's next epoch may be projected. At eight lanes a user's MGS takes about 200 cycles
+from its last accumulation to its last commit. The chain of four
+normalization and three projection steps alone is at least 172 cycles, and
+176 when a ``PROJ_U`` takes the slot in which a column would first be
+readable, which is the usual case. At four lanes an operation
 that becomes ready between MGS slots waits for the next one more often, and
 in the workload run a context takes 256 cycles (eight frames) from its first
 ``NORM_R`` to its last commit, against 176 to 188 cycles at eight lanes.
