@@ -75,6 +75,9 @@ early-$(1): $(FLOW_BUILD)/$(1)/5_detail_place.odb
 
 signoff-design-$(1):
 	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench --out build/signoff/$(1).design
+
+signoff-mutants-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only mutants -j 8 --out build/signoff/$(1).mutants
 endef
 
 # $(call stage_rules,LEVEL,STAGE)
@@ -99,14 +102,15 @@ $(FLOW_BUILD)/cpe_slice/cpe_slice.lef: $(FLOW_BUILD)/cpe_slice/abstract.inputs
 	FLOW_CORNER=SS $(call run_stage,cpe_slice,flow/abstract.tcl,$(FLOW_BUILD)/cpe_slice/abstract_SS.log)
 $(foreach role,slow typical fast,$(FLOW_BUILD)/cpe_slice/cpe_slice_$(role).lib): $(FLOW_BUILD)/cpe_slice/cpe_slice.lef ;
 
-.PHONY: synth place flow images check-floorplan early signoff-design ci FORCE
+.PHONY: synth place flow images check-floorplan early signoff-design signoff-mutants ci FORCE
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place flow: $(foreach level,$(LEVELS),place-$(level))
 images: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 signoff-design: $(foreach level,$(LEVELS),signoff-design-$(level))
+signoff-mutants: $(foreach level,$(LEVELS),signoff-mutants-$(level))
 
 # what every landing must pass
-ci: signoff-design flow early check-floorplan
+ci: model-test signoff-design signoff-mutants flow early check-floorplan
 FORCE:

@@ -65,3 +65,5 @@ set scan_exclude {*.u_req_sync.* *.u_ack_sync.*}
 
 # placement
 set place_density 0.70
+# picture: the viewer leaves out cells narrower than a pixel, so the top is drawn wider
+set picture_width 3000

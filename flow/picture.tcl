@@ -17,7 +17,10 @@ foreach block $block_views {
 read_def $::env(PICTURE_DEF)
 
 # cells and macros, with the power grid and its straps hidden
-save_image -width 1200 \
+if {![info exists picture_width]} {
+    set picture_width 1200
+}
+save_image -width $picture_width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
     $::env(PICTURE_PNG)

@@ -17,6 +17,8 @@ place with repair      cpe_top    detailed place   -46.4     -9,755.1    +18.4  
 CI, RTL update         cpe_slice  detailed place   +18.2     0.0         +18.2     n/a       n/a    34,242          place_1.rst
 CI, RTL update         cpe_top    detailed place   -92.0     -22,725.9   +18.4     n/a       n/a    220,004         place_1.rst
 CI, top re-pipelined   cpe_top    detailed place   +0.9      0.0         +18.4     n/a       n/a    219,790         place_1.rst
+four lanes             cpe_slice  detailed place   +22.5     0.0         +15.4     n/a       n/a    27,941          place_2.rst
+four lanes             cpe_top    detailed place   +23.7     0.0         +20.2     n/a       n/a    183,117         place_2.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
