@@ -258,11 +258,13 @@ the order of the spine's logic: ``part_*``, ``cmd_*``, ``coef_*``,
 ``snap_*``, ``expn_*``, then clock, reset and scan. The slice routes on M2 to
 M6, with its supply pins on M6.
 
-At eight lanes the first synthesis gave 23,777 um2 of cells, so
+At four lanes the synthesis gave 17,988 um2 of cells, so
 
-- core = 23,777 / 0.62 + 9,747 (macros and halos) = 48,100 um2,
-- 268.6 x 179.1 um of core, a die of 270.81 x 181.44 um (1.49:1),
+- core = 17,988 / 0.62 + 9,747 (macros and halos) = 38,760 um2,
+- 241.2 x 160.9 um of core, a die of 243.32 x 163.08 um (1.49:1),
 - 61.9% starting utilization as placed.
+
+At eight lanes the same rule gave 270.81 x 181.44 um from 23,737 um2.
 
 **Top.** The slices stand 2x2 (NW ``R0``, NE ``MY``, SW ``MX``, SE ``R180``),
 each inner edge toward a central spine 78 um wide, with a plain 12 um channel
@@ -273,9 +275,9 @@ edge, centred on the spine. SRS pins are on the west edge and prediction pins
 on the east edge, both where the channel meets the edge; ring, clock, reset
 and test pins are on the south edge at the foot of the spine. Macros are
 never turned by 90 degrees. The top routes on M1 to M7 and builds its grid on
-M8 and M9, with M7 straps down to the slices' M6 supply pins. With the eight
--lane slice the outline is 627.75 x 471.15 um (1.33:1): two slices and the
-spine across, and two slices, the channel and the 84 um SRAM row up.
+M8 and M9, with M7 straps down to the slices' M6 supply pins. With the four-lane
+slice the outline is 572.78 x 434.43 um (1.32:1): two slices and the spine
+across, and two slices, the channel and the 84 um SRAM row up.
 
 Clocks, ports and budgets
 -------------------------
