@@ -8,7 +8,9 @@ import sys
 
 from channels import Channel
 from cpe_model import (
-    BEATS, PRED_BEATS, REG_CONFIG, REG_ID, REG_SNAPSHOTS, REG_STATUS, REG_TAP_LOAD, REG_TAP_STAGE, Engine,
+    ANTENNAS, BEATS, CANONICAL_ONE, COLUMNS, GROUPS, PRED_BEATS, REG_CONFIG, REG_ID, REG_SNAPSHOTS, REG_STATUS,
+    REG_TAP_LOAD, REG_TAP_STAGE, RSQRT_TABLE, SLICE_WIDTH, Engine, canonical_basis, cmulc, column_norm, cround,
+    orthonormalize, rsqrt, spill,
 )
 
 TAP_WINDOW = 20
@@ -39,9 +41,10 @@ class Stimulus:
         return 0
 
     def frame(self, user, group, samples, epoch_end=False, count=BEATS, last_at=BEATS - 1,
-              switch=None, stray_end=(), idle=None):
+              switch=None, stray_end=(), idle=None, spacing=None):
         """Emit count beats. switch=(beat, user, group) changes the tag from that
-        beat on; last_at=None leaves srs_last low on every beat."""
+        beat on; last_at=None leaves srs_last low on every beat; spacing puts
+        that many idle cycles before every beat."""
         for b in range(count):
             tag_user, tag_group = user, group
             if switch is not None and b >= switch[0]:
@@ -55,6 +58,8 @@ class Stimulus:
             wait = self._idle(b == 0)
             if b == 0 and idle is not None:
                 wait = idle
+            if spacing is not None:
+                wait = spacing
             self.beats.append((data, tag_user, tag_group, last, end, wait))
 
     def snapshot(self, user, group, samples, epoch_end=False, **options):
@@ -332,11 +337,19 @@ def case_taps():
     stimulus.ring_op(REG_STATUS, 0x3, write=False)
     stimulus.ring_op(REG_STATUS, 0x2)
     stimulus.ring_op(REG_STATUS, 0x1, write=False)
+    # odd taps of either sign below 0.42, so that every bit of the AR
+    # products toggles and the sum stays clear of saturation
+    odd = random.Random(43)
+
+    def odd_tap():
+        return (odd.randrange(-3400, 3400) | 1) / 8192.0
+
     loads = {
         1: [(2.0, 0.0), (-1.0, 0.0), (0.0, 0.0), (0.0, 0.0)],
         2: [(1.25, 0.5), (-0.5, -0.25), (0.125, 0.0), (-0.0625, 0.0)],
-        3: [(0.5, 0.0), (0.25, 0.0), (0.125, 0.0), (0.0625, 0.0)],
+        3: [(odd_tap(), odd_tap()) for _ in range(4)],
         6: [(-3.5, 1.75), (3.99987793, -3.99987793), (0.0, 0.0), (0.0, 0.0)],
+        7: [(odd_tap(), odd_tap()) for _ in range(4)],
     }
     for user, taps in loads.items():
         for i, (re, im) in enumerate(taps):
@@ -360,9 +373,10 @@ def case_taps():
     text = f"""
 AR taps loaded over the ring. Before the stimulus the bench reads ID, CONFIG
 and STATUS, clears taps_defaulted, and loads taps for users 1 (2, -1, 0, 0),
-2 and 6 (complex, 6 at the ends of the Q2.13 range) and 3, reading back the
-staged taps once. Eight users in rotation with 8-group epochs and a fast
-Doppler, five rotations, so the AR filter sees full histories. During traffic,
+2 and 6 (complex, 6 at the ends of the Q2.13 range), and 3 and 7 (odd values
+below 0.42 in I and Q, which toggle every bit of the AR products), reading
+back the staged taps once. Eight users in rotation with 8-group epochs and a
+fast Doppler, five rotations, so the AR filter sees full histories. During traffic,
 user 5 gets taps (2, -1, 0, 0) just before its third epoch: its next
 {TAP_WINDOW} snapshots may use either set, pred.hex holding the old outcome and
 pred_alt.hex the new one.
@@ -539,8 +553,291 @@ rotations.
     return "config", text, stimulus
 
 
+# Arithmetic corners
+#
+# The corners case runs with MU_BASE 0, so that a one-snapshot epoch on the
+# canonical basis gives working columns that the snapshot alone shapes.
+
+CORNER_CONFIG = 0x800
+EXPANSION_USERS = (12, 13, 14, 15)
+TAIL_USER = 40
+TAIL_SNAPSHOTS = 4
+NEWTON_MARGIN = 64
+SPILL_CORNER = -(1 << 23)
+SATURATION_BITS = 16
+
+
+def clamp16(value):
+    return max(-32767, min(32767, value))
+
+
+def epoch_columns(basis, mu, snapshots):
+    """Spilled working columns of one epoch."""
+    y = [[(v[0] << mu, v[1] << mu) for v in basis[k]] for k in range(COLUMNS)]
+    for h in snapshots:
+        c = []
+        for k in range(COLUMNS):
+            s_re = s_im = 0
+            for q, sample in zip(basis[k], h):
+                p = cmulc(q, sample)
+                s_re += p[0]
+                s_im += p[1]
+            c.append(cround((s_re, s_im), 18))
+        for k in range(COLUMNS):
+            y[k] = [(v[0] + p[0], v[1] + p[1]) for v, p in ((v, cmulc(c[k], sample)) for v, sample in zip(y[k], h))]
+    return [spill(column) for column in y]
+
+
+def newton_margins(n):
+    """Smallest rise and fall of w in the Newton step that move r1 by one."""
+    j = (n.bit_length() - 1) // 2
+    xq = n << (22 - 2 * j) if 2 * j <= 22 else n >> (2 * j - 22)
+    r0 = RSQRT_TABLE[xq >> 17]
+    product = r0 * (3 * (1 << 30) - ((xq * r0 * r0) >> 22))
+    r1 = product >> 31
+    assert r1 == rsqrt(n)[0] and 1 < r1 < 32767
+    below = product & ((1 << 31) - 1)
+    return -(-below // r0), -(-((1 << 31) - below) // r0)
+
+
+def newton_corners(rng, count):
+    """Snapshots whose one-snapshot epoch on the canonical basis normalizes
+    column 0 with r1 within NEWTON_MARGIN of a step of w, count of each side."""
+    found = {0: [], 1: []}
+    while min(len(found[0]), len(found[1])) < count:
+        amplitude = rng.uniform(4000.0, 24000.0)
+        h = [(clamp16(int(rng.uniform(-amplitude, amplitude))), clamp16(int(rng.uniform(-amplitude, amplitude))))
+             for _ in range(ANTENNAS)]
+        h[0] = (rng.randrange(8192, 32768), 0)
+        h[1] = h[2] = h[3] = (0, 0)
+        c0 = cround((CANONICAL_ONE * h[0][0], 0), 18)
+        column = [((CANONICAL_ONE if n == 0 else 0) + cmulc(c0, v)[0], cmulc(c0, v)[1]) for n, v in enumerate(h)]
+        margins = newton_margins(column_norm(spill(column))[0])
+        for side in (0, 1):
+            if margins[side] <= NEWTON_MARGIN and len(found[side]) < count:
+                found[side].append(h)
+                break
+    return found[0] + found[1]
+
+
+def floor_corners(rng, floor, per_bin):
+    """Snapshots whose column 1 lands within a factor of two of the norm floor,
+    per_bin drops and per_bin commits for each exponent difference D seen."""
+    bins = {}
+    for _ in range(2000):
+        # fewer active antennas give a larger norm exponent after the update
+        amplitude = 2.0 ** rng.uniform(10.0, 14.0) * 1.7
+        active = {0, 1} | set(rng.sample(range(4, ANTENNAS), rng.choice((2, 4, 8, 16, 32, 60))))
+        h = [(clamp16(int(rng.uniform(-amplitude, amplitude))), clamp16(int(rng.uniform(-amplitude, amplitude))))
+             if n in active else (0, 0) for n in range(ANTENNAS)]
+        _, failed, norms = orthonormalize(epoch_columns(canonical_basis(), 0, [h]), floor)
+        if failed not in (None, 1):
+            continue
+        (n_after, e_after), (n_before, e_before) = norms[1]
+        difference = e_after + 2 * floor - e_before
+        ratio = n_after * 2.0 ** difference / n_before
+        if 0.5 <= ratio < 2.0:
+            kept = bins.setdefault((difference, failed is None), [])
+            if len(kept) < per_bin:
+                kept.append(h)
+    return [h for key in sorted(bins) for h in bins[key]], sorted(bins)
+
+
+def spill_corner_snapshots(user_index):
+    """Snapshots that leave -2^23 in I (user_index 0 to 3) or Q (4 to 7) on
+    one antenna of every slice in each column, and a probe along the new
+    basis. Slice 0 takes antennas 4 to 15 here, because 0 to 3 carry the
+    coefficients."""
+    part = user_index % 4
+    in_q = user_index >= 4
+    low = (0, SPILL_CORNER >> 9) if in_q else (SPILL_CORNER >> 9, 0)
+    probe = [(0, 0)] * ANTENNAS
+    snapshots = []
+    for k in range(COLUMNS):
+        h = [(0, 0)] * ANTENNAS
+        # c[k] = 512, so h * conj(c[k]) = -2^23 where h = -16384
+        h[k] = (4096, 0)
+        for s in range(ANTENNAS // SLICE_WIDTH):
+            slot = 4 * part + k
+            antenna = SLICE_WIDTH * s + (slot if s else 4 + slot % 12)
+            h[antenna] = low
+            probe[antenna] = (0, -32767) if in_q else (-32767, 0)
+        snapshots.append(h)
+    return snapshots, probe
+
+
+def spill_corner_head(user_index):
+    """As spill_corner_snapshots for antennas 0 to 3: column k takes -2^23 on
+    antenna k + 1, and a second snapshot moves column k + 1 away from it, so
+    that the norm floor passes."""
+    k = user_index % 4
+    j = (k + 1) % 4
+    in_q = user_index >= 4
+    first = [(0, 0)] * ANTENNAS
+    first[k] = (4096, 0)
+    first[j] = (0, SPILL_CORNER >> 9) if in_q else (SPILL_CORNER >> 9, 0)
+    second = [(0, 0)] * ANTENNAS
+    second[j] = (16384, 0)
+    second[SLICE_WIDTH + user_index] = (16384, 0)
+    probe = [(0, 0)] * ANTENNAS
+    probe[j] = (0, -32767) if in_q else (-32767, 0)
+    return [first, second], probe
+
+
+def comparator_targets():
+    """Halved projection values next to the clamps of c: a flip of bit b of
+    the halved value moves each one across its clamp."""
+    targets = []
+    for part in (0, 1):
+        for b in range(SATURATION_BITS):
+            targets.append((part, -(1 << 16) + (1 << b)))
+            targets.append((part, (1 << 16) - 1 - (1 << b)))
+    return targets
+
+
+def comparator_probe(q0, part, halves):
+    """A snapshot whose c[0] on the basis with column q0 has one part with
+    exactly this halved value floor(S / 2^17) and the other part zero.
+    q0 holds (a, +-a) pairs on antennas 4 to 63 and a real entry on antenna 0."""
+    target = halves * (1 << 17) + (1 << 16)
+    sign = 1 if halves >= 0 else -1
+    unit = 0
+    for n in range(4, ANTENNAS):
+        unit += abs(q0[n][0]) + abs(q0[n][1])
+    level = min(32767, abs(target) // unit)
+    h = [(0, 0)] * ANTENNAS
+    for n in range(4, ANTENNAS):
+        re, im = q0[n]
+        # conj(q) h is real for h = q, and imaginary for h = i q
+        if part == 0:
+            h[n] = ((1 if re >= 0 else -1) * sign * level, (1 if im >= 0 else -1) * sign * level)
+        else:
+            h[n] = (-(1 if im >= 0 else -1) * sign * level, (1 if re >= 0 else -1) * sign * level)
+    s = [0, 0]
+    for q, sample in zip(q0, h):
+        p = cmulc(q, sample)
+        s[0] += p[0]
+        s[1] += p[1]
+    trim = (target - s[part]) // q0[0][0]
+    h[0] = (trim, 0) if part == 0 else (0, trim)
+    s[part] += q0[0][0] * trim
+    assert abs(trim) <= 32767 and s[1 - part] == 0 and s[part] >> 17 == halves
+    return h
+
+
+def case_corners():
+    rng = random.Random(111)
+    stimulus = Stimulus(112)
+    shadow = Engine()
+    newton_users = range(0, 12)
+    spill_users = range(16, 24)
+    head_users = range(56, 64)
+    floor_first = 24
+    comparator_users = range(48, 56)
+
+    # MU_BASE 0, and a first tap of 4 for the expansion users
+    operations = [(REG_CONFIG, CORNER_CONFIG)]
+    operations += [(REG_TAP_STAGE + i, word) for i, word in enumerate([tap_word(32767 / 8192.0), 0, 0, 0])]
+    operations += [(REG_TAP_LOAD, user) for user in EXPANSION_USERS]
+    for address, data in operations:
+        stimulus.ring_op(address, data)
+        shadow.ring_write(address, data)
+    stimulus.ring_op(REG_CONFIG, CORNER_CONFIG, write=False)
+
+    def send(user, group, h, epoch_end=True):
+        stimulus.snapshot(user, group, h, epoch_end=epoch_end, idle=0)
+        shadow.snapshot(user, group, h, epoch_end=epoch_end)
+        return shadow.events[-1] if epoch_end else None
+
+    # First epochs, each on the canonical basis
+    newton = newton_corners(rng, len(newton_users) // 2)
+    for user, h in zip(newton_users, newton):
+        event = send(user, 0, h)
+        assert event.committed and min(newton_margins(event.norms[0][0][0])) <= NEWTON_MARGIN
+
+    spill_probes = []
+    for index, user in enumerate(list(spill_users) + list(head_users)):
+        if user in spill_users:
+            snapshots, probe = spill_corner_snapshots(index)
+        else:
+            snapshots, probe = spill_corner_head(index - len(spill_users))
+        for group, h in enumerate(snapshots):
+            event = send(user, group, h, epoch_end=group == len(snapshots) - 1)
+        assert event.committed
+        spill_probes.append((user, len(snapshots), probe))
+
+    floors, bins = floor_corners(rng, CORNER_CONFIG >> 8, 2)
+    for user, h in enumerate(floors, start=floor_first):
+        send(user, 0, h)
+    assert floor_first + len(floors) <= min(comparator_users)
+
+    expansion_setups = []
+    for s, user in enumerate(EXPANSION_USERS):
+        h = [(0, 0)] * ANTENNAS
+        h[0] = (20000, 0)
+        for n in range(max(4, SLICE_WIDTH * s), SLICE_WIDTH * (s + 1)):
+            h[n] = rng.choice(((20000, 0), (0, 20000), (-20000, 0), (0, -20000)))
+        assert send(user, 0, h).committed
+        expansion_setups.append(h)
+
+    for user in comparator_users:
+        h = [(0, 0)] * ANTENNAS
+        h[0] = (32767, 0)
+        for n in range(4, ANTENNAS):
+            h[n] = (23170 * rng.choice((-1, 1)), 23170 * rng.choice((-1, 1)))
+        assert send(user, 0, h).committed
+
+    # Probes on the new bases
+    for user, h in zip(newton_users, newton):
+        send(user, 1, h)
+
+    for user, group, probe in spill_probes:
+        send(user, group, probe)
+
+    for s, user in enumerate(EXPANSION_USERS):
+        h = list(expansion_setups[s])
+        if s == 0:
+            h[1] = h[2] = h[3] = (16384, 0)
+        for turn in range(4):
+            send(user, 1 + turn, h, epoch_end=turn == 3)
+            h = [(-im, re) for re, im in h]
+
+    for index, (part, halves) in enumerate(comparator_targets()):
+        user = comparator_users[index // GROUPS]
+        group = index % GROUPS
+        send(user, group, comparator_probe(shadow.basis[user][0], part, halves), epoch_end=group == GROUPS - 1)
+
+    # A slow tail whose epoch stays open, so that the MGS queue drains before
+    # the counters are read
+    for group in range(TAIL_SNAPSHOTS):
+        stimulus.frame(TAIL_USER, group, newton[0], spacing=31)
+
+    differences = ", ".join(str(d) for d in sorted(set(d for d, _ in bins)))
+    text = f"""
+Arithmetic corners. CONFIG is written before the stimulus with MU_BASE 0, so
+that a user's first snapshot alone shapes the working columns of its epoch,
+and users 12 to 15 get a first tap of 4. Each user sends one epoch on the
+canonical basis, and then probes that are projected and expanded on the basis
+it committed.
+
+Users 0 to 11: column 0 normalized with r1 within {NEWTON_MARGIN} steps of w of the
+next step of the Newton result, six just below a step and six just above.
+Users 16 to 23 and 56 to 63: spilled columns that round to -32768 and
+saturate to -32767, in I and in Q on every antenna. Users 24 to {floor_first + len(floors) - 1}: column
+1 within a factor of two of the norm floor, two drops and two commits for
+each exponent difference D of the floor test ({differences}). Users 12 to
+15: predictions and AR outputs that saturate both ways in I and Q on every
+antenna. Users 48 to 55: projections c whose I or Q part, halved before
+rounding, lies at -65536 + 2^b or 65535 - 2^b for b = 0 to {SATURATION_BITS - 1}, where a
+flip of bit b moves it across the clamp.
+
+The case ends with {TAIL_SNAPSHOTS} snapshots of user {TAIL_USER}, 31 idle cycles before every
+beat and the epoch left open, while the MGS of the earlier epochs finish.
+"""
+    return "corners", text, stimulus
+
 CASES = [case_workload, case_stalls, case_malformed, case_taps, case_one_user,
-         case_short_epochs, case_rank1, case_unequal, case_two_users, case_config]
+         case_short_epochs, case_rank1, case_unequal, case_two_users, case_config, case_corners]
 
 
 def main():

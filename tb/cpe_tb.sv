@@ -13,6 +13,7 @@ module cpe_tb;
   localparam int INIT_SLACK       = 32;
   localparam int WATCHDOG_CYCLES  = 40000;
   localparam int FRAME_CYCLES     = (cpe_pkg::LANES == 8) ? 16 : 32;
+  localparam int COUNTER_SETTLE_CYCLES = 1000;
 
   // Ring packets and registers
   localparam logic [1:0]  RING_READ  = 2'd0;
@@ -829,6 +830,9 @@ module cpe_tb;
     if (srs_sent != srs_limit)
       fail($sformatf("case %s: %0d of %0d SRS beats were accepted", case_name, srs_sent, srs_limit));
     wait_predictions();
+    // COMMITS and DROPS lag the last prediction by the MGS still running
+    if (full)
+      repeat (COUNTER_SETTLE_CYCLES - 8 * FRAME_CYCLES) @(posedge clk);
     check_counts(case_snapshots, full);
     sb_armed = 1'b0;
     $display("INFO case %s done at %0.1f ns: %0d snapshots, %0d prediction beats checked, %0d predictions from pred_alt.hex",
@@ -1026,7 +1030,7 @@ module cpe_tb;
     run_case("one_user", 0);
   endtask
 
-  // The norm floor: rank-deficient users, unequal slices, then a raised floor from CONFIG
+  // The norm floor: rank-deficient users, unequal slices, a raised floor from CONFIG, then arithmetic corners
   task automatic test_rank1_unequal();
     run_case("rank1", 0);
     clear_taps_defaulted();
@@ -1039,6 +1043,11 @@ module cpe_tb;
     wait_core_ready();
     check_clean();
     run_case("config", 0);
+    clear_taps_defaulted();
+    pulse_core_reset();
+    wait_core_ready();
+    check_clean();
+    run_case("corners", 0);
   endtask
 
   // Ring checks while the core is in reset or sweeping
