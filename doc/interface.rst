@@ -239,10 +239,12 @@ Registers
 Any other address, a write to a read-only register, and any access to a core
 register while ``core_ready`` is low answer with an error and have no effect.
 Taps are used as written, ``-32768`` included. Counters are 32 bits and wrap. ``COMMITS`` and ``DROPS`` count an epoch when
-its MGS ends, which is up to about 200 cycles after the epoch's last
-accumulation when no other epoch waits for an MGS context. They are up to date
-once 1,000 cycles have passed after the last prediction with no snapshot
-offered.
+its MGS ends, which is up to about 200 cycles (eight lanes) or 260 cycles
+(four lanes) after the epoch's last accumulation when no other epoch waits for
+an MGS context. With no snapshot offered after the last prediction they are up
+to date 1,000 cycles later when at most two epochs wait for MGS at that
+point, and each further waiting epoch adds about half an MGS time, because
+two contexts run at once.
 A change to ``CONFIG`` applies to epochs that open after the write has been
 answered: an epoch's accumulation and its MGS use the ``MU_BASE`` and
 ``FLOOR`` sampled when its first snapshot completed.
