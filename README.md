@@ -42,7 +42,8 @@ Closed:
 - a bit-exact reference model (`model/`) with its self-test, and ten generated
   cases (`tests/cases/`, rebuilt by `make model`);
 - the RTL of both levels at full size, which passes all twelve runs of the
-  self-checking testbench (`tb/`) against the model;
+  self-checking testbench (`tb/`) against the model, and the mutants check at
+  the top;
 - synthesis, floorplan, power grid, scan swap and stitching, and placement of
   both levels at full size, driven by make.
 
@@ -50,7 +51,8 @@ Open (each with its figure in `signoff/pending`):
 - size: the slice is 120,004 cells at four lanes against the plan's 68,000 and
   a sign-off capacity of about 110,000 cells a level, and the block about
   545,000 against 310,000;
-- mutants: the bench does not yet catch 85% of the mutants at either level;
+- mutants: at the slice the bench catches 25 of 30 mutants over all modules
+  (26 needed); the top passes with 26 of 30 (`runs/signoff_1.rst`);
 - the AR history is not rotated into the new basis at a commit, and two users
   in rotation run at 34 cycles a snapshot against 32 (design review, findings
   20 and 21);
