@@ -4,17 +4,23 @@
 include tools/tools.mk
 -include model/model.mk
 -include tools/sim.mk
+-include tools/scan.mk
+-include tools/equiv.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 LEVELS := cpe_slice cpe_top
-STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_detail_place
+STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_detail_place 6_cts 7_shift_hold 8_global_route 9_detail_route
 script_1_floorplan := floorplan
 script_2_grid := grid
 script_3_scan_swap := scan_swap
 script_4_global_place := global_place
 script_5_detail_place := detail_place
+script_6_cts := cts
+script_7_shift_hold := shift_hold
+script_8_global_route := global_route
+script_9_detail_route := detail_route
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 RTL_cpe_slice ?= $(call design_files,cpe_slice)
@@ -24,6 +30,12 @@ BLACKBOXES_cpe_top := cpe_slice
 
 SDC_cpe_slice := sdc/cpe_slice_func.sdc
 SDC_cpe_top := sdc/cpe_top_func.sdc
+SHIFT_SDC_cpe_slice := sdc/cpe_slice_shift.sdc
+SHIFT_SDC_cpe_top := sdc/cpe_top_shift.sdc
+
+# The top's GDS places the slice's.
+GDS_BLOCKS_cpe_slice :=
+GDS_BLOCKS_cpe_top := $(FLOW_BUILD)/cpe_slice/final.gds
 
 # The top's layout reads the slice's abstract.
 SLICE_VIEWS := $(FLOW_BUILD)/cpe_slice/cpe_slice.lef $(foreach role,slow typical fast,$(FLOW_BUILD)/cpe_slice/cpe_slice_$(role).lib)
@@ -46,6 +58,10 @@ stage_inputs_2_grid = flow/grid.tcl flow/$(1)_grid.tcl $(FLOW_BUILD)/$(1)/1_floo
 stage_inputs_3_scan_swap = flow/scan_swap.tcl $(FLOW_BUILD)/$(1)/2_grid.def
 stage_inputs_4_global_place = flow/global_place.tcl flow/scan_stitch.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/3_scan_swap.def
 stage_inputs_5_detail_place = flow/detail_place.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/4_global_place.def
+stage_inputs_6_cts = flow/cts.tcl flow/report.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/5_detail_place.def
+stage_inputs_7_shift_hold = flow/shift_hold.tcl flow/report.tcl $(SHIFT_SDC_$(1)) $(FLOW_BUILD)/$(1)/6_cts.def
+stage_inputs_8_global_route = flow/global_route.tcl flow/report.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/7_shift_hold.def
+stage_inputs_9_detail_route = flow/detail_route.tcl flow/report.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/8_global_route.def
 
 # $(call level_rules,LEVEL)
 define level_rules
@@ -57,11 +73,20 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.inputs
 
 synth-$(1): $(FLOW_BUILD)/$(1)/synth.v
 place-$(1): $(FLOW_BUILD)/$(1)/5_detail_place.odb
+cts-$(1): $(FLOW_BUILD)/$(1)/6_cts.odb
+groute-$(1): $(FLOW_BUILD)/$(1)/8_global_route.odb
+route-$(1): $(FLOW_BUILD)/$(1)/9_detail_route.odb
 
 $(FLOW_BUILD)/$(1)/picture.png: $(FLOW_BUILD)/$(1)/5_detail_place.odb flow/picture.tcl
 	$$(call run_picture,$(1),$(FLOW_BUILD)/$(1)/5_detail_place.def,$$@)
 
 runs/$(1)_placed.png: $(FLOW_BUILD)/$(1)/picture.png
+	cp $$< $$@
+
+$(FLOW_BUILD)/$(1)/final.png: $(FLOW_BUILD)/$(1)/final.odb flow/picture.tcl
+	$$(call run_picture,$(1),$(FLOW_BUILD)/$(1)/final.def,$$@)
+
+runs/$(1)_routed.png: $(FLOW_BUILD)/$(1)/final.png
 	cp $$< $$@
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/5_detail_place.odb
@@ -93,24 +118,65 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# slice abstract for the top
+# fillers and the hand-off netlist and DEF
+define finish_rules
+$(call stamp,$(FLOW_BUILD)/$(1)/final.inputs,flow/common.tcl flow/$(1).tcl flow/finish.tcl $(FLOW_BUILD)/$(1)/9_detail_route.def)
+
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.inputs
+	$$(call run_stage,$(1),flow/finish.tcl,$(FLOW_BUILD)/$(1)/final.log)
+
+$(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v: $(FLOW_BUILD)/$(1)/final.odb ;
+finish-$(1): $(FLOW_BUILD)/$(1)/final.odb
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb flow/gds.py $(GDS_BLOCKS_$(1))
+	$$(call run_gds,$(1),$$@)
+endef
+$(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+
+# slice abstract for the top, from the routed slice
 $(eval $(call stamp,$(FLOW_BUILD)/cpe_slice/abstract.inputs,flow/common.tcl flow/cpe_slice.tcl flow/abstract.tcl \
-	$(SDC_cpe_slice) $(FLOW_BUILD)/cpe_slice/5_detail_place.def))
+	$(SDC_cpe_slice) $(FLOW_BUILD)/cpe_slice/final.def))
 $(FLOW_BUILD)/cpe_slice/cpe_slice.lef: $(FLOW_BUILD)/cpe_slice/abstract.inputs
 	FLOW_CORNER=FF $(call run_stage,cpe_slice,flow/abstract.tcl,$(FLOW_BUILD)/cpe_slice/abstract_FF.log)
 	FLOW_CORNER=TT $(call run_stage,cpe_slice,flow/abstract.tcl,$(FLOW_BUILD)/cpe_slice/abstract_TT.log)
 	FLOW_CORNER=SS $(call run_stage,cpe_slice,flow/abstract.tcl,$(FLOW_BUILD)/cpe_slice/abstract_SS.log)
 $(foreach role,slow typical fast,$(FLOW_BUILD)/cpe_slice/cpe_slice_$(role).lib): $(FLOW_BUILD)/cpe_slice/cpe_slice.lef ;
 
-.PHONY: synth place flow images check-floorplan early signoff-design signoff-mutants ci FORCE
+.PHONY: synth place flow images check-floorplan early signoff-design signoff-mutants signoff-coverage signoff \
+	signoff-checks ci FORCE
 synth: $(foreach level,$(LEVELS),synth-$(level))
-place flow: $(foreach level,$(LEVELS),place-$(level))
-images: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+place: $(foreach level,$(LEVELS),place-$(level))
+flow: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds)
+images: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 signoff-design: $(foreach level,$(LEVELS),signoff-design-$(level))
 signoff-mutants: $(foreach level,$(LEVELS),signoff-mutants-$(level))
 
+# Coverage is measured on the top's bench, which tests the slices where they stand.
+signoff-coverage:
+	$(SIGNOFF) run signoff/cpe_top.toml --only coverage --out build/signoff/cpe_top.coverage
+
+# The routed layout against the checks that CI holds it to: legal macros,
+# connected supplies, routed nets without router violations, constraints that
+# match, nothing unconstrained, and slack. Misses listed in signoff/pending
+# leave the verdict open.
+signoff-routed: $(foreach level,$(LEVELS),signoff-routed-$(level))
+$(foreach level,$(LEVELS),signoff-routed-$(level)): signoff-routed-%: $(FLOW_BUILD)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml --only macros,grid,routing,sdc,constrained,slack -j 2 --out build/signoff/$*.routed
+
+# Every sign-off check at each level, the slice first, since the top's run
+# needs the slice's, then the project's own scripts.
+signoff: $(FLOW_BUILD)/cpe_slice/final.gds
+	$(SIGNOFF) run signoff/cpe_slice.toml -j 2 --out build/signoff/cpe_slice
+	$(MAKE) $(FLOW_BUILD)/cpe_top/final.gds
+	$(SIGNOFF) run signoff/cpe_top.toml -j 2 --out build/signoff/cpe_top
+	$(MAKE) signoff-checks
+
+signoff-checks: scan-sim sim-xprop sim-xprop-netlist check-vt check-clock flat-timing check-floorplan
+
 # what every landing must pass
-ci: model-test signoff-design signoff-mutants flow early check-floorplan
+ci: model-test signoff-design signoff-mutants signoff-coverage flow early check-floorplan signoff-routed equiv
 FORCE:
+
+include flow/checks.mk

@@ -21,21 +21,31 @@ foreach block $block_views {
     read_lef $block.lef
 }
 
-# One corner a session: the slow one (SS) unless FLOW_CORNER names TT or FF
+# One corner a session: the slow one (SS) unless FLOW_CORNER names TT or FF.
+# A stage that repairs hold sets flow_corners to {SS FF} before sourcing this
+# file, and then times both.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+if {![info exists flow_corners]} { set flow_corners [list $corner] }
 set corner_role [dict get {SS slow TT typical FF fast} $corner]
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+}
+foreach lib_corner $flow_corners {
+    set corner_args [expr {[llength $flow_corners] > 1 ? [list -corner $lib_corner] : {}}]
+    set lib_role [dict get {SS slow TT typical FF fast} $lib_corner]
+    foreach vt {LVT RVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_$date.lib.gz
+        }
+        read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $sram_masters {
-    read_liberty $lib_dir/$macro.lib
-}
-foreach block $block_views {
-    read_liberty ${block}_${corner_role}.lib
+    foreach macro $sram_masters {
+        read_liberty {*}$corner_args $lib_dir/$macro.lib
+    }
+    foreach block $block_views {
+        read_liberty {*}$corner_args ${block}_$lib_role.lib
+    }
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}

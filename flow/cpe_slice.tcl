@@ -25,6 +25,7 @@ set basis_channel 15.0
 # working store: two stacks facing each other, west of the pin band on the east edge
 set work_master fakeram7_128x64
 set work_channel 15.0
+set work_stack_gap 2.0
 set pin_band 20.0
 
 # pins, all on the east edge, from south to north in the order of the spine:
@@ -59,3 +60,20 @@ set scan_exclude {}
 
 # placement
 set place_density 0.70
+
+# clock tree and repair
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew 25.0
+set setup_margin 10.0
+set hold_margin 5.0
+# on extracted wires: sign-off reads hold inside a block a few ps worse in flat timing
+set routed_setup_margin 5.0
+set routed_hold_margin 5.0
+
+# shift mode, for hold repair of the chains
+set shift_sdc_file sdc/cpe_slice_shift.sdc
+set min_clock_layer M4
+
+# the stage whose layout the top reads
+set abstract_stage final

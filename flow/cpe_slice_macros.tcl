@@ -36,12 +36,15 @@ set work_width [expr {[$work_master_db getWidth] / double($dbu)}]
 set work_height [expr {[$work_master_db getHeight] / double($dbu)}]
 set east_x [expr {$core_x1 - $pin_band - $work_width}]
 set west_x [expr {$east_x - $work_channel - $work_width}]
-set stack_y [snap_down [expr {$core_y0 + ($basis_y - $macro_halo - $core_y0 - 2 * $work_height) / 2.0}] $macro_pitch]
+# The stacked pair keeps a gap, because the upper macro's lowest pin sits at
+# its corner and abutted its wire broke M4 spacing to the lower macro.
+set upper_y [snap_down [expr {$work_height + $work_stack_gap}] $macro_pitch]
+set stack_y [snap_down [expr {$core_y0 + ($basis_y - $macro_halo - $core_y0 - $upper_y - $work_height) / 2.0}] $macro_pitch]
 place_macro -macro_name [lindex $work 0] -location [list $west_x $stack_y] -orientation MY
-place_macro -macro_name [lindex $work 1] -location [list $west_x [expr {$stack_y + $work_height}]] -orientation MY
+place_macro -macro_name [lindex $work 1] -location [list $west_x [expr {$stack_y + $upper_y}]] -orientation MY
 place_macro -macro_name [lindex $work 2] -location [list $east_x $stack_y] -orientation R0
-place_macro -macro_name [lindex $work 3] -location [list $east_x [expr {$stack_y + $work_height}]] -orientation R0
-lappend channels [list [expr {$west_x + $work_width}] $stack_y $east_x [expr {$stack_y + 2 * $work_height}]]
+place_macro -macro_name [lindex $work 3] -location [list $east_x [expr {$stack_y + $upper_y}]] -orientation R0
+lappend channels [list [expr {$west_x + $work_width}] $stack_y $east_x [expr {$stack_y + $upper_y + $work_height}]]
 
 # Pin channels stay free of logic in global placement, so that the macro pins
 # can escape; legalization and buffering may still use them.

@@ -67,3 +67,17 @@ set scan_exclude {*.u_req_sync.* *.u_ack_sync.*}
 set place_density 0.70
 # picture: the viewer leaves out cells narrower than a pixel, so the top is drawn wider
 set picture_width 3000
+
+# clock tree and repair
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew 25.0
+set setup_margin 10.0
+set hold_margin 5.0
+# on extracted wires: sign-off reads hold inside a block a few ps worse in flat timing
+set routed_setup_margin 5.0
+set routed_hold_margin 5.0
+
+# shift mode, for hold repair of the chains
+set shift_sdc_file sdc/cpe_top_shift.sdc
+set min_clock_layer M4

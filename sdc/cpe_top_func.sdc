@@ -64,6 +64,20 @@ set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports $c
 set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_outputs]
+# Chains 0 to 31 run through the slices, from scan_in straight to the first
+# flop's SI pin and from the last flop to scan_out. With scan_en held low no
+# flop takes SI and the tester reads no scan_out, but the slice's timing model
+# keeps those arcs whatever scan_en is, so their setup is false in this mode.
+# Hold stays checked.
+set slice_scan_inputs {}
+set slice_scan_outputs {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    lappend slice_scan_inputs "scan_in\[$chain\]"
+    lappend slice_scan_outputs "scan_out\[$chain\]"
+}
+set_false_path -setup -from [get_ports $slice_scan_inputs]
+set_false_path -setup -to [get_ports $slice_scan_outputs]
+
 set_input_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] [get_ports {scan_in[39]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[39]}]
 set_output_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] [get_ports {scan_out[39]}]

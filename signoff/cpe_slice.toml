@@ -76,3 +76,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The command word's top bit is a spare that the sequencer drives low.
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[39]"]
+reason = "spare bit of the slice command word (cpe_pkg::slice_cmd_t.spare), driven low by the sequencer and read by no slice logic"

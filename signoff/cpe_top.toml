@@ -1,5 +1,5 @@
 # Top level with its four slices as hardened blocks
-include = "signoff/cpe_top.limits.toml"
+include = ["signoff/cpe_top.limits.toml", "signoff/cpe_top.bumps.toml"]
 design = "designs/cpe_top.json"
 
 [files]

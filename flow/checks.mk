@@ -1,0 +1,80 @@
+# Layout checks of our own and the GDS merge, read after the Makefile:
+#   make check-vt check-clock flat-timing
+# These targets read whatever the flow has left and name none of its files as
+# prerequisites, so that a check never starts a layout stage again.
+
+PYTHON_EXE ?= python3
+CHECKS_BUILD ?= build/checks
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Checkpoint that the threshold voltage check reads, and a stage after the
+# tree for the clock check. The clock check estimates wires from placement
+# unless CLOCK_PARASITICS names a folder laid out as sign-off's (for example
+# build/signoff, for the final stage).
+CHECK_STAGE ?= final
+CLOCK_STAGE ?= 6_cts
+CLOCK_PARASITICS ?=
+
+# lines of the layout tool's log that a check's table leaves out
+check_noise := '^\[INFO\|^read \|^wrote \|^generated-by'
+
+# GDS merge of a level's final DEF; the top places the slice's GDS
+# $(call run_gds,LEVEL,GDS)
+gds_views = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --empty 'fakeram*'
+gds_macros_cpe_slice = $(foreach macro,fakeram_256x64 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+gds_macros_cpe_top = $(foreach macro,fakeram_256x128 fakeram7_256x32,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	--lef $(FLOW_BUILD)/cpe_slice/cpe_slice.lef --block cpe_slice=$(FLOW_BUILD)/cpe_slice/final.gds
+run_gds = $(PYTHON_EXE) flow/gds.py --def $(FLOW_BUILD)/$(1)/final.def --out $(2) $(gds_views) $(gds_macros_$(1)) \
+	> $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { cat $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
+
+# $(call level_checks,LEVEL)
+define level_checks
+check-vt-$(1):
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) CHECK_STAGE=$(CHECK_STAGE) \
+		$(PNR) -exit flow/check_vt.tcl | grep -v $(check_noise)
+
+check-clock-$(1):
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@status=0; for corner in SS FF; do \
+		FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_CORNER=$$$$corner CHECK_STAGE=$(CLOCK_STAGE) \
+		CHECK_REPORT=$(CHECKS_BUILD)/$(1)/clock_$$$$corner.txt \
+		CHECK_SPEF=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(1)/parasitics/$$$$corner.spef) \
+		$(PNR) -exit flow/check_clock.tcl > $(CHECKS_BUILD)/$(1)/clock_$$$$corner.log 2>&1 || status=1; \
+		grep -v $(check_noise) $(CHECKS_BUILD)/$(1)/clock_$$$$corner.log; \
+	done; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
+
+# Flat timing: the finish stage's netlists and sign-off's parasitics by
+# default. For an earlier stage (FLAT_STAGE) the netlists are written from its
+# checkpoints, and its clocks are ideal until the tree is built.
+FLAT_STAGE ?= final
+FLAT_PARASITICS ?= build/signoff
+flat_netlist = $(if $(filter final,$(FLAT_STAGE)),$(FLOW_BUILD)/$(1)/final.v,$(CHECKS_BUILD)/$(1)/$(FLAT_STAGE).v)
+flat_ideal = $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(FLAT_STAGE)),1,0)
+
+flat-netlists:
+ifneq ($(FLAT_STAGE),final)
+	@for level in $(LEVELS); do mkdir -p $(CHECKS_BUILD)/$$level; \
+		$(PNR) -exit <(echo "read_db $(FLOW_BUILD)/$$level/$(FLAT_STAGE).odb; write_verilog $(CHECKS_BUILD)/$$level/$(FLAT_STAGE).v") \
+		> $(CHECKS_BUILD)/$$level/netlist.log 2>&1 || { tail -5 $(CHECKS_BUILD)/$$level/netlist.log; exit 1; }; done
+endif
+
+flat-timing: flat-netlists
+	@mkdir -p $(CHECKS_BUILD)/cpe_top
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+		FLOW_CORNER=$$corner FLAT_MODE=$$mode FLAT_IDEAL_CLOCKS=$(flat_ideal) \
+		FLAT_TOP_NETLIST=$(call flat_netlist,cpe_top) FLAT_SLICE_NETLIST=$(call flat_netlist,cpe_slice) \
+		FLAT_TOP_SPEF=$(FLAT_PARASITICS)/cpe_top/parasitics/$$corner.spef \
+		FLAT_SLICE_SPEF=$(FLAT_PARASITICS)/cpe_slice/parasitics/$$corner.spef \
+		FLAT_REPORT=$(CHECKS_BUILD)/cpe_top/flat_$${mode}_$$corner.txt \
+		$(PNR) -exit flow/flat_timing.tcl > $(CHECKS_BUILD)/cpe_top/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -v $(check_noise) $(CHECKS_BUILD)/cpe_top/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+.PHONY: check-vt check-clock flat-netlists flat-timing \
+	$(foreach level,$(LEVELS),check-vt-$(level) check-clock-$(level))
+check-vt: $(foreach level,$(LEVELS),check-vt-$(level))
+check-clock: $(foreach level,$(LEVELS),check-clock-$(level))

@@ -1,0 +1,27 @@
+# Clock tree, then setup and hold repair in functional mode at both corners
+set flow_corners {SS FF}
+source [file join [file dirname [info script]] common.tcl]
+load_stage 5_detail_place
+load_timing
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# The platform's clock wire estimate is M2-like (51 ohm/um); our trees run on M5 and above.
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# Port delays now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+source $flow_dir/report.tcl
+write_stage_report 6_cts -placement
+save_stage 6_cts
