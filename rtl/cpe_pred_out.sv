@@ -114,13 +114,18 @@ module cpe_pred_out (
   end
 
   // Region reads
-  beat_t read_word;
+  // read_region counts 0 to 2. Code 3 reads region 0, so that no read indexes
+  // past the three regions and the netlist has no unknown to choose.
+  beat_t      read_word;
+  logic [1:0] read_index;
+
+  assign read_index = (read_region == 2'd3) ? 2'd0 : read_region;
 
   always_comb begin
-    read_word.data = {store[read_region][{read_beat[0], 1'b1}][read_beat[2:1]],
-                      store[read_region][{read_beat[0], 1'b0}][read_beat[2:1]]};
-    read_word.user = region_user[read_region];
-    read_word.group = region_group[read_region];
+    read_word.data = {store[read_index][{read_beat[0], 1'b1}][read_beat[2:1]],
+                      store[read_index][{read_beat[0], 1'b0}][read_beat[2:1]]};
+    read_word.user = region_user[read_index];
+    read_word.group = region_group[read_index];
     read_word.last = (read_beat == 3'd7);
   end
 
@@ -133,7 +138,7 @@ module cpe_pred_out (
   logic  bus_clk;
 
   assign bus_moves = bus_valid & ~skid_valid;
-  assign read_take = filled[read_region] & (~bus_valid | bus_moves);
+  assign read_take = filled[read_index] & (~bus_valid | bus_moves);
   assign region_freed = read_take & (read_beat == 3'd7);
 
   always_ff @(posedge clk) begin

@@ -389,8 +389,13 @@ module cpe_sequencer
   logic [127:0] p_store [EXPAND_DEPTH];
   logic [2:0]   p_write;
   logic [2:0]   p_read;
+  logic [2:0]   p_index;
   logic [3:0]   p_count;
   logic         p_pop;
+
+  // p_read counts up to EXPAND_DEPTH - 1. Larger codes read entry 0, so that
+  // no read indexes past the store.
+  assign p_index = (p_read < 3'(EXPAND_DEPTH)) ? p_read : 3'd0;
 
   for (genvar i = 0; i < EXPAND_DEPTH; i++) begin : g_p_store
     logic         clk_p;
@@ -775,7 +780,7 @@ module cpe_sequencer
     if (running && p_slot.role == ROLE_EXP && plan_expand) begin
       coef_valid = 1'b1;
       coef_sel = COEF_P + {2'b00, p_slot.col};
-      coef_data = p_store[p_read][32*p_slot.col +: 32];
+      coef_data = p_store[p_index][32*p_slot.col +: 32];
       coef_exp = 8'd0;
     end
   end
