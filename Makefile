@@ -142,7 +142,29 @@ $(FLOW_BUILD)/cpe_slice/cpe_slice.lef: $(FLOW_BUILD)/cpe_slice/abstract.inputs
 	FLOW_CORNER=SS $(call run_stage,cpe_slice,flow/abstract.tcl,$(FLOW_BUILD)/cpe_slice/abstract_SS.log)
 $(foreach role,slow typical fast,$(FLOW_BUILD)/cpe_slice/cpe_slice_$(role).lib): $(FLOW_BUILD)/cpe_slice/cpe_slice.lef ;
 
-.PHONY: synth place flow images check-floorplan early signoff-design signoff-mutants signoff-coverage signoff \
+# Hand-off views of the top: GDS, LEF, Liberty at three corners, netlist,
+# SPEF (the kit has one set of extraction rules) and the functional constraints
+HANDOFF := build/handoff
+HANDOFF_VIEWS := cpe_top.gds cpe_top.lef $(foreach role,slow typical fast,cpe_top_$(role).lib) cpe_top.v \
+	cpe_top.spef cpe_top.sdc
+$(FLOW_BUILD)/cpe_top/cpe_top.lef: $(FLOW_BUILD)/cpe_top/final.odb flow/abstract.tcl
+	FLOW_CORNER=FF $(call run_stage,cpe_top,flow/abstract.tcl,$(FLOW_BUILD)/cpe_top/abstract_FF.log)
+	FLOW_CORNER=TT $(call run_stage,cpe_top,flow/abstract.tcl,$(FLOW_BUILD)/cpe_top/abstract_TT.log)
+	FLOW_CORNER=SS $(call run_stage,cpe_top,flow/abstract.tcl,$(FLOW_BUILD)/cpe_top/abstract_SS.log)
+$(foreach role,slow typical fast,$(FLOW_BUILD)/cpe_top/cpe_top_$(role).lib): $(FLOW_BUILD)/cpe_top/cpe_top.lef ;
+$(FLOW_BUILD)/cpe_top/cpe_top.spef: $(FLOW_BUILD)/cpe_top/final.odb flow/handoff.tcl
+	$(call run_stage,cpe_top,flow/handoff.tcl,$(FLOW_BUILD)/cpe_top/handoff.log)
+$(FLOW_BUILD)/cpe_top/cpe_top.sdc: $(FLOW_BUILD)/cpe_top/cpe_top.spef ;
+$(FLOW_BUILD)/cpe_top/cpe_top.gds: $(FLOW_BUILD)/cpe_top/final.gds
+	cp $< $@
+$(FLOW_BUILD)/cpe_top/cpe_top.v: $(FLOW_BUILD)/cpe_top/final.odb
+	cp $(FLOW_BUILD)/cpe_top/final.v $@
+$(HANDOFF)/%: $(FLOW_BUILD)/cpe_top/%
+	@mkdir -p $(@D)
+	cp $< $@
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+
+.PHONY: handoff synth place flow images check-floorplan early signoff-design signoff-mutants signoff-coverage signoff \
 	signoff-checks ci FORCE
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))

@@ -1,7 +1,8 @@
-# Abstract of the routed slice for the top: LEF and the timing view of the
-# session's corner. Each corner gets a session of its own, since a view
+# Abstract of a routed level: LEF and the timing view of the session's
+# corner, for the top (the slice's) or for hand-off (the top's). Each corner gets a session of its own, since a view
 # written with several loaded takes the slow clock to output.
 source [file join [file dirname [info script]] common.tcl]
+if {![info exists abstract_stage]} { set abstract_stage final }
 load_stage $abstract_stage
 set ::clock_tree_built 1
 

@@ -4,10 +4,10 @@ set sdc_file sdc/cpe_slice_func.sdc
 set sram_masters {fakeram_256x64 fakeram7_128x64}
 set block_views {}
 
-# Outline: the core is sized from the synthesized cell area for the starting
-# utilization at 1.5:1, but never narrower than the basis row. Once the RTL is
-# frozen the figures that it prints go here in place of the sizing.
-set outline auto
+# Outline, fixed at RTL freeze from the sizing rule (auto): the synthesized
+# cell area at the starting utilization, at 1.5:1, never narrower than the
+# basis row
+set outline {243.324 163.080}
 set aspect_ratio 1.5
 set core_margin 1.08
 set target_utilization 62.0
@@ -43,8 +43,10 @@ set pin_groups {
     {right south 82 87 {clk rst scan_*}}
 }
 
+# The band starts 8 um up the edge, because the top's channel buses turn into
+# the spine at this corner and the router found more nets than tracks there.
 proc pin_anchors {} {
-    return {south 0}
+    return {south 8}
 }
 
 # routing and grid
@@ -62,10 +64,16 @@ set scan_exclude {}
 set place_density 0.70
 
 # clock tree and repair
-set cts_root_buffer BUFx24_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree is built of large SLVT buffers in wide clusters. Port budgets count
+# from the mean arrival, so each port path loses the 10% derate spread of the
+# whole insertion delay; SLVT took the slice's tree from 382-405 ps to
+# 304-326 ps at placement, for about 1% of its cells.
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew 25.0
-set setup_margin 10.0
+set cts_cluster_size 32
+set cts_buffer_distance 60.0
+set setup_margin 5.0
 set hold_margin 5.0
 # on extracted wires: sign-off reads hold inside a block a few ps worse in flat timing
 set routed_setup_margin 5.0

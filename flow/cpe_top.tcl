@@ -5,8 +5,9 @@ set sram_masters {fakeram_256x128 fakeram7_256x32}
 set slice_view [file normalize $build_dir/../cpe_slice/cpe_slice]
 set block_views [list $slice_view]
 
-# Outline: set by the slices, the spine, the channel and the SRAM row
-set outline auto
+# Outline, fixed at RTL freeze from the slices, the spine, the channel and the
+# SRAM row (auto)
+set outline {572.778 434.430}
 set core_margin 1.08
 set macro_halo 2.0
 
@@ -69,9 +70,15 @@ set place_density 0.70
 set picture_width 3000
 
 # clock tree and repair
-set cts_root_buffer BUFx24_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree is built of large SLVT buffers in wide clusters. Port budgets count
+# from the mean arrival, so each port path loses the 10% derate spread of the
+# whole insertion delay; SLVT took the slice's tree from 382-405 ps to
+# 304-326 ps at placement, for about 1% of its cells.
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew 25.0
+set cts_cluster_size 32
+set cts_buffer_distance 60.0
 set setup_margin 10.0
 set hold_margin 5.0
 # on extracted wires: sign-off reads hold inside a block a few ps worse in flat timing

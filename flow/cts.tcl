@@ -8,7 +8,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # The platform's clock wire estimate is M2-like (51 ohm/um); our trees run on M5 and above.
 set_wire_rc -clock -layer M5
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
 
 # Port delays now count from the tree's mean arrival, so the constraints are read again.

@@ -8,14 +8,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-global_route -congestion_report_file $build_dir/8_global_route_congestion.rpt
+# What overflow is left goes on to detailed routing and stays in the
+# congestion report, so that a run shows how far it gets.
+global_route -allow_congestion -congestion_report_file $build_dir/8_global_route_congestion.rpt
 estimate_parasitics -global_routing
+
+# scan_en is held constant in both modes, so repairs would pass over its
+# buffer tree. Its slew and load are repaired with the constant lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $build_dir/8_global_route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/8_global_route_congestion.rpt
 
 source $flow_dir/report.tcl
 write_stage_report 8_global_route -global_routing
