@@ -243,9 +243,9 @@ initialization sweep ends; it takes 256 cycles of ``clk``.
 Floorplan
 ---------
 
-Both outlines follow from synthesis until the RTL is frozen: the flow sizes
-each core from the synthesized standard-cell area and prints the figures,
-which are then written into the settings as fixed outlines.
+The RTL is frozen (see *RTL freeze* below), and both outlines are fixed at
+the figures that the sizing rule below gave for the frozen RTL: the slice die
+is 243.32 x 163.08 um and the top die 572.78 x 434.43 um.
 
 **Slice.** The core is the synthesized cell area over 62% plus the macros
 with their 2 um halos, at 1.5:1, and never narrower than the basis row. The
@@ -255,8 +255,10 @@ across four 15 um pin channels. The four working-store SRAMs stand in two
 facing stacks near the inner edge (east in R0), where the snapshots enter.
 Every slice pin is on the inner edge, on M4, grouped from south to north in
 the order of the spine's logic: ``part_*``, ``cmd_*``, ``coef_*``,
-``snap_*``, ``expn_*``, then clock, reset and scan. The slice routes on M2 to
-M6, with its supply pins on M6.
+``snap_*``, ``expn_*``, then clock, reset and scan, in a band from 10 to
+95 um up the edge. The band keeps 8 um clear of the corner that faces the
+top's channel, where the channel buses turn into the spine. The slice routes
+on M2 to M6, with its supply pins on M6.
 
 At four lanes the synthesis gave 17,988 um2 of cells, so
 
@@ -278,6 +280,16 @@ never turned by 90 degrees. The top routes on M1 to M7 and builds its grid on
 M8 and M9, with M7 straps down to the slices' M6 supply pins. With the four-lane
 slice the outline is 572.78 x 434.43 um (1.32:1): two slices and the spine
 across, and two slices, the channel and the 84 um SRAM row up.
+
+RTL freeze
+----------
+
+The RTL was frozen at the commit that guards the prediction region and
+expansion store reads, after the first routed passes of both levels. Any
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The outlines above are fixed with it. What the frozen
+RTL leaves open (its size against the estimate, the AR history rotation and
+the two-user rate) is listed with the sign-off figures in the README.
 
 Clocks, ports and budgets
 -------------------------

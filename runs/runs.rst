@@ -5,8 +5,11 @@ Every run that decided something, at full size, in the order run. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates, the SRAM views' 10%,
 the setup uncertainty of 22.2 ps and ideal clocks; it rests on placement
 wire estimates and on typical-only SRAM views, so every figure here is an
-estimate. The top is timed against a trial view of the placed slice. Overflow
-and DRC counts wait for the first global and detailed route.
+estimate. Up to placement the top is timed against a trial view of the
+placed slice, and from the first route on against the routed slice's views.
+After the clock tree, slack is with propagated clocks, and hold is the worst
+over the SS and FF corners after repair. DRC is the router's count at the
+end of the flow.
 
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 Run                    Level      Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Area (um2)      Record
@@ -19,6 +22,15 @@ CI, RTL update         cpe_top    detailed place   -92.0     -22,725.9   +18.4  
 CI, top re-pipelined   cpe_top    detailed place   +0.9      0.0         +18.4     n/a       n/a    219,790         place_1.rst
 four lanes             cpe_slice  detailed place   +22.5     0.0         +15.4     n/a       n/a    27,941          place_2.rst
 four lanes             cpe_top    detailed place   +23.7     0.0         +20.2     n/a       n/a    183,117         place_2.rst
+first route            cpe_slice  detailed route   +15.2     0.0         +7.7      none      0      29,655          route_1.rst
+first route            cpe_top    detailed route   -62.5     -13,597.5   +5.5      small     0      185,067         route_1.rst
+junction density cap   cpe_top    global route     -312.5    n/a         n/a       small     n/a    n/a             route_2.rst
+SLVT trees             cpe_slice  detailed route   +7.1      0.0         +7.5      none      0      n/a             route_2.rst
+SLVT trees             cpe_top    detailed route   -32.4     -5,323.8    +5.3      small     43     n/a             route_2.rst
+slice pins moved       cpe_slice  detailed route   +15.8     0.0         +6.0      none      0      n/a             route_2.rst
+slice pins moved       cpe_top    global route     stopped   n/a         n/a       135% max  n/a    n/a             route_2.rst
+channel kept free      cpe_top    global route     -602.7    -209,928.4  -30.4     n/a       n/a    n/a             route_2.rst
+overflow to routing    cpe_top    detailed route   -33.5     -5,443.6    +4.7      small     46     n/a             route_2.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
@@ -26,4 +38,5 @@ as the placer reports it. Hold is the worst early slack with ideal clocks,
 before any hold repair.
 
 Pictures of the placed levels: ``cpe_slice_placed.png`` and
-``cpe_top_placed.png``.
+``cpe_top_placed.png``; of the routed levels: ``cpe_slice_routed.png`` and
+``cpe_top_routed.png``.
