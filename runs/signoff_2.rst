@@ -39,6 +39,30 @@ its routed sign-off checks run in CI.
 Top
 ---
 
-The full run of ``signoff run signoff/cpe_top.toml -j 2 --record`` on the
-layout of pass 5 (``route_2.rst``) was started after the slice's; its result
-is not part of this record.
+``signoff run signoff/cpe_top.toml -j 2 --record`` on the layout of pass 5
+(``route_2.rst``, RTL of commit ba57e41), with the slice as a hardened block
+of its current layout. These are the checks that had reported when this
+record was written; the run was still going (clocks, sdc, constrained,
+exceptions, routing, drc, mutants, levels and record had not reported).
+
+====================  ========  =================================================
+Check                 Verdict   What it said
+====================  ========  =================================================
+slack                 FAIL      setup -33.6 ps at SS, func; 287 of 39,582 endpoints miss by 5.09 ns in all, ``pred_ready`` to the prediction pin registers; hold passes
+electrical            FAIL      16 pins over the 0.32 ns slew limit at SS (worst 0.459 ns), 11 at FF
+lvs                   FAIL      6 shorts between signal nets, from the router's shorts at the channel-spine junction
+ir                    FAIL      2.14% on VDD and 2.75% on VSS against 2%, at the tap SRAM in the middle of the SRAM row
+crossings             FAIL      ring answer and write data, ``core_ready`` and the slices' scan inputs unlisted
+size, structure,      PASS
+design, equiv, rtl
+placement, macros,    PASS
+grid, corners,
+parasitics
+bench, coverage,      PASS
+gatesim, power
+====================  ========  =================================================
+
+The crossings that it found unlisted were given entries afterwards (held
+data taken after the synchronized handshake is ``qualified``, the scan
+inputs ``other`` in functional mode); they have not been run. The rest is in
+``signoff/pending`` with its cause.

@@ -97,3 +97,31 @@ scheme = "synchroniser"
 from = ["u_core_regs.*"]
 to = ["u_crossing.u_ack_sync.first_stage*"]
 reason = "core acknowledge and core_ready into the ring clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.core_ready"]
+reason = "core_ready into the ring clock through the acknowledge synchronizer's second chain"
+
+# Read data and the error flag are held in the core registers while ack is up,
+# and the ring node takes them only after it has seen the synchronized ack.
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ack_error", "u_core_regs.ack_rdata"]
+to = ["u_ring_node.answer_data", "u_ring_node.answer_error"]
+reason = "held core answer, taken by the ring node after the synchronized acknowledge"
+
+# Write data is held by the ring node while req is up, and the core registers
+# take it only after the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_wdata"]
+to = ["u_core_regs.floor_shift", "u_core_regs.mu_base", "u_core_regs.tap_load_taps", "u_core_regs.tap_load_user"]
+reason = "held ring write data, taken by the core registers after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the first scan flop's SI pin in a slice, which scan_en (held low in this mode) deselects; its setup is false in this mode because the slice's timing model keeps the arc"

@@ -26,7 +26,7 @@ figure is an estimate.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, base revision | 1.35 GHz (0.740 ns) | slice met (flow +15.8 ps setup, +6.0 ps hold); top -33.5 ps setup at SS in the flow (open) | `runs/route_2.rst` |
+| core clock, base revision | 1.35 GHz (0.740 ns) | slice met (flow +15.8 ps setup, +6.0 ps hold; sign-off of the first routed pass +13.0 and +7.4 ps); top sign-off -33.6 ps setup at SS, hold met (open) | `runs/route_2.rst`, `runs/signoff_2.rst` |
 | core clock after the ECO | 1.41 GHz (0.709 ns) | not run | |
 | throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128 | bench run `test=workload` |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
@@ -34,8 +34,8 @@ figure is an estimate.
 | SLVT share | at most 28% of cells at every level | routed: slice 24.8%, top 16.0% (`make check-vt`) | `runs/route_2.rst` |
 | outlines | top about 1.3:1, slices 1.5:1 at 62% starting utilization, channels at most 12 um | top 1.32:1, slice 1.49:1 at 61.9%, channel 12 um, fixed at RTL freeze | `doc/plan.rst` |
 | routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; slice 0 router violations, top 46 left (open) | `runs/route_2.rst` |
-| static IR drop | at most 3% per rail (top 2%, slice 1%) | slice passed its 1% in the first routed pass; top see `runs/signoff_2.rst` | `runs/signoff_2.rst` |
-| DRC, LVS | clean | slice passed both in the first routed pass | `runs/signoff_2.rst` |
+| static IR drop | at most 3% per rail (top 2%, slice 1%) | slice passed its 1% (first routed pass); top 2.14% VDD, 2.75% VSS at the tap SRAM (open) | `runs/signoff_2.rst` |
+| DRC, LVS | clean | slice passed both (first routed pass); top LVS finds 6 shorts at the channel-spine junction (open) | `runs/signoff_2.rst` |
 | scan | 8 chains a slice, 8 at the top | all 8 slice chains and all 40 top chains shift correctly on the routed netlists (`make scan-sim`) | |
 | equivalence | last netlist equal to the RTL | both routed netlists proved (`make equiv`) | |
 
@@ -62,9 +62,13 @@ Closed:
   netlists with eqcheck.
 
 Open (each with its figure in `signoff/pending`):
-- top timing: setup misses at the prediction and SRS port registers;
-- top routing: violations at the junctions of the channel and the spine, and
-  pins over their slew limit on the nets led round them;
+- top timing: setup misses at the prediction port registers behind
+  `pred_ready` (-33.6 ps, 287 endpoints);
+- top routing: violations at the junctions of the channel and the spine, the
+  6 shorts that LVS finds there, and pins over their slew limit on the nets
+  led round them;
+- top IR drop at the tap SRAM (2.75% against 2%) and the crossings that its
+  full run found unlisted (listed since, not run again);
 - size: the slice is 120,004 cells against the plan's 68,000 and the block
   about 545,000 against 310,000;
 - mutants at the slice (25 of 30 over all modules, 26 needed);
