@@ -185,7 +185,7 @@ signoff-coverage:
 # leave the verdict open.
 signoff-routed: $(foreach level,$(LEVELS),signoff-routed-$(level))
 $(foreach level,$(LEVELS),signoff-routed-$(level)): signoff-routed-%: $(FLOW_BUILD)/%/final.gds
-	$(SIGNOFF) run signoff/$*.toml --only macros,grid,routing,sdc,constrained,slack -j 2 --out build/signoff/$*.routed
+	$(SIGNOFF) run signoff/$*.toml --only macros,grid,routing,sdc,constrained,slack -j 4 --out build/signoff/$*.routed
 
 # Every sign-off check at each level, the slice first, since the top's run
 # needs the slice's, then the project's own scripts.
