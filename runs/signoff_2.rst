@@ -42,19 +42,22 @@ Top
 ``signoff run signoff/cpe_top.toml -j 2 --record`` on the layout of pass 5
 (``route_2.rst``, RTL of commit ba57e41), with the slice as a hardened block
 of its current layout. These are the checks that had reported when this
-record was written; the run was still going (clocks, sdc, constrained,
-exceptions, routing, drc, mutants, levels and record had not reported).
+record was written; the run was still going (clocks, drc, mutants, levels
+and record had not reported).
 
 ====================  ========  =================================================
 Check                 Verdict   What it said
 ====================  ========  =================================================
 slack                 FAIL      setup -33.6 ps at SS, func; 287 of 39,582 endpoints miss by 5.09 ns in all, ``pred_ready`` to the prediction pin registers; hold passes
 electrical            FAIL      16 pins over the 0.32 ns slew limit at SS (worst 0.459 ns), 11 at FF
-lvs                   FAIL      6 shorts between signal nets, from the router's shorts at the channel-spine junction
+routing               FAIL      8 router markers and 6 shorts, all within 0.3 um of (326.6, 172.5 to 177.6) um, the east channel-spine junction
+lvs                   FAIL      the same 6 shorts between signal nets
 ir                    FAIL      2.14% on VDD and 2.75% on VSS against 2%, at the tap SRAM in the middle of the SRAM row
 crossings             FAIL      ring answer and write data, ``core_ready`` and the slices' scan inputs unlisted
 size, structure,      PASS
-design, equiv, rtl
+design, equiv, rtl,
+sdc, constrained,
+exceptions
 placement, macros,    PASS
 grid, corners,
 parasitics
