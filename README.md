@@ -33,7 +33,7 @@ figure is an estimate.
 | size | about 310,000 cells, 68,000 a slice, 35,000 top | slice 120,004 synthesized (144,050 routed), top 65,008; about 545,000 in all (open) | `runs/place_2.rst` |
 | SLVT share | at most 28% of cells at every level | routed: slice 24.8%, top 16.0% (`make check-vt`) | `runs/route_2.rst` |
 | outlines | top about 1.3:1, slices 1.5:1 at 62% starting utilization, channels at most 12 um | top 1.32:1, slice 1.49:1 at 61.9%, channel 12 um, fixed at RTL freeze | `doc/plan.rst` |
-| routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; slice 0 router violations, top 46 left (open) | `runs/route_2.rst` |
+| routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; slice clean; top: sign-off finds 8 router markers and 6 shorts at the east channel-spine junction (open) | `runs/signoff_2.rst` |
 | static IR drop | at most 3% per rail (top 2%, slice 1%) | slice passed its 1% (first routed pass); top 2.14% VDD, 2.75% VSS at the tap SRAM (open) | `runs/signoff_2.rst` |
 | DRC, LVS | clean | slice passed both (first routed pass); top LVS finds 6 shorts at the channel-spine junction (open) | `runs/signoff_2.rst` |
 | scan | 8 chains a slice, 8 at the top | all 8 slice chains and all 40 top chains shift correctly on the routed netlists (`make scan-sim`) | |
