@@ -133,25 +133,24 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb flow/gds.py $(GDS_BLO
 endef
 $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 
-# slice abstract for the top, from the routed slice
-$(eval $(call stamp,$(FLOW_BUILD)/cpe_slice/abstract.inputs,flow/common.tcl flow/cpe_slice.tcl flow/abstract.tcl \
-	$(SDC_cpe_slice) $(FLOW_BUILD)/cpe_slice/final.def))
-$(FLOW_BUILD)/cpe_slice/cpe_slice.lef: $(FLOW_BUILD)/cpe_slice/abstract.inputs
-	FLOW_CORNER=FF $(call run_stage,cpe_slice,flow/abstract.tcl,$(FLOW_BUILD)/cpe_slice/abstract_FF.log)
-	FLOW_CORNER=TT $(call run_stage,cpe_slice,flow/abstract.tcl,$(FLOW_BUILD)/cpe_slice/abstract_TT.log)
-	FLOW_CORNER=SS $(call run_stage,cpe_slice,flow/abstract.tcl,$(FLOW_BUILD)/cpe_slice/abstract_SS.log)
-$(foreach role,slow typical fast,$(FLOW_BUILD)/cpe_slice/cpe_slice_$(role).lib): $(FLOW_BUILD)/cpe_slice/cpe_slice.lef ;
+# Abstract of each routed level, one corner a session: the slice's for the
+# top, the top's for hand-off
+define abstract_rules
+$(call stamp,$(FLOW_BUILD)/$(1)/abstract.inputs,flow/common.tcl flow/$(1).tcl flow/abstract.tcl \
+	$(SDC_$(1)) $(FLOW_BUILD)/$(1)/final.def)
+$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/abstract.inputs
+	FLOW_CORNER=FF $(call run_stage,$(1),flow/abstract.tcl,$(FLOW_BUILD)/$(1)/abstract_FF.log)
+	FLOW_CORNER=TT $(call run_stage,$(1),flow/abstract.tcl,$(FLOW_BUILD)/$(1)/abstract_TT.log)
+	FLOW_CORNER=SS $(call run_stage,$(1),flow/abstract.tcl,$(FLOW_BUILD)/$(1)/abstract_SS.log)
+$(foreach role,slow typical fast,$(FLOW_BUILD)/$(1)/$(1)_$(role).lib): $(FLOW_BUILD)/$(1)/$(1).lef ;
+endef
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
 # Hand-off views of the top: GDS, LEF, Liberty at three corners, netlist,
 # SPEF (the kit has one set of extraction rules) and the functional constraints
 HANDOFF := build/handoff
 HANDOFF_VIEWS := cpe_top.gds cpe_top.lef $(foreach role,slow typical fast,cpe_top_$(role).lib) cpe_top.v \
 	cpe_top.spef cpe_top.sdc
-$(FLOW_BUILD)/cpe_top/cpe_top.lef: $(FLOW_BUILD)/cpe_top/final.odb flow/abstract.tcl
-	FLOW_CORNER=FF $(call run_stage,cpe_top,flow/abstract.tcl,$(FLOW_BUILD)/cpe_top/abstract_FF.log)
-	FLOW_CORNER=TT $(call run_stage,cpe_top,flow/abstract.tcl,$(FLOW_BUILD)/cpe_top/abstract_TT.log)
-	FLOW_CORNER=SS $(call run_stage,cpe_top,flow/abstract.tcl,$(FLOW_BUILD)/cpe_top/abstract_SS.log)
-$(foreach role,slow typical fast,$(FLOW_BUILD)/cpe_top/cpe_top_$(role).lib): $(FLOW_BUILD)/cpe_top/cpe_top.lef ;
 $(FLOW_BUILD)/cpe_top/cpe_top.spef: $(FLOW_BUILD)/cpe_top/final.odb flow/handoff.tcl
 	$(call run_stage,cpe_top,flow/handoff.tcl,$(FLOW_BUILD)/cpe_top/handoff.log)
 $(FLOW_BUILD)/cpe_top/cpe_top.sdc: $(FLOW_BUILD)/cpe_top/cpe_top.spef ;

@@ -1,6 +1,7 @@
 # Abstract of a routed level: LEF and the timing view of the session's
-# corner, for the top (the slice's) or for hand-off (the top's). Each corner gets a session of its own, since a view
-# written with several loaded takes the slow clock to output.
+# corner, for the top (the slice's) or for hand-off (the top's). Each corner
+# gets a session of its own, since a view written with several loaded takes
+# the slow clock to output.
 source [file join [file dirname [info script]] common.tcl]
 if {![info exists abstract_stage]} { set abstract_stage final }
 load_stage $abstract_stage
