@@ -10,7 +10,7 @@ from channels import Channel
 from cpe_model import (
     ANTENNAS, BEATS, CANONICAL_ONE, COLUMNS, GROUPS, PRED_BEATS, REG_CONFIG, REG_ID, REG_SNAPSHOTS, REG_STATUS,
     REG_TAP_LOAD, REG_TAP_STAGE, RSQRT_TABLE, SLICE_WIDTH, Engine, canonical_basis, cmulc, column_norm, cround,
-    orthonormalize, rsqrt, spill,
+    mc, orthonormalize, rsqrt, spill,
 )
 
 TAP_WINDOW = 20
@@ -363,12 +363,21 @@ def case_taps():
 
     for rotation in range(5):
         for u in range(8):
+            if rotation == 1 and u == 0:
+                for i, word in enumerate([tap_word(1.0), 0, 0, 0]):
+                    stimulus.ring_op(REG_TAP_STAGE + i, word, during=True)
             if rotation == 2 and u == 5:
                 # load user 5 during traffic, long after its previous snapshot
                 for i, word in enumerate([tap_word(2.0), tap_word(-1.0), 0, 0]):
                     stimulus.ring_op(REG_TAP_STAGE + i, word, during=True)
                 stimulus.ring_op(REG_TAP_LOAD, 5, during=True, window=TAP_WINDOW)
             for g in range(8):
+                if rotation == 1 and g % 2 == 0:
+                    # user 4 gets its own default taps again, at a beat that
+                    # moves through the snapshot, so that some loads meet an
+                    # AR burst
+                    stimulus.ring_op(REG_TAP_LOAD, 4, during=True)
+                    stimulus.ring[-1]["index"] += (5 * len(stimulus.ring)) % BEATS
                 stimulus.snapshot(u, g, channels[u].sample(rotation, g), epoch_end=g == 7, idle=0)
     text = f"""
 AR taps loaded over the ring. Before the stimulus the bench reads ID, CONFIG
@@ -379,7 +388,9 @@ back the staged taps once. Eight users in rotation with 8-group epochs and a
 fast Doppler, five rotations, so the AR filter sees full histories. During traffic,
 user 5 gets taps (2, -1, 0, 0) just before its third epoch: its next
 {TAP_WINDOW} snapshots may use either set, pred.hex holding the old outcome and
-pred_alt.hex the new one.
+pred_alt.hex the new one. In the second rotation user 4 is given its own
+default taps again 32 times, at beats that move through the snapshot, so that
+some loads wait for an AR burst; none of them may change a prediction.
 """
     return "taps", text, stimulus
 
@@ -836,8 +847,200 @@ beat and the epoch left open, while the MGS of the earlier epochs finish.
 """
     return "corners", text, stimulus
 
+
+# Exponent corners
+#
+# The exponents case starts at MU_BASE 0, like the corners case, with FLOOR 0,
+# which drops every update that loses any norm. During traffic MU_BASE rises
+# to 22 for the spills that need a large shift.
+
+EXPONENT_CONFIG = 0x000
+RAISED_CONFIG = 0x816
+SCALE_USERS = (0, 1, 2, 3, 4)
+SCALE_SHIFTS = (32, 32, 32, 32, 31)
+MASK_USERS = range(8, 16)
+MASK_BIT = 35
+OPEN_USER = 30
+SATURATION_USER = 32
+SATURATION_DROPS = 5
+EXPONENT_TAIL_USER = 41
+EXPONENT_TAIL_SNAPSHOTS = 8
+
+
+def scale_shifts(basis, h):
+    """G - e of every slice when column 0 of a one-snapshot epoch at MU 0 is
+    normalized, and the slice's mantissas."""
+    columns = epoch_columns(basis, 0, [h])
+    n, exponent = column_norm(columns[0])
+    _, j = rsqrt(n)
+    g = j + exponent // 2
+    return [g - e for _, e in columns[0]], [m for m, _ in columns[0]]
+
+
+def scale_corner(rng, tiny, shift):
+    """Two snapshots for column 0 of a user. The first spreads the column over
+    every slice but the tiny one, the second makes the column large there and
+    leaves the tiny slice only small negative values, so that its
+    normalization shift G - e is exactly shift."""
+    wide = [n for n in range(4, ANTENNAS) if n // SLICE_WIDTH != tiny]
+    signs = {n: rng.choice((-1, 1)) for n in wide}
+    # on the canonical basis c[0] comes from antenna 0 alone
+    first = [(0, 0)] * ANTENNAS
+    first[0] = (512, 0)
+    for n in wide:
+        first[n] = (32767 * signs[n], 0)
+    committed = orthonormalize(epoch_columns(canonical_basis(), 0, [first]), EXPONENT_CONFIG >> 8)[0]
+    assert committed is not None
+    small = SLICE_WIDTH * tiny + 5
+    for amplitude in range(32767, 20000, -16):
+        second = [(0, 0)] * ANTENNAS
+        for n in wide:
+            second[n] = (amplitude * signs[n], 0)
+        second[small] = (-1, -1)
+        shifts, mantissas = scale_shifts(committed, second)
+        if shifts[tiny] == shift:
+            low = mantissas[tiny][small % SLICE_WIDTH]
+            assert low[0] < 0 and low[1] < 0 and max(abs(v) for v in low) < 1 << 15
+            probe = list(second)
+            probe[small] = (0, 0)
+            return first, second, probe
+    raise AssertionError(f"no amplitude gives G - e = {shift} on slice {tiny}")
+
+
+def mask_corner(index):
+    """A snapshot that turns column 0 toward one antenna of every slice, in I
+    or in Q, so that at MU 22 that component alone sets bit MASK_BIT of the
+    slice's spill mask."""
+    antenna = 4 + index
+    in_q = index % 2 == 1
+    h = [(0, 0)] * ANTENNAS
+    h[0] = (8192, 0)
+    for s in range(ANTENNAS // SLICE_WIDTH):
+        h[SLICE_WIDTH * s + antenna] = (0, 32767) if in_q else (32767, 0)
+    return h, antenna, in_q
+
+
+def check_mask_corner(basis, antenna, in_q):
+    """Column 0 at MU 22 has its top mask bit from that component alone, in every slice."""
+    y = [(v[0] << 22, v[1] << 22) for v in basis[0]]
+    for s in range(ANTENNAS // SLICE_WIDTH):
+        part = y[SLICE_WIDTH * s:SLICE_WIDTH * (s + 1)]
+        others = 0
+        for n, (re, im) in enumerate(part):
+            if n != antenna:
+                others |= mc(re) | mc(im)
+            else:
+                others |= mc(re) if in_q else mc(im)
+        top = mc(part[antenna][1] if in_q else part[antenna][0])
+        assert top.bit_length() == MASK_BIT + 1 and others.bit_length() <= MASK_BIT
+
+
+def case_exponents():
+    rng = random.Random(121)
+    stimulus = Stimulus(122)
+    shadow = Engine()
+    stimulus.ring_op(REG_CONFIG, EXPONENT_CONFIG)
+    shadow.ring_write(REG_CONFIG, EXPONENT_CONFIG)
+    stimulus.ring_op(REG_CONFIG, EXPONENT_CONFIG, write=False)
+
+    def send(user, group, h, epoch_end=True, **options):
+        stimulus.snapshot(user, group, h, epoch_end=epoch_end, idle=0, **options)
+        shadow.snapshot(user, group, h, epoch_end=epoch_end)
+
+    # A line of sight that FLOOR 0 drops at every MU up to 8, so that
+    # mu_boost rises to its limit and stays there. Its epochs go between the
+    # others, because each waits for the MGS of the one before.
+    line = Channel(12002, 1, 28000.0, noise_db=None, doppler=0.0).sample(0, 0)
+    reveal = list(line)
+    reveal[1] = reveal[2] = reveal[3] = (0, 0)
+    saturation = [line] * SATURATION_DROPS + [reveal]
+
+    def saturation_epoch():
+        if saturation:
+            h = saturation.pop(0)
+            boost = shadow.mu_boost[SATURATION_USER]
+            send(SATURATION_USER, 0, h)
+            event = shadow.events[-1]
+            assert event.mu == boost and event.committed == (h is reveal)
+
+    # First epochs at MU 0
+    scale = [scale_corner(rng, user % 4, shift) for user, shift in zip(SCALE_USERS, SCALE_SHIFTS)]
+    for user, (first, _, _) in zip(SCALE_USERS, scale):
+        send(user, 0, first)
+    saturation_epoch()
+
+    masks = [mask_corner(i) for i in range(len(MASK_USERS))]
+    for index, (user, (h, _, _)) in enumerate(zip(MASK_USERS, masks)):
+        send(user, 0, h)
+        assert shadow.events[-1].committed
+        if index % 4 == 3:
+            saturation_epoch()
+
+    # Scale corners, then probes on the bases they committed
+    for user, (_, second, _) in zip(SCALE_USERS, scale):
+        send(user, 1, second)
+        assert shadow.events[-1].committed
+    saturation_epoch()
+    for user, (_, _, probe) in zip(SCALE_USERS, scale):
+        send(user, 2, probe)
+    saturation_epoch()
+    saturation_epoch()
+    assert not saturation and shadow.mu_boost[SATURATION_USER] == 7
+
+    # An epoch open across the CONFIG write keeps MU 0. The spaced beats after
+    # the write let it be answered before the next epoch opens.
+    open_channel = Channel(12000, 3, 6000.0, noise_db=-30.0)
+    send(OPEN_USER, 0, open_channel.sample(0, 0), epoch_end=False)
+    stimulus.ring_op(REG_CONFIG, RAISED_CONFIG, during=True)
+    stimulus.ring_op(REG_CONFIG, RAISED_CONFIG, write=False, during=True)
+    shadow.ring_write(REG_CONFIG, RAISED_CONFIG)
+    send(OPEN_USER, 1, open_channel.sample(0, 1), spacing=31)
+    assert shadow.events[-1].mu == 0
+
+    # Silent epochs at MU 22 spill the bases of the mask users, then probes
+    for user, (_, antenna, in_q) in zip(MASK_USERS, masks):
+        check_mask_corner(shadow.basis[user], antenna, in_q)
+        send(user, 1, [(0, 0)] * ANTENNAS)
+        assert shadow.events[-1].committed and shadow.events[-1].mu == 22
+    for user, (h, _, _) in zip(MASK_USERS, masks):
+        send(user, 2, [(re // 2, im // 2) for re, im in h])
+    send(OPEN_USER, 2, open_channel.sample(1, 2))
+    send(SATURATION_USER, 1, line)
+
+    # A slow tail whose epoch stays open, so that the MGS queue drains before
+    # the counters are read
+    tail = Channel(12001, 2, 4000.0)
+    for group in range(EXPONENT_TAIL_SNAPSHOTS):
+        stimulus.frame(EXPONENT_TAIL_USER, group, tail.sample(0, group), spacing=31)
+
+    shifts = ", ".join(str(shift) for shift in SCALE_SHIFTS)
+    text = f"""
+Exponent corners of the spill and of the normalization. CONFIG is written
+before the stimulus with MU_BASE 0 and FLOOR 0, so that every update that
+loses any norm is dropped, and with MU_BASE 22 and FLOOR 8 during traffic.
+
+Users {SCALE_USERS[0]} to {SCALE_USERS[-1]}: a first epoch spreads column 0 over three slices, and a
+second one makes it large there while the fourth slice holds only small
+negative values, so that its normalization shift G - e is {shifts}
+(the small slice is slice 0, 1, 2, 3 and 0). A probe along the column follows.
+Users {MASK_USERS[0]} to {MASK_USERS[-1]}: a first epoch turns column 0 toward one antenna of every
+slice (antennas 4 to {3 + len(MASK_USERS)} of the slice, I and Q in turn), then a silent epoch at
+MU 22 spills it with that component alone in bit {MASK_BIT} of the slice's
+magnitude mask, and a probe follows. User {OPEN_USER} opens an epoch before the
+CONFIG write and closes it after the write has been answered, so the epoch
+keeps MU 0 and FLOOR 0. User {SATURATION_USER}, a line of sight, is dropped {SATURATION_DROPS} times, the
+last time with mu_boost already at its limit of 8, then commits an epoch at
+MU 8 that leaves antennas 1 to 3 out, and sends a probe.
+
+The case ends with {EXPONENT_TAIL_SNAPSHOTS} snapshots of user {EXPONENT_TAIL_USER}, 31 idle cycles before every
+beat and the epoch left open, while the MGS of the earlier epochs finish.
+"""
+    return "exponents", text, stimulus
+
+
 CASES = [case_workload, case_stalls, case_malformed, case_taps, case_one_user,
-         case_short_epochs, case_rank1, case_unequal, case_two_users, case_config, case_corners]
+         case_short_epochs, case_rank1, case_unequal, case_two_users, case_config, case_corners,
+         case_exponents]
 
 
 def main():

@@ -569,6 +569,8 @@ module cpe_tb;
   realtime      ring_sent_time;
   realtime      ring_first_word_time;
   bit           ring_random_ready = 1'b0;
+  bit           ring_out_hold = 1'b0;
+  bit           ring_late_words = 1'b0;
 
   function automatic logic [31:0] header(input logic [1:0] kind, input logic [7:0] node, input logic [15:0] address);
     return {kind, 6'b0, node, address};
@@ -580,7 +582,7 @@ module cpe_tb;
 
   always @(negedge ring_clk) begin
     rng_ring = step(rng_ring);
-    ring_out_ready = reset_applied && (!ring_random_ready || pick(rng_ring, 0, 99) < 70);
+    ring_out_ready = reset_applied && !ring_out_hold && (!ring_random_ready || pick(rng_ring, 0, 99) < 70);
   end
 
   always @(posedge ring_clk) begin
@@ -669,6 +671,26 @@ module cpe_tb;
     ring_in_valid = 1'b0;
   endtask
 
+  int ring_resets = 0;
+
+  always @(negedge ring_rst_n)
+    ring_resets++;
+
+  // Second word of a packet, up to three ring cycles late when asked for. A
+  // ring reset in the gap has lost the packet, so the word is not sent.
+  task automatic ring_put_second(input logic [31:0] word, output bit sent);
+    int resets;
+
+    resets = ring_resets;
+    if (ring_late_words) begin
+      rng_ring = step(rng_ring);
+      repeat (pick(rng_ring, 0, 3)) @(negedge ring_clk);
+    end
+    sent = 1'b0;
+    if (ring_resets == resets)
+      ring_put(word, sent);
+  endtask
+
   task automatic ring_request(input logic [1:0] kind, input logic [15:0] address, input logic [31:0] data,
                               input bit allow_ok, input bit allow_error,
                               input logic [31:0] mask, input logic [31:0] value, output int tag);
@@ -690,7 +712,7 @@ module cpe_tb;
 
     ring_put(expected.word0, sent);
     if (sent && kind == RING_WRITE)
-      ring_put(data, sent);
+      ring_put_second(data, sent);
   endtask
 
   // Polled rather than waited on, because one simulator copies the whole
@@ -726,7 +748,7 @@ module cpe_tb;
   endtask
 
   // A packet for another node, or a response, must pass unchanged
-  task automatic ring_forward(input logic [31:0] word0, input logic [31:0] word1);
+  task automatic ring_send_forward(input logic [31:0] word0, input logic [31:0] word1, output int tag);
     ring_expect_t expected;
     bit sent;
 
@@ -741,10 +763,16 @@ module cpe_tb;
     ring_status[expected.tag] = 0;
     ring_next_tag = (ring_next_tag + 1) % TAGS;
     ring_expected.push_back(expected);
+    tag = expected.tag;
     ring_put(word0, sent);
     if (sent && packet_words(word0) == 2)
-      ring_put(word1, sent);
-    ring_wait(expected.tag);
+      ring_put_second(word1, sent);
+  endtask
+
+  task automatic ring_forward(input logic [31:0] word0, input logic [31:0] word1);
+    int tag;
+    ring_send_forward(word0, word1, tag);
+    ring_wait(tag);
   endtask
 
   task automatic ring_foreign_traffic();
@@ -755,6 +783,40 @@ module cpe_tb;
     ring_forward(header(RING_WRITE, 8'h12, noise[31:16]), ~noise);
     ring_forward(header(RING_OK, NODE, ADDR_SNAPSHOTS), {noise[15:0], noise[31:16]});
     ring_forward(header(RING_ERROR, 8'h44, noise[23:8]), 32'h0);
+  endtask
+
+  // Packets back to back into a ring_out that stalls in bursts, so that the
+  // node's two-word output queue fills and its answers wait for room
+  task automatic ring_queue_pressure(input int rounds);
+    int tags [5];
+    logic [31:0] noise;
+    bit sending;
+
+    for (int round = 0; round < rounds; round++) begin
+      rng_test = step(rng_test);
+      noise = rng_test;
+      sending = 1'b1;
+      fork
+        begin
+          ring_send_forward(header(RING_WRITE, 8'h12, noise[15:0]), ~noise, tags[0]);
+          ring_request(RING_READ, ADDR_ID, 32'h0, 1'b1, 1'b0, 32'hFFFF_FFFF, ID_VALUE, tags[1]);
+          ring_send_forward(header(RING_READ, 8'h30, noise[31:16]), 32'h0, tags[2]);
+          ring_request(RING_READ, ADDR_CONFIG, 32'h0, 1'b1, 1'b0, 32'hFFFF_FFFF, CONFIG_RESET, tags[3]);
+          ring_send_forward(header(RING_OK, 8'h44, noise[23:8]), noise, tags[4]);
+          sending = 1'b0;
+        end
+        while (sending) begin
+          ring_out_hold = 1'b1;
+          rng_ring = step(rng_ring);
+          repeat (pick(rng_ring, 1, 6)) @(posedge ring_clk);
+          ring_out_hold = 1'b0;
+          rng_ring = step(rng_ring);
+          repeat (pick(rng_ring, 1, 3)) @(posedge ring_clk);
+        end
+      join
+      for (int i = 0; i < 5; i++)
+        ring_wait(tags[i]);
+    end
   endtask
 
   // Counters against counts.hex
@@ -986,11 +1048,17 @@ module cpe_tb;
     ring_expect_error(RING_READ, 16'h0007, 32'h0);
     ring_expect_error(RING_WRITE, 16'h000D, 32'h5A5A_5A5A);
     ring_expect_error(RING_READ, 16'h8002, 32'h0);
+    ring_expect_error(RING_WRITE, ADDR_ID, 32'h1234_5678);
+    ring_expect_error(RING_WRITE, ADDR_SNAPSHOTS, 32'h0000_0011);
+    ring_check(ADDR_ID, ID_VALUE);
     ring_check(ADDR_SNAPSHOTS, 32'h0);
     ring_check(ADDR_MALFORMED, 32'h0);
     ring_check(ADDR_COMMITS, 32'h0);
     ring_check(ADDR_DROPS, 32'h0);
     ring_foreign_traffic();
+    ring_late_words = 1'b1;
+    ring_queue_pressure(4);
+    ring_late_words = 1'b0;
   endtask
 
   // Tests
@@ -1015,6 +1083,7 @@ module cpe_tb;
     ready_mode = READY_RANDOM;
     srs_random_gaps = 1'b1;
     ring_random_ready = 1'b1;
+    ring_late_words = 1'b1;
     run_case("stalls", 0);
   endtask
 
@@ -1048,6 +1117,11 @@ module cpe_tb;
     wait_core_ready();
     check_clean();
     run_case("corners", 0);
+    clear_taps_defaulted();
+    pulse_core_reset();
+    wait_core_ready();
+    check_clean();
+    run_case("exponents", 0);
   endtask
 
   // Ring checks while the core is in reset or sweeping
@@ -1209,6 +1283,7 @@ module cpe_tb;
     int mark;
 
     ready_mode = READY_RANDOM;
+    ring_late_words = 1'b1;
     start_case("taps", 0);
     ring_ops_before();
     fork
