@@ -291,6 +291,15 @@ named in its commit. The outlines above are fixed with it. What the frozen
 RTL leaves open (its size against the estimate, the AR history rotation and
 the two-user rate) is listed with the sign-off figures in the README.
 
+One change followed the freeze. The top's first full sign-off run missed
+setup by 33.6 ps at SS on 287 paths, most of them from ``pred_ready`` to the
+prediction pin registers: synthesis had folded the registers' select into an
+enable with ``pred_valid``, which put an OR gate and a three-level select
+ahead of the whole fanout, and hold at FF then asked for buffers on the same
+paths. The pin registers now sit behind a clock gate that ``pred_ready``
+enables, and the skid's valid bit no longer takes ``pred_ready`` at its
+input (*Clocks, ports and budgets*).
+
 Clocks, ports and budgets
 -------------------------
 
@@ -325,11 +334,20 @@ the SRAMs' typical-only views carry 10%.
 
 Every SRS and prediction port meets a register with no logic between. Inside
 the 259 ps of the prediction ports (248 ps after the ECO, about 197 ps after
-uncertainty and port-register skew) ``pred_ready`` drives only the enable of
-the prediction pin registers, which therefore stand within about 60 um of
-the east pins. Every slice port is flop to flop, a register on each side and
-no logic between, so the slice gives 60% of the period to the wire and the
-top's register and keeps 40% for itself.
+uncertainty and port-register skew) ``pred_ready`` drives only the enable
+of the prediction pin registers' clock gate, and the pin registers stand
+within about 60 um of the east pins. The rest of the load condition (no beat
+held, or reset) goes to the gate's test enable, which the cell ORs with its
+enable, so the port passes no gate of its own. The skid's valid bit reads
+whether the pin registers held at the last edge from a bit that toggles on
+their gated clock, so ``pred_ready`` reaches no register input. The gate is
+clocked about 120 ps before its registers, by the depth of the tree behind
+it, so it takes the SLVT cell, whose setup time at SS is about 25 ps shorter
+than the RVT cell's.
+
+Every slice port is flop to flop, a register on each side and no logic
+between, so the slice gives 60% of the period to the wire and the top's
+register and keeps 40% for itself.
 
 The asynchronous resets only clear their own synchronizers, and the ring to
 core requests and acknowledges cross through two-flop synchronizers with

@@ -1,7 +1,7 @@
 // Prediction output: pairs the slices' 128-bit expansion beats into eight 256-bit beats
 // and sends them on the east port. A prediction is written into one of two regions in
 // four cycles and read out a beat at a time through a bus register, a skid register and
-// the pin registers. pred_ready selects only the pin registers' input mux, so every other
+// the pin registers. pred_ready enables only the pin registers' clock gate, so every
 // register works from registered state. space tells the sequencer a region is free.
 module cpe_pred_out (
   input  logic              clk,
@@ -172,6 +172,8 @@ module cpe_pred_out (
   // It loads the bus word whenever it is empty, so its enable does not wait for
   // pred_ready; only its valid bit does.
   logic skid_clk;
+  logic skid_fill;
+  logic pin_held;
 
   cpe_clock_gate u_skid_gate (
     .clk     (clk),
@@ -184,37 +186,62 @@ module cpe_pred_out (
     skid_word <= bus_word;
   end
 
+  // The skid is valid while the pin registers hold a beat and it has taken one.
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_valid <= 1'b0;
+      skid_fill <= 1'b0;
     end else begin
-      skid_valid <= ~(pred_ready | ~pred_valid) & (skid_valid | bus_moves);
+      skid_fill <= skid_valid | bus_moves;
     end
   end
 
+  assign skid_valid = skid_fill & pin_held;
+
   // Pin registers
-  // pred_ready only selects between the next beat and the held one. The side fields
-  // are cleared while no beat is valid, so they are never unknown after reset.
-  beat_t        next_word;
-  logic [255:0] held_data;
+  // A held beat stops their clock. A select in front of each of the 267 registers
+  // needs more than the 35% of the period that pred_ready leaves, so the port meets
+  // only the gate's enable. The gate's test enable, which is ORed with it inside
+  // the cell, takes the rest of the load condition, so that pred_ready passes no
+  // other gate. The side fields are cleared while no beat is valid, so they are
+  // never unknown after reset.
+  beat_t      next_word;
   logic       next_valid;
-  logic       held_valid;
   logic [9:0] next_info;
-  logic [9:0] held_info;
   logic [9:0] pin_info;
+  logic       pin_clk;
+  logic       pin_toggle;
+  logic       pin_toggle_seen;
 
   assign next_word = skid_valid ? skid_word : bus_word;
   assign next_valid = (skid_valid | bus_valid) & ~rst;
-  assign held_valid = (pred_valid | skid_valid | bus_valid) & ~rst;
   assign next_info = {next_word.last, next_word.group, next_word.user} & {10{next_valid}};
-  assign held_info = pred_valid ? pin_info : next_info;
-  assign held_data = pred_valid ? pred_data : next_word.data;
+
+  cpe_clock_gate u_pin_gate (
+    .clk     (clk),
+    .en      (pred_ready),
+    .test_en (~pred_valid | rst | scan_en),
+    .gclk    (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pred_data <= next_word.data;
+    pin_info <= next_info;
+    pred_valid <= next_valid;
+  end
+
+  // Held beat
+  // Whether the pin registers held at the last edge is read from a bit that toggles
+  // on their clock, so that pred_ready reaches no register input. The gate is open
+  // in reset, which clears the bit, and one edge later its copy.
+  always_ff @(posedge pin_clk) begin
+    pin_toggle <= ~pin_toggle & ~rst;
+  end
 
   always_ff @(posedge clk) begin
-    pred_data <= pred_ready ? next_word.data : held_data;
-    pin_info <= pred_ready ? next_info : (held_info & {10{held_valid}});
-    pred_valid <= pred_ready ? next_valid : held_valid;
+    pin_toggle_seen <= pin_toggle;
   end
+
+  assign pin_held = pin_toggle == pin_toggle_seen;
 
   assign {pred_last, pred_group, pred_user} = pin_info;
 
