@@ -72,11 +72,14 @@ set picture_width 3000
 # clock tree and repair
 # The tree is built of large SLVT buffers in wide clusters. Port budgets count
 # from the mean arrival, so each port path loses the 10% derate spread of the
-# whole insertion delay; SLVT took the slice's tree from 382-405 ps to
-# 304-326 ps at placement, for about 1% of its cells.
+# whole insertion delay (about 500 ps at SS here).
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew 25.0
+# pred_ready meets only the enable of the prediction pin registers' gate,
+# which the tree clocks about 120 ps before them, so the gate takes the SLVT
+# cell for its shorter setup time.
+set fast_clock_gates {u_pred_out.u_pin_gate*}
 set cts_cluster_size 32
 set cts_buffer_distance 60.0
 set setup_margin 10.0

@@ -57,6 +57,26 @@ foreach channel $channels {
     $blockage setSoft
 }
 
+# Margins beside the slices
+# Outside the channel and the spine they stay free in global placement. Pin
+# registers that it put there were moved up the east margin to the far corner
+# of a slice in legalization. The blockages are soft because the rows' end
+# cells lie under them.
+set east_edge [expr {$east_x + $slice_width}]
+set west_edge [expr {$west_x + $slice_width}]
+set channel_y0 [expr {$south_y + $slice_height}]
+set slice_top [expr {$north_y + $slice_height}]
+set margins [list \
+    [list $core_x0 $south_y $west_x $channel_y0] [list $core_x0 $north_y $west_x $slice_top] \
+    [list $east_edge $south_y $core_x1 $channel_y0] [list $east_edge $north_y $core_x1 $slice_top] \
+    [list $core_x0 $core_y0 $west_edge $south_y] [list $east_x $core_y0 $core_x1 $south_y]]
+foreach margin $margins {
+    lassign $margin x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }

@@ -17,6 +17,17 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# Clock gates whose enable comes late, where the level names them, take the
+# SLVT cell of the size that the tree gave them, for its shorter setup time.
+if {[info exists fast_clock_gates]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match $fast_clock_gates [$inst getName]] || ![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast]} continue
+        $inst swapMaster [[ord::get_db] findMaster $fast]
+        puts "fast clock gate: [$inst getName] $master to $fast"
+    }
+}
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
