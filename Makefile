@@ -164,7 +164,7 @@ $(HANDOFF)/%: $(FLOW_BUILD)/cpe_top/%
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
 .PHONY: handoff synth place flow images check-floorplan early signoff-design signoff-mutants signoff-coverage signoff \
-	signoff-checks ci FORCE
+	signoff-checks ci ci-bench ci-flow FORCE
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 flow: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds)
@@ -196,8 +196,17 @@ signoff: $(FLOW_BUILD)/cpe_slice/final.gds
 
 signoff-checks: scan-sim sim-xprop sim-xprop-netlist check-vt check-clock flat-timing check-floorplan
 
-# what every landing must pass
-ci: model-test signoff-design signoff-mutants signoff-coverage flow early check-floorplan signoff-routed equiv
+# What every landing must pass. The bench checks run beside the flow, one at
+# a time, and the checks of the routed layouts then run three at a time.
+ci:
+	$(MAKE) -j 2 ci-bench ci-flow
+	$(MAKE) -j 3 early check-floorplan signoff-routed equiv
+
+ci-bench:
+	$(MAKE) -j 1 model-test signoff-design signoff-mutants signoff-coverage
+
+ci-flow:
+	$(MAKE) -j 1 flow
 FORCE:
 
 include flow/checks.mk
