@@ -111,6 +111,14 @@ from = ["u_core_regs.ack_error", "u_core_regs.ack_rdata"]
 to = ["u_ring_node.answer_data", "u_ring_node.answer_error"]
 reason = "held core answer, taken by the ring node after the synchronized acknowledge"
 
+# The request's address and write flag are held by the ring node while req is
+# up, and the core registers decode them only after the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_addr", "u_ring_node.req_write"]
+to = ["u_core_regs.*"]
+reason = "held ring address and write flag, decoded by the core registers after the synchronized request"
+
 # Write data is held by the ring node while req is up, and the core registers
 # take it only after the synchronized request.
 [[crossing]]

@@ -12,10 +12,17 @@ slices `cpe_slice` (16 antennas each) and 57 SRAMs.
 <img src="runs/cpe_top_routed.png" width="600" alt="Routed top level: four slices round the spine, SRAM row on the north edge">
 
 The design is **not signed off**. Both levels are routed and streamed to GDS,
-and the RTL is frozen (see *RTL freeze* in `doc/plan.rst`); the top still
-misses setup at two port interfaces and leaves router violations where the
-channel meets the spine. The outlines are fixed: slice 243.32 x 163.08 um,
-top 572.78 x 434.43 um.
+and the RTL is frozen (see *RTL freeze* in `doc/plan.rst`, with the one change
+since, to the prediction pin registers). The slice's full sign-off run passed
+every check but its mutants, which pass with the current bench in a run of
+their own. The top routes with no router violation and misses setup by 5.6 ps
+on one endpoint, the prediction pin gate's enable. The outlines are fixed:
+slice 243.32 x 163.08 um, top 572.78 x 434.43 um.
+
+Current figures come from commit ad63e3a (RTL, bench and flow; CI passed on
+commit b29d878, which builds the same layouts) and the runs in
+`runs/route_3.rst` and `runs/signoff_3.rst`. Rows of the table below that
+those runs did not measure keep the figures of commit 6c7a6ae.
 
 ## Targets and results
 
@@ -62,20 +69,20 @@ Closed:
   netlists with eqcheck.
 
 Open (each with its figure in `signoff/pending`):
-- top timing: setup misses at the prediction port registers behind
-  `pred_ready` (-33.6 ps, 287 endpoints);
-- top routing: violations at the junctions of the channel and the spine, the
-  6 shorts that LVS finds there, and pins over their slew limit on the nets
-  led round them;
-- top IR drop at the tap SRAM (2.75% against 2%) and the crossings that its
-  full run found unlisted (listed since, not run again);
+- top timing: -5.6 ps at SS on the prediction pin gate's enable behind
+  `pred_ready` (sign-off), -8.2 ps in flat timing with both levels'
+  extracted parasitics;
+- top electrical: five `ring_in_data` ports lost their buffers in setup
+  repair;
+- top IR drop and DRC not measured on the current layout (its full run was
+  stopped by the machine's memory limit), crossings from the ring request's
+  address into the core registers (entry added, not run), and no record row
+  for the top;
 - size: the slice is 120,004 cells against the plan's 68,000 and the block
   about 545,000 against 310,000;
-- mutants at the slice (25 of 30 over all modules, 26 needed);
 - the AR history is not rotated at a commit, and two users in rotation run
   at 34 cycles a snapshot against 32 (design review, findings 20 and 21);
-- flat timing with extracted parasitics, a passing full run at each level,
-  and the 1.41 GHz ECO.
+- a passing full run at each level in one piece, and the 1.41 GHz ECO.
 
 Eight lanes remain buildable (`cpe_pkg::LANES`), at 16 cycles a snapshot and
 about 168,000 cells a slice.
