@@ -49,19 +49,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set x [expr {$x + $history_width}]
 }
 
-# Pin channels stay free of logic in global placement.
-foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    $blockage setSoft
-}
-
 # Margins beside the slices
-# Outside the channel and the spine they stay free in global placement. Pin
-# registers that it put there were moved up the east margin to the far corner
-# of a slice in legalization. The blockages are soft because the rows' end
-# cells lie under them.
+# Outside the channel and the spine they stay free in global placement, like
+# the SRAMs' pin channels. Pin registers that it put there were moved up the
+# east margin to the far corner of a slice in legalization. The blockages are
+# soft because the rows' end cells lie under them.
 set east_edge [expr {$east_x + $slice_width}]
 set west_edge [expr {$west_x + $slice_width}]
 set channel_y0 [expr {$south_y + $slice_height}]
@@ -70,8 +62,8 @@ set margins [list \
     [list $core_x0 $south_y $west_x $channel_y0] [list $core_x0 $north_y $west_x $slice_top] \
     [list $east_edge $south_y $core_x1 $channel_y0] [list $east_edge $north_y $core_x1 $slice_top] \
     [list $core_x0 $core_y0 $west_edge $south_y] [list $east_x $core_y0 $core_x1 $south_y]]
-foreach margin $margins {
-    lassign $margin x0 y0 x1 y1
+foreach area [concat $channels $margins] {
+    lassign $area x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setSoft
