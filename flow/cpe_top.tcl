@@ -64,6 +64,11 @@ set scan_band_height 10.0
 set scan_pin_edge bottom
 set scan_exclude {*.u_req_sync.* *.u_ack_sync.*}
 
+# Setup repair after placement took the buffers off five ring ports (the
+# electrical check wants one at each port), so the top keeps every port's
+# buffer. The slice's repair left its own in place.
+set keep_port_buffers 1
+
 # placement
 set place_density 0.70
 # picture: the viewer leaves out cells narrower than a pixel, so the top is drawn wider
@@ -77,9 +82,14 @@ set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew 25.0
 # pred_ready meets only the enable of the prediction pin registers' gate,
-# which the tree clocks about 120 ps before them, so the gate takes the SLVT
-# cell for its shorter setup time.
-set fast_clock_gates {u_pred_out.u_pin_gate*}
+# which the tree clocks about 120 ps before them. Placement repair sizes that
+# gate for its 269 registers (ICGx8DC, 66 ps of setup at SS); behind the tree
+# it drives two buffers, so it takes the SLVT ICGx5 (about 40 ps).
+set fast_clock_gates {u_pred_out.u_pin_gate.u_icg ICGx5_ASAP7_75t_SL}
+# That gate's clock pin also gets a tree buffer of its own, which moves the
+# gate and its registers later together: the enable gains that much, and the
+# registers' output paths give it up. Pairs of pin and buffer cell.
+set clock_pin_delays {u_pred_out.u_pin_gate.u_icg/CLK BUFx12_ASAP7_75t_SL}
 set cts_cluster_size 32
 set cts_buffer_distance 60.0
 set setup_margin 10.0

@@ -18,13 +18,25 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Clock gates whose enable comes late, where the level names them, take the
-# SLVT cell of the size that the tree gave them, for its shorter setup time.
+# cell that the level gives: pairs of instance pattern and cell.
 if {[info exists fast_clock_gates]} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match $fast_clock_gates [$inst getName]] || ![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast]} continue
-        $inst swapMaster [[ord::get_db] findMaster $fast]
-        puts "fast clock gate: [$inst getName] $master to $fast"
+    foreach {pattern cell} $fast_clock_gates {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            puts "fast clock gate: [$inst getName] $master to $cell"
+        }
+    }
+}
+
+# Clock pins that the level names get one more buffer ahead of them, for
+# useful skew; the repairs below then see the later clock.
+if {[info exists clock_pin_delays]} {
+    foreach {pin cell} $clock_pin_delays {
+        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
+            -buffer_name clock_delay -net_name clock_delay]
+        puts "clock delay: $cell ahead of $pin"
     }
 }
 
