@@ -90,3 +90,11 @@ proc save_stage {name} {
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
 }
+
+# scan_en is held constant in both modes, so repairs would pass over its
+# buffer tree: runs a repair with the constant lifted, then sets it again.
+proc with_scan_en_free {body} {
+    unset_case_analysis [get_ports scan_en]
+    uplevel 1 $body
+    set_case_analysis 0 [get_ports scan_en]
+}

@@ -82,6 +82,3 @@ set routed_hold_margin 5.0
 # shift mode, for hold repair of the chains
 set shift_sdc_file sdc/cpe_slice_shift.sdc
 set min_clock_layer M4
-
-# the stage whose layout the top reads
-set abstract_stage final

@@ -13,11 +13,8 @@ set_propagated_clock [all_clocks]
 global_route -allow_congestion -congestion_report_file $build_dir/8_global_route_congestion.rpt
 estimate_parasitics -global_routing
 
-# scan_en is held constant in both modes, so repairs would pass over its
-# buffer tree. Its slew and load are repaired with the constant lifted.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# scan_en's tree gets its slew and load repaired with its constant lifted.
+with_scan_en_free { repair_design }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
