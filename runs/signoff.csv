@@ -9,7 +9,7 @@ cpe_slice,excepted_endpoints,0
 cpe_slice,exceptions,2
 cpe_slice,hold_slack_ns,0.005991
 cpe_slice,period_ns,0.74
-cpe_slice,power_mw,123.586
+cpe_slice,power_mw,122.185
 cpe_slice,setup_slack_ns,0.019832
 cpe_slice,synth_cells,120004
 cpe_slice,timed_endpoints,102852
