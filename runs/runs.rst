@@ -31,6 +31,11 @@ slice pins moved       cpe_slice  detailed route   +15.8     0.0         +6.0   
 slice pins moved       cpe_top    global route     stopped   n/a         n/a       135% max  n/a    n/a             route_2.rst
 channel kept free      cpe_top    global route     -602.7    -209,928.4  -30.4     n/a       n/a    n/a             route_2.rst
 overflow to routing    cpe_top    detailed route   -33.5     -5,443.6    +4.7      small     46     n/a             route_2.rst
+pin gate, SLVT         cpe_top    detailed route   -4.9      -4.9        +6.9      n/a       0      n/a             route_3.rst
+port buffers kept      cpe_top    detailed route   +6.1      0.0         +7.8      1 edge    0      184,833         route_4.rst
+gate ICGx5, BUFx12     cpe_top    detailed route   +9.6      0.0         +4.0      1 edge    0      184,663         route_4.rst
+gate ICGx5, BUFx2      cpe_top    detailed route   +6.3      0.0         +7.1      1 edge    0      184,758         route_4.rst
+gate ICGx5 alone       cpe_top    detailed route   +5.7      0.0         +7.0      1 edge    0      184,635         route_4.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
@@ -40,3 +45,7 @@ before any hold repair.
 Pictures of the placed levels: ``cpe_slice_placed.png`` and
 ``cpe_top_placed.png``; of the routed levels: ``cpe_slice_routed.png`` and
 ``cpe_top_routed.png``.
+
+Sign-off runs are recorded in ``signoff_1.rst`` to ``signoff_4.rst``; the
+last holds the first full runs of both levels on the current layouts (the
+slice's ended in ``SIGNOFF PASS``, the top's is open on IR drop).
