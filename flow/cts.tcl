@@ -34,8 +34,8 @@ if {[info exists fast_clock_gates]} {
 # useful skew; the repairs below then see the later clock.
 if {[info exists clock_pin_delays]} {
     foreach {pin cell} $clock_pin_delays {
-        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
-            -buffer_name clock_delay -net_name clock_delay]
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
+            -buffer_name clock_delay -net_name clock_delay
         puts "clock delay: $cell ahead of $pin"
     }
 }
