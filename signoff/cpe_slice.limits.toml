@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 136000                  # twice the 68,000-cell estimate
 
 [limits]
-ir_drop_pct = 1.0               # the slice's share of the 3% rail budget
+ir_drop_pct = 0.5               # the slice's share of the 3% rail budget (0.32% measured at 1.35 GHz)
 
 [routing]
 top_layer = "M6"
@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.300]
+
+[[goal]]
+figure = "die_area_um2"          # outline fixed at RTL freeze: 243.32 x 163.08 um
+max = 39700

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 70000                   # twice the 35,000-cell estimate of the top's own logic
 
 [limits]
-ir_drop_pct = 2.0               # the top's share of the 3% rail budget
+ir_drop_pct = 2.5               # the top's share of the 3% rail budget, the slices' 0.5% on top
 
 [routing]
 top_layer = "M7"
@@ -72,3 +72,7 @@ load_ff = 4
 figure = "snapshot_lane_cycles"  # 16 cycles a snapshot at 8 lanes, 32 at 4
 value = "bench_snapshot_cycles * bench_lanes"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"          # outline fixed at RTL freeze: 572.78 x 434.43 um
+max = 248900
