@@ -1,5 +1,5 @@
 # Layout checks of our own and the GDS merge, read after the Makefile:
-#   make check-vt check-clock flat-timing
+#   make check-vt check-clock flat-timing unit-area
 # These targets read whatever the flow has left and name none of its files as
 # prerequisites, so that a check never starts a layout stage again.
 
@@ -78,3 +78,24 @@ flat-timing: flat-netlists
 	$(foreach level,$(LEVELS),check-vt-$(level) check-clock-$(level))
 check-vt: $(foreach level,$(LEVELS),check-vt-$(level))
 check-clock: $(foreach level,$(LEVELS),check-clock-$(level))
+
+# Cells and area by unit, synthesized beside routed, in build/flow/LEVEL/unit_area.txt.
+# The totals must equal the synthesis cell counts and the routed DEF's components.
+unit_area_lefs = $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+unit_area_macros_cpe_slice = $(foreach macro,fakeram_256x64 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+unit_area_macros_cpe_top = $(foreach macro,fakeram_256x128 fakeram7_256x32,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	--lef $(FLOW_BUILD)/cpe_slice/cpe_slice.lef
+
+# $(call unit_area_rules,LEVEL)
+define unit_area_rules
+unit-area-$(1):
+	python3 flow/unit_area.py $(unit_area_lefs) $(unit_area_macros_$(1)) \
+		--cell-counts $(FLOW_BUILD)/$(1)/synth.v=$(FLOW_BUILD)/$(1)/cell_counts.txt \
+		--def $(FLOW_BUILD)/$(1)/final.v=$(FLOW_BUILD)/$(1)/final.def \
+		--out $(FLOW_BUILD)/$(1)/unit_area.txt $(FLOW_BUILD)/$(1)/synth.v $(FLOW_BUILD)/$(1)/final.v
+	@tail -2 $(FLOW_BUILD)/$(1)/unit_area.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call unit_area_rules,$(level))))
+
+.PHONY: unit-area $(foreach level,$(LEVELS),unit-area-$(level))
+unit-area: $(foreach level,$(LEVELS),unit-area-$(level))
