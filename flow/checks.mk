@@ -99,3 +99,10 @@ $(foreach level,$(LEVELS),$(eval $(call unit_area_rules,$(level))))
 
 .PHONY: unit-area $(foreach level,$(LEVELS),unit-area-$(level))
 unit-area: $(foreach level,$(LEVELS),unit-area-$(level))
+
+# Bump array as sign-off power sources, from the top's grid; the generated
+# file is committed under signoff/.
+bumps:
+	python3 flow/bumps.py --def $(FLOW_BUILD)/cpe_top/2_grid.def --block-lef $(FLOW_BUILD)/cpe_slice/cpe_slice.lef \
+		--steps 8 --out signoff/cpe_top.bumps.toml
+.PHONY: bumps
