@@ -104,6 +104,44 @@ foreach clock [all_clocks] {
     }
 }
 
+# Registers behind a clock gate: the clock pin's driver chain, through tree
+# buffers and inverters, reaches an integrated clock gate before any port.
+proc behind_gate {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} { return 1 }
+        if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} { return 0 }
+        set iterm ""
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal]} { set iterm $input }
+        }
+        if {$iterm eq ""} { return 0 }
+    }
+    return 0
+}
+set registers 0
+set gated 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [$master getType] eq "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+            incr gated [behind_gate $iterm]
+        }
+    }
+}
+verdict gating [expr {$registers > 0}] [format "%d of %d registers (%.1f%%) behind a clock gate" \
+    $gated $registers [expr {$registers ? 100.0 * $gated / $registers : 0}]]
+puts $report [format "registers behind a clock gate: %d of %d" $gated $registers]
+
 close $report
 puts "report in $report_file"
 puts "clock record of $level ($stage, $corner): $misses misses"
