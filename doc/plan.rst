@@ -281,6 +281,515 @@ M8 and M9, with M7 straps down to the slices' M6 supply pins. With the four-lane
 slice the outline is 572.78 x 434.43 um (1.32:1): two slices and the spine
 across, and two slices, the channel and the 84 um SRAM row up.
 
+Size
+----
+
+The sizing parameter is at the end of its range (four lanes), so the planned
+size is now the measured one. At four lanes the slice synthesizes to 120,004
+standard cells (17,988 um2) and the logic of the top level itself to 64,515
+(10,372 um2), so four slices and the top make 544,531 cells against the
+estimate of about 310,000 (68,000 a slice and 35,000 for the top). Routed,
+with scan, clock trees and repair buffers, they are 144,050 and 85,850 cells,
+662,050 in all. Sign-off runs each level apart, and the slice's full run
+fits this machine at 144,050 routed cells. The tables
+below split both levels by the units of the RTL, for the synthesized netlist
+and for the routed one, so that the difference can be read unit by unit.
+
+``make unit-area`` writes the tables to ``build/flow/LEVEL/unit_area.txt``
+from ``synth.v`` and ``final.v`` with ``flow/unit_area.py``. The area of a
+cell is its LEF size. SRAMs and, at the top, the slices are macros and are
+listed apart, outside every figure of the tables. Share is a row's part of the
+level's standard-cell area without fill and tap cells. A row in bold is the
+sum of the rows below it that carry its name. Registers are flip-flops and
+latches, without the clock gates, and their count is the same in both netlists
+because the scan swap keeps every flop and its name.
+
+Slice
+~~~~~
+
+.. list-table:: Slice cells by unit
+   :header-rows: 1
+   :widths: 34 9 10 10 7 10 10 7
+
+   * - Unit
+     - Registers
+     - Synthesized cells
+     - Area (um2)
+     - Share
+     - Routed cells
+     - Area (um2)
+     - Share
+   * - **lanes**
+     - 21,168
+     - 106,704
+     - 15,704.1
+     - 87.3%
+     - 115,612
+     - 18,069.4
+     - 81.7%
+   * - lanes: epoch accumulators (y)
+     - 5,120
+     - 20,230
+     - 3,245.0
+     - 18.0%
+     - 22,651
+     - 3,816.5
+     - 17.3%
+   * - lanes: MGS columns and pivots
+     - 5,120
+     - 25,144
+     - 3,482.3
+     - 19.4%
+     - 27,627
+     - 4,147.7
+     - 18.7%
+   * - lanes: complex multipliers
+     - 2,600
+     - 29,015
+     - 3,908.3
+     - 21.7%
+     - 30,220
+     - 4,217.3
+     - 19.1%
+   * - lanes: snapshot registers
+     - 1,536
+     - 2,106
+     - 474.8
+     - 2.6%
+     - 2,249
+     - 599.0
+     - 2.7%
+   * - lanes: operands, update, rounding, beats
+     - 6,792
+     - 30,209
+     - 4,593.7
+     - 25.5%
+     - 32,865
+     - 5,288.9
+     - 23.9%
+   * - lane adder tree
+     - 208
+     - 1,174
+     - 185.4
+     - 1.0%
+     - 1,294
+     - 211.5
+     - 1.0%
+   * - basis store
+     - 520
+     - 3,224
+     - 511.3
+     - 2.8%
+     - 4,752
+     - 661.0
+     - 3.0%
+   * - working store
+     - 260
+     - 1,321
+     - 215.4
+     - 1.2%
+     - 2,322
+     - 311.6
+     - 1.4%
+   * - snapshot buffers
+     - 1,024
+     - 1,173
+     - 307.5
+     - 1.7%
+     - 1,245
+     - 389.2
+     - 1.8%
+   * - exponent table
+     - 512
+     - 683
+     - 175.7
+     - 1.0%
+     - 701
+     - 217.2
+     - 1.0%
+   * - coefficients
+     - 576
+     - 659
+     - 176.1
+     - 1.0%
+     - 661
+     - 225.7
+     - 1.0%
+   * - MGS exponents
+     - 174
+     - 926
+     - 136.9
+     - 0.8%
+     - 962
+     - 152.7
+     - 0.7%
+   * - ports and command pipeline
+     - 600
+     - 4,132
+     - 574.7
+     - 3.2%
+     - 5,757
+     - 776.3
+     - 3.5%
+   * - clock tree
+     -
+     - 0
+     - 0.0
+     - 0.0%
+     - 1,524
+     - 389.5
+     - 1.8%
+   * - scan chains and scan enable
+     -
+     - 0
+     - 0.0
+     - 0.0%
+     - 9,220
+     - 717.1
+     - 3.2%
+   * - unattributed
+     -
+     - 8
+     - 0.6
+     - 0.0%
+     - 0
+     - 0.0
+     - 0.0%
+   * - **total**
+     - 25,042
+     - 120,004
+     - 17,987.8
+     - 100.0%
+     - 144,050
+     - 22,121.2
+     - 100.0%
+   * - fill and tap (outside the total)
+     -
+     -
+     -
+     -
+     - 272,868
+     - 7,498.1
+     -
+
+The synthesized total is the 17,988 um2 from which the slice outline was sized
+(see *Floorplan*). The eight basis SRAMs (``fakeram_256x64``) add 5,617.9 um2
+and the four working-store SRAMs (``fakeram7_128x64``) 1,444.6 um2.
+
+Top
+~~~
+
+.. list-table:: Top cells by unit, slices excluded
+   :header-rows: 1
+   :widths: 34 9 10 10 7 10 10 7
+
+   * - Unit
+     - Registers
+     - Synthesized cells
+     - Area (um2)
+     - Share
+     - Routed cells
+     - Area (um2)
+     - Share
+   * - slice boundary registers
+     - 1,737
+     - 4,375
+     - 734.6
+     - 7.1%
+     - 5,779
+     - 983.7
+     - 7.1%
+   * - SRS ingest
+     - 731
+     - 1,639
+     - 320.6
+     - 3.1%
+     - 3,095
+     - 488.7
+     - 3.5%
+   * - **sequencer**
+     - 2,381
+     - 6,313
+     - 1,099.0
+     - 10.6%
+     - 6,539
+     - 1,315.5
+     - 9.5%
+   * - sequencer: MGS scheduler and contexts
+     - 206
+     - 899
+     - 123.4
+     - 1.2%
+     - 919
+     - 141.1
+     - 1.0%
+   * - sequencer: epoch tracker
+     - 701
+     - 902
+     - 227.8
+     - 2.2%
+     - 939
+     - 296.9
+     - 2.1%
+   * - sequencer: spill queue
+     - 130
+     - 398
+     - 65.2
+     - 0.6%
+     - 408
+     - 75.9
+     - 0.5%
+   * - sequencer: prediction coefficient store
+     - 768
+     - 918
+     - 232.3
+     - 2.2%
+     - 980
+     - 296.1
+     - 2.1%
+   * - sequencer: schedule and scoreboard
+     - 576
+     - 3,196
+     - 450.2
+     - 4.3%
+     - 3,293
+     - 505.4
+     - 3.6%
+   * - reciprocal square root
+     - 646
+     - 5,575
+     - 747.7
+     - 7.2%
+     - 5,808
+     - 837.1
+     - 6.0%
+   * - reduction
+     - 1,196
+     - 6,795
+     - 947.4
+     - 9.1%
+     - 7,095
+     - 1,080.9
+     - 7.8%
+   * - **AR unit**
+     - 4,600
+     - 26,472
+     - 3,688.6
+     - 35.6%
+     - 30,136
+     - 4,399.0
+     - 31.7%
+   * - AR unit: complex MACs
+     - 1,712
+     - 16,080
+     - 2,174.4
+     - 21.0%
+     - 16,894
+     - 2,424.7
+     - 17.5%
+   * - AR unit: history slot pointers
+     - 1,024
+     - 4,167
+     - 538.8
+     - 5.2%
+     - 4,244
+     - 620.4
+     - 4.5%
+   * - AR unit: history and tap store ports
+     - 1,065
+     - 3,390
+     - 494.8
+     - 4.8%
+     - 4,639
+     - 674.0
+     - 4.9%
+   * - AR unit: jobs, operands, tap loading
+     - 799
+     - 2,835
+     - 480.6
+     - 4.6%
+     - 4,359
+     - 679.9
+     - 4.9%
+   * - **prediction output**
+     - 6,991
+     - 11,596
+     - 2,565.4
+     - 24.7%
+     - 14,294
+     - 3,326.3
+     - 24.0%
+   * - prediction output: prediction buffers
+     - 6,144
+     - 6,688
+     - 1,818.8
+     - 17.5%
+     - 7,490
+     - 2,334.3
+     - 16.8%
+   * - prediction output: bus, skid and pin registers
+     - 847
+     - 4,908
+     - 746.7
+     - 7.2%
+     - 6,804
+     - 992.1
+     - 7.1%
+   * - core registers
+     - 309
+     - 1,178
+     - 182.5
+     - 1.8%
+     - 1,226
+     - 209.5
+     - 1.5%
+   * - ring crossing
+     - 6
+     - 10
+     - 2.0
+     - 0.0%
+     - 10
+     - 2.0
+     - 0.0%
+   * - ring node
+     - 159
+     - 546
+     - 82.1
+     - 0.8%
+     - 683
+     - 105.3
+     - 0.8%
+   * - reset synchronizers
+     - 4
+     - 7
+     - 1.6
+     - 0.0%
+     - 17
+     - 2.3
+     - 0.0%
+   * - clock tree
+     -
+     - 0
+     - 0.0
+     - 0.0%
+     - 1,114
+     - 283.1
+     - 2.0%
+   * - scan chains and scan enable
+     -
+     - 1
+     - 0.1
+     - 0.0%
+     - 10,054
+     - 851.4
+     - 6.1%
+   * - unattributed
+     -
+     - 8
+     - 0.6
+     - 0.0%
+     - 0
+     - 0.0
+     - 0.0%
+   * - **total**
+     - 18,760
+     - 64,515
+     - 10,372.2
+     - 100.0%
+     - 85,850
+     - 13,885.0
+     - 100.0%
+   * - fill and tap (outside the total)
+     -
+     -
+     -
+     -
+     - 1,824,637
+     - 52,835.7
+     -
+
+The eight history SRAMs (``fakeram_256x128``) add 11,235.8 um2, the tap SRAM
+(``fakeram7_256x32``) 351.1 um2 and the four slices 158,725.1 um2.
+
+Against the estimate
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Cells against the estimate
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Over the estimate
+     - Routed
+   * - slice
+     - 68,000
+     - 120,004
+     - 76%
+     - 144,050
+   * - top, own logic
+     - 35,000
+     - 64,515
+     - 84%
+     - 85,850
+   * - block, four slices and the top
+     - about 310,000
+     - 544,531
+     - 76%
+     - 662,050
+
+Nearly nine tenths of the slice is lanes, and most of a lane is state kept for
+every antenna rather than for every MAC unit. The epoch accumulators, the
+working columns and pivots of both MGS contexts and the snapshot registers
+hold 11,776 of the 25,042 registers and take 47,480 cells with their adders
+and selects, which is 40% of the slice before any multiplier is counted. The
+eight-lane build came to about 168,000 cells, so we read the part that does
+not grow with the lanes as about 72,000 cells, which is already more than the
+whole slice was estimated at. At the top, the AR unit (26,472 cells) and the
+prediction output (11,596) together exceed the 35,000 estimated for the whole
+level. The four complex MACs of the AR unit take 16,080 cells and its 1,024
+bits of history slot pointers, with their selects, 4,167. The 6,144 registers
+of the prediction buffers take 6,688.
+
+Layout adds 20% to the cells of the slice and 33% to those of the top. About
+two fifths of the addition in the slice and half of it at the top is the scan
+row (9,220 and 10,054 cells), mostly hold buffers on the chains for shift
+mode. Most of the rest is repair buffers inside the units, and the clock trees
+take 1,524 and 1,114 cells. Scan flops are larger than the flops that
+synthesis chose, so register area grows by about a quarter at both levels
+(7,308 to 9,179 um2 in the slice, 5,472 to 6,909 um2 at the top).
+
+How cells are attributed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlists are flat. Registers, clock gates and SRAMs keep their RTL
+instance paths (for example ``u_exponent_table.g_entry[3].u_gate.u_icg``), so
+they are placed in a unit by name, with the array indices of lanes, slots and
+entries dropped. Every other cell takes the unit that most of its load pins
+belong to: a pin of a register or macro counts for that cell's unit, and a pin
+of another cell for the unit that cell was given. A tie goes to the unit
+listed first in the table. Clock pins count for the clock tree and scan pins
+for the scan row, so a cell that loads mostly these falls in those rows. A
+cell that loads no register or macro (an output buffer, say) takes the unit of
+its drivers by the same vote, and one with neither loads nor a driving unit is
+unattributed (the eight buffers from ``scan_in`` to ``scan_out`` in each
+synthesized netlist, which the stitched chains replace). Combinational
+instances such as the norm shift of the slice or the rounding in the reduction
+hold no register of their own, so their cells appear in the unit that they
+feed, and the cells between the boundary registers of the top and the slice
+pins are counted with those registers.
+
+The rule decides between units for few cells. In the synthesized slice 4,103
+cells (3.4%, 2.3% of the area) reach registers or macros of more than one
+unit, and 1,067 (0.9%) are ties. If the parts of the lanes are counted as
+units, 15.5% of the cells of the slice reach more than one, so the split
+inside the lanes is the least certain figure of the tables. At the top 796
+cells (1.2%) reach more than one unit and 207 (0.3%) are ties. Synthesis
+itself reports area by module only for modules whose hierarchy it keeps. Built
+that way, the top came out with exactly the same cells, grouped into modules
+in a way that differs from this table by 673 cells (1.0%) and 50 um2 (0.5%).
+The slice came out 6% larger, so its flat netlist can't be checked like this.
+
 RTL freeze
 ----------
 
@@ -288,8 +797,9 @@ The RTL was frozen at the commit that guards the prediction region and
 expansion store reads, after the first routed passes of both levels. Any
 later RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The outlines above are fixed with it. What the frozen
-RTL leaves open (its size against the estimate, the AR history rotation and
-the two-user rate) is listed with the sign-off figures in the README.
+RTL leaves open (the AR history rotation and the two-user rate) is listed
+with the sign-off figures in the README; its size stands corrected under
+*Size*.
 
 One change followed the freeze. The top's first full sign-off run missed
 setup by 33.6 ps at SS on 287 paths, most of them from ``pred_ready`` to the
@@ -363,13 +873,89 @@ a ring reset it raises a new ``req`` only when it sees ``ack`` low.
 Power and IR drop
 -----------------
 
-Static IR drop is held to 3% of the 0.63 V supply per rail, 18.9 mV, shared
-2.0% to the top and 1.0% to each slice, because the drops of the levels add.
-IR analysis takes the specification's SRAM power in place of the macros'
+Static IR drop is held to 3% of the supply per rail, shared 2.5% to the top
+and 0.5% to each slice, because the drops of the levels add. The slice
+measured 0.32% at 122.2 mW with its own supply pins ideal, so the top's grid
+has to carry the rest. Sign-off judges the drop at the typical corner, where
+the supply is 0.70 V, so the top may lose 17.5 mV from bump to pin. IR analysis takes the specification's SRAM power in place of the macros'
 placeholder views: 2.0 mW per 256x64 and 1.2 mW per 128x64, so 20.8 mW of
 SRAM in each slice, and 3.5 mW per 256x128 and 1.0 mW per 256x32, so 29.0 mW
-at the top. The top's grid is fed from a bump array modelled as sources on
-M9.
+at the top.
+
+Current budget
+~~~~~~~~~~~~~~
+
+The grid is sized for the 1.41 GHz revision, because the ECO can't change it.
+Dynamic power rises 4.4% with the clock, so a slice draws about 127.6 mW
+(122.2 mW at 1.35 GHz) and the top's own cells and SRAMs about 95 mW
+(90.6 mW at 1.35 GHz). Leakage at the typical corner is a small part of this
+(see the power record in the sign-off runs), and the ECO's Vt swaps touch
+at most 4% of the cells, so we keep a margin of a few percent on top rather
+than a figure of its own. That gives about 605 mW, or 0.86 A on each rail.
+
+.. list-table:: Current budget at 1.41 GHz
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current a rail (mA)
+   * - one slice
+     - 127.6
+     - 182
+   * - four slices
+     - 510
+     - 729
+   * - top cells and SRAMs
+     - 95
+     - 136
+   * - total
+     - 605
+     - 864
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The bump array is modelled as sign-off power sources on M9. Bumps are 16 um
+pads on a square grid, VDD and VSS alternating like a checkerboard. The
+columns run through the vertical centre lines of the two slice columns,
+which lie 321.35 um apart, with eight pitches between them, so the pitch is
+40.169 um. That gives 11 rows by 13 columns, 72 VDD and 71 VSS bumps, about
+12 mA a bump on average. Each pad feeds every M9 strap of its own net that runs
+under it (two or three) at four points along the pad, so no single point
+carries a bump's current. ``flow/bumps.py`` writes the sources from the
+routed grid (``make bumps``).
+
+The columns go through the slices' centre lines for a reason of the
+analysis. Sign-off takes each slice supply pin's current at the middle of the
+pin, and every pin of a slice spans its width, so a slice's 182 mA enters
+the top's grid along one vertical line through its centre. A bump column on
+that line feeds it through M9 straps that run along it.
+
+Straps
+~~~~~~
+
+ASAP7's upper metals are thin: sign-off takes 0.401 ohm a square on M7 to
+M9. M8 and M9 are therefore a dense mesh of 1.6 um straps at 5.4 um for
+each net (1.0 um apart, the spacing rule for wide metal), which conducts
+like a sheet of 1.35 ohm a square in each direction. The mesh carries no
+signals, since the top routes on M1 to M7.
+
+M7 is the top's top signal layer, and the spine is its most congested
+area, so over the top's own logic M7 keeps 0.544 um straps at 10.8 um. Over
+the slices no top signal runs on M7, so the slices get M7 straps of their
+own, 0.544 um at 5.4 um, with one VDD and VSS pair astride each slice's
+centre line. Those straps meet the slices' M6 pins (0.288 um at 4.32 um)
+with V6 arrays and the M8 mesh with V7 arrays. M5 and M6 feed the top's own
+rows as before.
+
+Drop
+~~~~
+
+With the slices at 127.6 mW, sign-off's ir check on the routed layout
+(``runs/grid_1.rst``) read 1.72% on VDD and 1.69% on VSS, against 2.5%. The
+worst nodes are the slices' pins on their centre lines; the top's own cells
+see at most 0.8%. The first grid, with M8 and M9 at 21.6 um and a 43.2 um
+bump array, read 9.31% and 10.79% at the same load.
 
 Slice command interface
 -----------------------
