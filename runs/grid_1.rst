@@ -48,17 +48,29 @@ sheet of 5.4 ohm a square in each direction.
 Runs
 ----
 
-====  ===================================================================  ========  ========  ===========
-Run   Grid and bumps                                                       VDD       VSS       Outcome
-====  ===================================================================  ========  ========  ===========
-base  M8, M9 1.6 um at 21.6 um; M7 0.544 um at 10.8 um everywhere;        9.31%     10.79%    fails
-      bumps at 43.2 um, three points on one strap a pad
-g1    M8, M9 1.6 um at 5.4 um; slices get M7 straps of their own at        2.27%     2.43%     passes, 0.07
-      5.4 um with a VDD and VSS pair astride the centre line; bumps at                        to spare
-      43.2 um centred on the die, four points on every strap under a pad
-g2    g1's layout; bump columns through the slices' centre lines, eight    1.72%     1.69%     adopted
-      pitches apart (40.169 um), 11 x 13 bumps
-====  ===================================================================  ========  ========  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid and bumps
+     - VDD
+     - VSS
+     - Outcome
+   * - base
+     - M8 and M9 1.6 um at 21.6 um, M7 0.544 um at 10.8 um everywhere, bumps at 43.2 um with three points on one strap a pad
+     - 9.31%
+     - 10.79%
+     - fails
+   * - g1
+     - M8 and M9 1.6 um at 5.4 um, slices with M7 straps of their own at 5.4 um and a VDD and VSS pair astride the centre line, bumps at 43.2 um centred on the die with four points on every strap under a pad
+     - 2.27%
+     - 2.43%
+     - passes
+   * - g2
+     - g1's layout, bump columns through the slices' centre lines, eight pitches apart (40.169 um), 11 x 13 bumps
+     - 1.72%
+     - 1.69%
+     - adopted
 
 g1 is a full top run from the floorplan of commit 03fec9a with the new grid;
 g2 uses the same layout with the other bump file. In g2 the worst nodes are

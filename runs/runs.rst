@@ -36,6 +36,7 @@ port buffers kept      cpe_top    detailed route   +6.1      0.0         +7.8   
 gate ICGx5, BUFx12     cpe_top    detailed route   +9.6      0.0         +4.0      1 edge    0      184,663         route_4.rst
 gate ICGx5, BUFx2      cpe_top    detailed route   +6.3      0.0         +7.1      1 edge    0      184,758         route_4.rst
 gate ICGx5 alone       cpe_top    detailed route   +5.7      0.0         +7.0      1 edge    0      184,635         route_4.rst
+grid for slice load    cpe_top    detailed route   +5.4      0.0         +7.3      1 edge    0      n/a             grid_1.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
@@ -46,6 +47,7 @@ Pictures of the placed levels: ``cpe_slice_placed.png`` and
 ``cpe_top_placed.png``; of the routed levels: ``cpe_slice_routed.png`` and
 ``cpe_top_routed.png``.
 
-Sign-off runs are recorded in ``signoff_1.rst`` to ``signoff_4.rst``; the
-last holds the first full runs of both levels on the current layouts (the
-slice's ended in ``SIGNOFF PASS``, the top's is open on IR drop).
+Sign-off runs are recorded in ``signoff_1.rst`` to ``signoff_5.rst``; the
+last holds the full runs of both levels on the current layouts, under the
+rail budget split 2.5% to the top and 0.5% to each slice. The trials of the
+top's grid, judged by sign-off's ``ir`` check alone, are in ``grid_1.rst``.
