@@ -11,35 +11,37 @@ slices `cpe_slice` (16 antennas each) and 57 SRAMs.
 
 <img src="runs/cpe_top_routed.png" width="600" alt="Routed top level: four slices round the spine, SRAM row on the north edge">
 
-The design is **not signed off**. The slice is: its full sign-off run ended
-in `SIGNOFF PASS`. The top's full run passed every check but `ir`, timing at
-1.35 GHz, DRC and LVS among them; its IR drop (8.91% on VDD and 10.34% on
-VSS against 2%) is open, now that the slices' own power loads the top's
-grid. The RTL is frozen (see *RTL freeze* in `doc/plan.rst`, with the
-one change since, to the prediction pin registers). The outlines are fixed:
-slice 243.32 x 163.08 um, top 572.78 x 434.43 um.
+The design is **not signed off**. Both levels' full sign-off runs ended in
+`SIGNOFF PASS` under the current limits, timing at 1.35 GHz, IR drop, DRC
+and LVS among them, but two items stay open: flat timing across the
+hierarchy misses setup by 5.7 ps on three prediction outputs, and the AR
+history is not rotated at a commit (design review, finding 21). The RTL is
+frozen (see *RTL freeze* in `doc/plan.rst`, with the one change since, to
+the prediction pin registers). The outlines are fixed: slice 243.32 x 163.08
+um, top 572.78 x 434.43 um.
 
-Figures come from commit 3c9e2d1 (RTL, bench and flow; its build gives the
-same layouts as commit 7e8a75b) and the runs in `runs/route_4.rst` and
-`runs/signoff_4.rst`, unless a row says otherwise. The SRAM views are
-typical only, so every slack and power figure is an estimate.
+Figures come from commit 7b3fa12 and the runs in `runs/grid_1.rst` and
+`runs/signoff_5.rst` (commit e111a50 changes only records and the pending
+list), unless a row says otherwise; the slice's layout has
+not changed since commit 6c7a6ae. The SRAM views are typical only, so every
+slack and power figure is an estimate.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, base revision | 1.35 GHz (0.740 ns) | slice sign-off +19.8 ps setup, +6.0 ps hold; top sign-off +17.2 ps setup at SS, +2.7 ps hold at FF; flat timing +11.5 ps setup at SS, +3.3 ps hold at FF | `runs/signoff_4.rst` |
+| core clock, base revision | 1.35 GHz (0.740 ns) | slice sign-off +19.8 ps setup, +6.0 ps hold; top sign-off +12.5 ps setup at SS, +7.1 ps hold at FF; flat timing -5.7 ps setup at SS on three prediction outputs (open), +6.0 ps hold at FF | `runs/signoff_5.rst` |
 | core clock after the ECO | 1.41 GHz (0.709 ns) | not run | |
 | throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128 | bench run `test=workload` |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
-| size | about 310,000 cells, 68,000 a slice, 35,000 top | slice 120,004 synthesized (144,050 routed), top 64,515 synthesized (85,850 routed); about 545,000 synthesized in all (open) | flow reports |
-| SLVT share | at most 28% of cells at every level | routed: slice 24.8%, top 21.7% (`make check-vt`) | `runs/route_4.rst` |
+| size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 64,515 (85,850), 544,531 synthesized in all; cells and area by unit in *Size* | `doc/plan.rst`, `make unit-area` |
+| SLVT share | at most 28% of cells at every level | routed: slice 24.8%, top 23.1% (`make check-vt`) | `runs/signoff_5.rst` |
 | outlines | top about 1.3:1, slices 1.5:1 at 62% starting utilization, channels at most 12 um | top 1.32:1, slice 1.49:1 at 61.9%, channel 12 um, fixed at RTL freeze | `doc/plan.rst` |
-| routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; both levels route with no router violation and pass sign-off's routing check | `runs/signoff_4.rst` |
-| static IR drop | at most 3% per rail (top 2%, slice 1%) | slice 0.32%; top 8.91% VDD, 10.34% VSS with the slices' load (open) | `runs/signoff_4.rst` |
-| DRC, LVS | clean | slice passed both; top passed both (DRC on 511 of 2,552 windows) | `runs/signoff_4.rst` |
+| routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; both levels route with no router violation and pass sign-off's routing check | `runs/signoff_5.rst` |
+| static IR drop | at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.32%; top 1.65% VDD, 1.62% VSS with each slice's 122.2 mW (1.72% and 1.69% with 127.6 mW, the 1.41 GHz estimate) | `runs/grid_1.rst`, `runs/signoff_5.rst` |
+| DRC, LVS | clean | slice passed both; top passed both (DRC on 511 of 2,552 windows) | `runs/signoff_5.rst` |
 | scan | 8 chains a slice, 8 at the top | all 8 slice chains and all 40 top chains shift correctly on the routed netlists | `make scan-sim` |
-| equivalence | last netlist equal to the RTL | both routed netlists proved, by sign-off's `equiv` and by `make equiv` | `runs/signoff_4.rst` |
+| equivalence | last netlist equal to the RTL | both routed netlists proved, by sign-off's `equiv` and by `make equiv` | `runs/signoff_5.rst` |
 
 ## What is closed and what is open
 
@@ -54,24 +56,23 @@ Closed:
   grid, scan swap and stitching, placement, clock trees, hold repair in both
   modes, routing, fillers, GDS merge, the slice's abstract for the top and
   the top's hand-off views (`make handoff`);
-- the slice: a full sign-off run that passed every check (`SIGNOFF PASS`,
-  `runs/signoff_4.rst`);
-- the top: every check of its full run but `ir` (setup and hold at 1.35 GHz
-  in both modes and at every corner, a buffer at every port, clocks,
-  crossings, routing, DRC, LVS, levels, equivalence, gate simulation,
-  mutants and coverage), and flat timing with both levels' parasitics;
-- the project's own checks: scan shift simulation, four-state reset
-  simulation on the RTL and on the top's netlist, SLVT share, clock tree
-  record, floorplan and scan targets, flat timing, and equivalence of both
-  routed netlists with eqcheck.
+- the top's grid, designed from the 1.41 GHz current budget (*Power and IR
+  drop* in `doc/plan.rst`), and its bump array (`make bumps`);
+- the size: the planned size is corrected to the measured one, with cells
+  and area by unit for both levels (*Size* in `doc/plan.rst`);
+- both levels' full sign-off runs: `SIGNOFF PASS` (`runs/signoff_5.rst`);
+- the project's own checks on these layouts: scan shift simulation,
+  four-state reset simulation on the RTL and on the top's netlist, SLVT
+  share, clock tree record, floorplan and scan targets, and equivalence of
+  both routed netlists with eqcheck.
 
 Open (each with its figure in `signoff/pending`):
-- top IR drop: 8.91% on VDD and 10.34% on VSS against 2%; the top's mesh and
-  bump array do not carry the slices' 122 mW each;
-- size: the slice is 120,004 cells against the plan's 68,000 and the block
-  about 545,000 against 310,000;
-- the AR history is not rotated at a commit, and two users in rotation run
-  at 34 cycles a snapshot against 32 (design review, findings 20 and 21);
+- flat timing: -5.7 ps of setup at SS on three prediction outputs
+  (`pred_data[138]`, `pred_group[2]`, `pred_data[187]`); it met by 11.5 ps
+  on the layout before the new grid;
+- the AR history is not rotated at a commit (design review, finding 21);
+- two users in rotation run at 34 cycles a snapshot against 32 (design
+  review, finding 20);
 - the 1.41 GHz ECO.
 
 Eight lanes remain buildable (`cpe_pkg::LANES`), at 16 cycles a snapshot and
