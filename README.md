@@ -31,7 +31,7 @@ slack and power figure is an estimate.
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | core clock, base revision | 1.35 GHz (0.740 ns) | slice sign-off +19.8 ps setup, +6.0 ps hold; top sign-off +12.5 ps setup at SS, +7.1 ps hold at FF; flat timing -5.7 ps setup at SS on three prediction outputs (open), +6.0 ps hold at FF | `runs/signoff_5.rst` |
-| core clock after the ECO | 1.41 GHz (0.709 ns) | not run | |
+| core clock after the ECO | 1.41 GHz (0.709 ns) | slice trial on the branch `eco`: setup +8.5 ps, hold +5.4 ps (slack, electrical, clocks, corners, frozen only); top not run | `runs/eco_1.rst` on that branch |
 | throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128 | bench run `test=workload` |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
 | size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 64,515 (85,850), 544,531 synthesized in all; cells and area by unit in *Size* | `doc/plan.rst`, `make unit-area` |
@@ -70,10 +70,15 @@ Open (each with its figure in `signoff/pending`):
 - flat timing: -5.7 ps of setup at SS on three prediction outputs
   (`pred_data[138]`, `pred_group[2]`, `pred_data[187]`); it met by 11.5 ps
   on the layout before the new grid;
-- the AR history is not rotated at a commit (design review, finding 21);
+- the AR history is not rotated at a commit (design review, finding 21); a
+  rotation with its specification, model, bench case and review stands on
+  the branch `rotation`, where its first layout misses setup by 124 ps;
 - two users in rotation run at 34 cycles a snapshot against 32 (design
   review, finding 20);
-- the 1.41 GHz ECO.
+- the 1.41 GHz ECO: the slice's rounds, its count and macro checks and a
+  trial sign-off (setup +8.5 ps, hold +5.4 ps at 0.709 ns, 0.59% of the
+  instances touched) stand on the branch `eco`, not yet signed off in full;
+  the top's ECO waits for the history rotation.
 
 Eight lanes remain buildable (`cpe_pkg::LANES`), at 16 cycles a snapshot and
 about 168,000 cells a slice.
