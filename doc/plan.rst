@@ -289,8 +289,8 @@ size is now the measured one. At four lanes the slice synthesizes to 120,004
 standard cells (17,988 um2) and the logic of the top level itself to 64,515
 (10,372 um2), so four slices and the top make 544,531 cells against the
 estimate of about 310,000 (68,000 a slice and 35,000 for the top). Routed,
-with scan, clock trees and repair buffers, they are 144,050 and 85,850 cells,
-662,050 in all. Sign-off runs each level apart, and the slice's full run
+with scan, clock trees and repair buffers, they are 144,050 and 86,888 cells,
+663,088 in all. Sign-off runs each level apart, and the slice's full run
 fits this machine at 144,050 routed cells. The tables
 below split both levels by the units of the RTL, for the synthesized netlist
 and for the routed one, so that the difference can be read unit by unit.
@@ -496,32 +496,32 @@ Top
      - 4,375
      - 734.6
      - 7.1%
-     - 5,779
-     - 983.7
-     - 7.1%
+     - 5,637
+     - 973.1
+     - 6.9%
    * - SRS ingest
      - 731
      - 1,639
      - 320.6
      - 3.1%
-     - 3,095
-     - 488.7
+     - 3,181
+     - 496.1
      - 3.5%
    * - **sequencer**
      - 2,381
      - 6,313
      - 1,099.0
      - 10.6%
-     - 6,539
-     - 1,315.5
-     - 9.5%
+     - 6,605
+     - 1,312.6
+     - 9.4%
    * - sequencer: MGS scheduler and contexts
      - 206
      - 899
      - 123.4
      - 1.2%
-     - 919
-     - 141.1
+     - 967
+     - 144.0
      - 1.0%
    * - sequencer: epoch tracker
      - 701
@@ -529,14 +529,14 @@ Top
      - 227.8
      - 2.2%
      - 939
-     - 296.9
+     - 289.8
      - 2.1%
    * - sequencer: spill queue
      - 130
      - 398
      - 65.2
      - 0.6%
-     - 408
+     - 406
      - 75.9
      - 0.5%
    * - sequencer: prediction coefficient store
@@ -544,104 +544,104 @@ Top
      - 918
      - 232.3
      - 2.2%
-     - 980
-     - 296.1
+     - 967
+     - 292.8
      - 2.1%
    * - sequencer: schedule and scoreboard
      - 576
      - 3,196
      - 450.2
      - 4.3%
-     - 3,293
-     - 505.4
+     - 3,326
+     - 510.0
      - 3.6%
    * - reciprocal square root
      - 646
      - 5,575
      - 747.7
      - 7.2%
-     - 5,808
-     - 837.1
+     - 5,856
+     - 838.5
      - 6.0%
    * - reduction
      - 1,196
      - 6,795
      - 947.4
      - 9.1%
-     - 7,095
-     - 1,080.9
-     - 7.8%
+     - 7,054
+     - 1,073.8
+     - 7.7%
    * - **AR unit**
      - 4,600
      - 26,472
      - 3,688.6
      - 35.6%
-     - 30,136
-     - 4,399.0
-     - 31.7%
+     - 31,268
+     - 4,525.7
+     - 32.3%
    * - AR unit: complex MACs
      - 1,712
      - 16,080
      - 2,174.4
      - 21.0%
-     - 16,894
-     - 2,424.7
-     - 17.5%
+     - 18,049
+     - 2,550.2
+     - 18.2%
    * - AR unit: history slot pointers
      - 1,024
      - 4,167
      - 538.8
      - 5.2%
-     - 4,244
-     - 620.4
+     - 4,263
+     - 624.6
      - 4.5%
    * - AR unit: history and tap store ports
      - 1,065
      - 3,390
      - 494.8
      - 4.8%
-     - 4,639
-     - 674.0
-     - 4.9%
+     - 4,576
+     - 668.2
+     - 4.8%
    * - AR unit: jobs, operands, tap loading
      - 799
      - 2,835
      - 480.6
      - 4.6%
-     - 4,359
-     - 679.9
+     - 4,380
+     - 682.7
      - 4.9%
    * - **prediction output**
      - 6,991
      - 11,596
      - 2,565.4
      - 24.7%
-     - 14,294
-     - 3,326.3
-     - 24.0%
+     - 14,420
+     - 3,322.1
+     - 23.7%
    * - prediction output: prediction buffers
      - 6,144
      - 6,688
      - 1,818.8
      - 17.5%
-     - 7,490
-     - 2,334.3
-     - 16.8%
+     - 7,428
+     - 2,330.6
+     - 16.6%
    * - prediction output: bus, skid and pin registers
      - 847
      - 4,908
      - 746.7
      - 7.2%
-     - 6,804
-     - 992.1
+     - 6,992
+     - 991.5
      - 7.1%
    * - core registers
      - 309
      - 1,178
      - 182.5
      - 1.8%
-     - 1,226
-     - 209.5
+     - 1,238
+     - 210.6
      - 1.5%
    * - ring crossing
      - 6
@@ -656,9 +656,9 @@ Top
      - 546
      - 82.1
      - 0.8%
-     - 683
-     - 105.3
-     - 0.8%
+     - 666
+     - 103.7
+     - 0.7%
    * - reset synchronizers
      - 4
      - 7
@@ -672,17 +672,17 @@ Top
      - 0
      - 0.0
      - 0.0%
-     - 1,114
-     - 283.1
-     - 2.0%
+     - 1,492
+     - 381.4
+     - 2.7%
    * - scan chains and scan enable
      -
      - 1
      - 0.1
      - 0.0%
-     - 10,054
-     - 851.4
-     - 6.1%
+     - 9,444
+     - 775.1
+     - 5.5%
    * - unattributed
      -
      - 8
@@ -696,16 +696,16 @@ Top
      - 64,515
      - 10,372.2
      - 100.0%
-     - 85,850
-     - 13,885.0
+     - 86,888
+     - 14,017.1
      - 100.0%
    * - fill and tap (outside the total)
      -
      -
      -
      -
-     - 1,824,637
-     - 52,835.7
+     - 1,820,254
+     - 52,703.6
      -
 
 The eight history SRAMs (``fakeram_256x128``) add 11,235.8 um2, the tap SRAM
@@ -731,12 +731,12 @@ Against the estimate
      - 35,000
      - 64,515
      - 84%
-     - 85,850
+     - 86,888
    * - block, four slices and the top
      - about 310,000
      - 544,531
      - 76%
-     - 662,050
+     - 663,088
 
 Nearly nine tenths of the slice is lanes, and most of a lane is state kept for
 every antenna rather than for every MAC unit. The epoch accumulators, the
@@ -751,13 +751,13 @@ level. The four complex MACs of the AR unit take 16,080 cells and its 1,024
 bits of history slot pointers, with their selects, 4,167. The 6,144 registers
 of the prediction buffers take 6,688.
 
-Layout adds 20% to the cells of the slice and 33% to those of the top. About
-two fifths of the addition in the slice and half of it at the top is the scan
-row (9,220 and 10,054 cells), mostly hold buffers on the chains for shift
+Layout adds 20% to the cells of the slice and 35% to those of the top. About
+two fifths of the addition at both levels is the scan
+row (9,220 and 9,444 cells), mostly hold buffers on the chains for shift
 mode. Most of the rest is repair buffers inside the units, and the clock trees
-take 1,524 and 1,114 cells. Scan flops are larger than the flops that
+take 1,524 and 1,492 cells. Scan flops are larger than the flops that
 synthesis chose, so register area grows by about a quarter at both levels
-(7,308 to 9,179 um2 in the slice, 5,472 to 6,909 um2 at the top).
+(7,308 to 9,179 um2 in the slice, 5,472 to 6,920 um2 at the top).
 
 How cells are attributed
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,8 +21,8 @@ the prediction pin registers). The outlines are fixed: slice 243.32 x 163.08
 um, top 572.78 x 434.43 um.
 
 Figures come from commit 7b3fa12 and the runs in `runs/grid_1.rst` and
-`runs/signoff_5.rst` (commit e111a50 changes only records and the pending
-list), unless a row says otherwise; the slice's layout has
+`runs/signoff_5.rst` (later commits change only documents, records and
+the pending list), unless a row says otherwise; the slice's layout has
 not changed since commit 6c7a6ae. The SRAM views are typical only, so every
 slack and power figure is an estimate.
 
@@ -34,7 +34,7 @@ slack and power figure is an estimate.
 | core clock after the ECO | 1.41 GHz (0.709 ns) | slice trial on the branch `eco`: setup +8.5 ps, hold +5.4 ps (slack, electrical, clocks, corners, frozen only); top not run | `runs/eco_1.rst` on that branch |
 | throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128 | bench run `test=workload` |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
-| size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 64,515 (85,850), 544,531 synthesized in all; cells and area by unit in *Size* | `doc/plan.rst`, `make unit-area` |
+| size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 64,515 (86,888), 544,531 synthesized in all; cells and area by unit in *Size* | `doc/plan.rst`, `make unit-area` |
 | SLVT share | at most 28% of cells at every level | routed: slice 24.8%, top 23.1% (`make check-vt`) | `runs/signoff_5.rst` |
 | outlines | top about 1.3:1, slices 1.5:1 at 62% starting utilization, channels at most 12 um | top 1.32:1, slice 1.49:1 at 61.9%, channel 12 um, fixed at RTL freeze | `doc/plan.rst` |
 | routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; both levels route with no router violation and pass sign-off's routing check | `runs/signoff_5.rst` |
