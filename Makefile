@@ -210,3 +210,4 @@ ci-flow:
 FORCE:
 
 include flow/checks.mk
+include flow/eco.mk

@@ -1,6 +1,7 @@
 # Holds a floorplan or placed DEF to the level's floorplan and scan targets:
 # outline, starting utilization, macro orientation and pin channels, keep-outs,
-# pin edges, routing and supply layers, and the scan chains. Exits 1 on a miss.
+# pin edges, routing and supply layers, the scan chains and, for an ECO
+# layout, the base layout's macro places. Exits 1 on a miss.
 set level $::env(FLOW_LEVEL)
 set build_dir $::env(FLOW_BUILD)
 set check_def $::env(CHECK_DEF)
@@ -62,6 +63,35 @@ foreach first $macros {
         set overlap [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
         if {$overlap} { verdict macro_overlap 0 "[$first getName] and [$second getName]" }
     }
+}
+
+# An ECO layout keeps every macro at the place and orientation that the base
+# layout (CHECK_BASE_DEF) gives it.
+if {[info exists ::env(CHECK_BASE_DEF)]} {
+    set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+    set base_macros [dict create]
+    set base_dbu 1000.0
+    set base_def [open $::env(CHECK_BASE_DEF)]
+    while {[gets $base_def line] >= 0} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> base_dbu
+        if {[string match "END COMPONENTS*" $line]} break
+        if {![regexp {^\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)} $line -> name master x y orient]} continue
+        set base_master [[ord::get_db] findMaster $master]
+        if {$base_master eq "NULL" || ![$base_master isBlock]} continue
+        dict set base_macros $name [list [expr {$x / double($base_dbu)}] [expr {$y / double($base_dbu)}] [dict get $def_orients $orient]]
+    }
+    close $base_def
+    foreach inst $macros {
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        set here [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+        set base [expr {[dict exists $base_macros $name] ? [dict get $base_macros $name] : "none"}]
+        set same [expr {$base ne "none" && abs([lindex $here 0] - [lindex $base 0]) < 1e-6 \
+            && abs([lindex $here 1] - [lindex $base 1]) < 1e-6 && [lindex $here 2] eq [lindex $base 2]}]
+        verdict macro_as_base $same "$name at ([lindex $here 0], [lindex $here 1]) [lindex $here 2], base: $base"
+    }
+    verdict macro_count [expr {[dict size $base_macros] == [llength $macros]}] \
+        "[llength $macros] macros, [dict size $base_macros] in the base"
 }
 
 # SRAM pins sit on the west side in R0. Whatever faces them, up to the next
