@@ -54,7 +54,14 @@ set header [format "%-9s %9s %7s %7s %7s %6s %6s %14s" clock registers mean min 
 puts $header
 puts $report $header
 
-set macro_masters [concat $sram_masters [lmap view $block_views { file tail $view }]]
+# SRAMs and hardened blocks, by their masters (an ECO level reads its block's
+# views under the revision's name, while the cell keeps the base name)
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} { lappend macro_masters [$master getName] }
+    }
+}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set period [get_property $clock period]

@@ -49,9 +49,17 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 # Flat timing: the finish stage's netlists and sign-off's parasitics by
 # default. For an earlier stage (FLAT_STAGE) the netlists are written from its
-# checkpoints, and its clocks are ideal until the tree is built.
+# checkpoints, and its clocks are ideal until the tree is built. With
+# FLAT_REVISION=_eco it times the 1.41 GHz revision: both levels' ECO
+# netlists under the ECO constraints, with the parasitics named by
+# FLAT_TOP_PARASITICS and FLAT_SLICE_PARASITICS.
 FLAT_STAGE ?= final
 FLAT_PARASITICS ?= build/signoff
+FLAT_REVISION ?=
+flat_top := cpe_top$(FLAT_REVISION)
+flat_slice := cpe_slice$(FLAT_REVISION)
+FLAT_TOP_PARASITICS ?= $(FLAT_PARASITICS)/$(flat_top)/parasitics
+FLAT_SLICE_PARASITICS ?= $(FLAT_PARASITICS)/$(flat_slice)/parasitics
 flat_netlist = $(if $(filter final,$(FLAT_STAGE)),$(FLOW_BUILD)/$(1)/final.v,$(CHECKS_BUILD)/$(1)/$(FLAT_STAGE).v)
 flat_ideal = $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(FLAT_STAGE)),1,0)
 
@@ -63,15 +71,15 @@ ifneq ($(FLAT_STAGE),final)
 endif
 
 flat-timing: flat-netlists
-	@mkdir -p $(CHECKS_BUILD)/cpe_top
+	@mkdir -p $(CHECKS_BUILD)/$(flat_top)
 	@status=0; for corner in SS FF; do for mode in func shift; do \
-		FLOW_CORNER=$$corner FLAT_MODE=$$mode FLAT_IDEAL_CLOCKS=$(flat_ideal) \
-		FLAT_TOP_NETLIST=$(call flat_netlist,cpe_top) FLAT_SLICE_NETLIST=$(call flat_netlist,cpe_slice) \
-		FLAT_TOP_SPEF=$(FLAT_PARASITICS)/cpe_top/parasitics/$$corner.spef \
-		FLAT_SLICE_SPEF=$(FLAT_PARASITICS)/cpe_slice/parasitics/$$corner.spef \
-		FLAT_REPORT=$(CHECKS_BUILD)/cpe_top/flat_$${mode}_$$corner.txt \
-		$(PNR) -exit flow/flat_timing.tcl > $(CHECKS_BUILD)/cpe_top/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-		grep -v $(check_noise) $(CHECKS_BUILD)/cpe_top/flat_$${mode}_$$corner.log; \
+		FLOW_CORNER=$$corner FLAT_MODE=$$mode FLAT_IDEAL_CLOCKS=$(flat_ideal) FLAT_SDC=sdc/cpe_top_$${mode}$(FLAT_REVISION).sdc \
+		FLAT_TOP_NETLIST=$(call flat_netlist,$(flat_top)) FLAT_SLICE_NETLIST=$(call flat_netlist,$(flat_slice)) \
+		FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef \
+		FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$corner.spef \
+		FLAT_REPORT=$(CHECKS_BUILD)/$(flat_top)/flat_$${mode}_$$corner.txt \
+		$(PNR) -exit flow/flat_timing.tcl > $(CHECKS_BUILD)/$(flat_top)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -v $(check_noise) $(CHECKS_BUILD)/$(flat_top)/flat_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 .PHONY: check-vt check-clock flat-netlists flat-timing \

@@ -1,6 +1,6 @@
-# Worst paths of a routed slice at the 1.41 GHz constraints, one corner a
-# session: setup at SS, hold at FF. Reads sign-off's parasitics where
-# ECO_SPEF names them, and extracts its own otherwise.
+# Worst paths of a routed level at the 1.41 GHz constraints, one corner and
+# one mode a session: setup at SS, hold at FF. Reads sign-off's parasitics
+# where ECO_SPEF names them, and extracts its own otherwise.
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count 4
 
@@ -18,14 +18,16 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     extract_parasitics -for_timing
     set parasitics "own extraction"
 }
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$mode eq "shift"} { set sdc_file $shift_sdc_file }
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
 
 set side [expr {$corner eq "FF" ? "min" : "max"}]
-set prefix $report_dir/${corner}_$side
+set prefix $report_dir/[expr {$mode eq "shift" ? "shift_" : ""}]${corner}_$side
 set summary [open $prefix.txt w]
-puts $summary "$checkpoint at $corner, $parasitics"
+puts $summary "$checkpoint at $corner in $mode mode, $parasitics"
 close $summary
 report_worst_slack -$side -digits 1 >> $prefix.txt
 report_tns -$side -digits 1 >> $prefix.txt

@@ -7,7 +7,7 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set slice_spef $::env(FLAT_SLICE_SPEF)
 set report_file $::env(FLAT_REPORT)
 set propagated [expr {![info exists ::env(FLAT_IDEAL_CLOCKS)] || !$::env(FLAT_IDEAL_CLOCKS)}]
-set mode_sdc sdc/cpe_top_$mode.sdc
+set mode_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "sdc/cpe_top_$mode.sdc"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [info script]]
 set_thread_count 3

@@ -39,13 +39,16 @@ gate ICGx5 alone       cpe_top    detailed route   +5.7      0.0         +7.0   
 grid for slice load    cpe_top    detailed route   +5.4      0.0         +7.3      1 edge    0      n/a             grid_1.rst
 ECO at 709 ps, base    cpe_slice  finish           -14.4     -187.7      +6.0      none      0      29,346          eco_1.rst
 ECO at 709 ps          cpe_slice  ECO round 4      +7.6      0.0         +6.6      2 edges   0      29,352          eco_1.rst
+ECO at 709 ps, base    cpe_top    finish           -8.4      -226.5      +7.3      n/a       0      184,795         eco_2.rst
+ECO at 709 ps          cpe_top    ECO round 4      0.0       0.0         +7.3      none      0      184,796         eco_2.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
 as the placer reports it. Hold is the worst early slack with ideal clocks,
 before any hold repair.
-The two ECO rows are timed at the 1.41 GHz constraints (709 ps) on
-extracted wires, each corner in a session of its own, with hold at FF.
+The ECO rows are timed at the 1.41 GHz constraints (709 ps) on our own
+extraction of the routed wires, each corner in a session of its own, with
+hold at FF.
 
 Pictures of the placed levels: ``cpe_slice_placed.png`` and
 ``cpe_top_placed.png``; of the routed levels: ``cpe_slice_routed.png`` and
