@@ -17,6 +17,10 @@ reason = "timing ECO of the routed base layout: the netlist function, pins, outl
 figure = "period_ns"
 max = 0.709                     # 1.41 GHz
 
+# Power and IR drop come from the workload run at the revision's own period.
+[power]
+workload = "test=workload +period_ns=0.709"
+
 # Scan ports have 40% outside in both modes, and in shift so has every
 # other port, of the tester's period.
 [[timing.port]]
