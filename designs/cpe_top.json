@@ -5,6 +5,7 @@
     "rtl/cpe_clock_gate.sv",
     "rtl/cpe_sram_256x128.sv",
     "rtl/cpe_sram_256x32.sv",
+    "rtl/cpe_history_rotation.sv",
     "rtl/cpe_ar_unit.sv",
     "rtl/cpe_core_regs.sv",
     "rtl/cpe_pred_out.sv",

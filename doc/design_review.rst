@@ -215,3 +215,70 @@ boost, grew the outlines and moved the lane count to four.
      - minor
      - Wording corrected. No register may be added on the ``part_*`` and ``coef_*`` paths; placement must meet timing without one.
      - step-latency assertions in every bench run
+
+Review of the history rotation
+------------------------------
+
+The history rotation (design review, finding 21) was reviewed before it
+joined the design by a reader who had only the requirements and the revised
+plan, with a bit-level model written from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The operand table of *History rotation unit* is transposed (``conj(v[l][l'])`` for output ``l'``), so the unit as tabled computes ``M^T x``: a rank-2 channel at 8,000 from a reset basis gives an error of 807 against a bound of 46.
+     - serious
+     - Open in the table. The RTL and the model follow the formula of *History rotation* and meet the bound against the exact rotation over 469 model commits; the table is to be corrected.
+     - ``test=taps`` (plays ``history_rotation``); model ``test_rotation_follows_basis``, ``test_rotation_check_rejects_wrong_rotations``
+   * - 35
+     - A saturated coefficient breaks ``Q_old^H Y = 8 C``: a converged column ``2896+2896j`` and one full-scale snapshot give ``u[0] = 46,335`` against ``c[0] = 32,767``, and a rotated slot errs by 9,585 against a bound of 4,097 (771 against 1.7 at MU 22).
+     - serious
+     - Open. Build the start from the unsaturated projection (``u c^H``), or form ``Q_old^H W`` in the slices, and state the bound's range.
+     - open
+   * - 36
+     - The bound leaves out that the rounded old basis is not exactly orthonormal: an unsaturated flat channel at 23,000 and MU 22 gives 5.95 against 1.75.
+     - minor
+     - Open. Add about ``|x| / 2^12`` to the bound.
+     - open
+   * - 37
+     - The static-channel rule (within 64 from the user's second epoch on) fails for a group first seen in a later epoch, where ``x2 = 0`` and ``p = 2c``.
+     - moderate
+     - Open. State the rule per user and group, from the group's second snapshot after reset.
+     - case generator's check applies it where both bases hold the channel
+   * - 38
+     - At four lanes the unit needs about 243 and 248 cycles for six- and seven-snapshot epochs that last 192 and 224 cycles, so those traffic mixes fall to about 40 and 35 cycles a snapshot.
+     - moderate
+     - Open. Overlap the start and column steps with the MGS, issue dependent steps sooner, skip slots never written, and restate the rates.
+     - ``test=workload`` still gives 32 cycles a snapshot for eight-snapshot epochs
+   * - 39
+     - Each user's turnaround grows by about 235 cycles, so three users with eight-snapshot epochs miss the projection decision about once in 25 frames, and two users run at about 50 cycles a snapshot.
+     - moderate
+     - Open. The bench measured 48 cycles a snapshot for two users (34 before). Restate both rate paragraphs.
+     - ``test=two_users`` prints its figure
+   * - 40
+     - At eight lanes the rate of one snapshot every 16 cycles is no longer met (at least 27 cycles a snapshot).
+     - moderate
+     - Open. A second multiplier set, or the rotation limits the lane count to four.
+     - none; only four lanes are built
+   * - 41
+     - The scoreboard may compare a new epoch's user only with the running rotation, not with a queued request.
+     - moderate
+     - Open. Compare every held request, with an assertion in the sequencer.
+     - open
+   * - 42
+     - The interface's timing of ``COMMITS`` and ``DROPS`` no longer holds when a rotation holds a context (about 370 cycles).
+     - minor
+     - Open. Restate the bound, or copy the coefficients into the request queue.
+     - open
+   * - 43
+     - The rotation is a second change after the RTL freeze, adds about 1,700 flops to a fixed outline, and has to land before the ECO's reference is fixed.
+     - moderate
+     - Open. Trial synthesis misses 740 ps by about 125 ps; the change waits for timing and the findings above before it joins the design.
+     - trial synthesis

@@ -94,8 +94,14 @@ cycle after the block can take no more, and the skid buffer absorbs the beat.
 four lanes one every 32, when each user's epochs are at least 13 frames apart
 (for example three or more users in rotation with epochs of six to eight
 snapshots) and ``pred_ready`` keeps up. A user's next epoch waits for the
-MGS of its previous one, which takes about 200 cycles, so shorter epochs or
-fewer users lower the rate, and ``srs_ready`` absorbs the difference.
+MGS of its previous one, which takes about 200 cycles, and after a commit
+for the rotation of the user's AR history onto the new basis, which ends
+about 230 cycles after the MGS's last norm test at four lanes when no other
+rotation is in progress, and up to about 420 cycles later in sustained
+traffic. Shorter epochs or fewer users therefore lower the rate, and
+``srs_ready`` absorbs the difference. At eight lanes the rotation takes longer than an
+eight-snapshot epoch, so sustained traffic runs below one snapshot every 16
+cycles.
 
 **Malformed snapshots.** A snapshot is malformed when ``srs_last`` is high on a
 beat other than 15, or low on beat 15, or when the user or group of a beat
@@ -266,7 +272,7 @@ Where requests meet
    * - ``TAP_LOAD`` against the AR reads of a snapshot of the same user
      - the snapshot uses the old or the new set whole (order free)
    * - the next epoch of a user against that user's pending MGS
-     - the projection waits for the commit or drop; results are as if the epochs were processed one after the other
+     - the projection waits for the drop, or for the commit and the rotation of the user's history; results are as if the epochs were processed one after the other
    * - a ring access while the core is in reset or initializing
      - error response, no effect
    * - a core reset while a ring access is being answered

@@ -127,6 +127,96 @@ For a snapshot with coefficients ``c``::
 ``c`` is then written to slot ``ptr`` and ``ptr`` advances by one. After a core
 reset the history is zero and every pointer is 0.
 
+History rotation
+~~~~~~~~~~~~~~~~
+
+A history slot holds coefficients on the basis that was current when its
+snapshot was projected. When an update of user ``u`` commits, every slot of
+``u`` that can still be read (slots ``ptr-1``, ``ptr-2`` and ``ptr-3`` of each
+of the eight groups) is rotated onto the new basis, so that the AR filter never
+mixes bases. The exact rotation is ``x' = M x`` with ``M = Q_new^H Q_old``.
+The top never sees the basis, which lives in the slices, but it holds what
+``M`` is made of. The epoch's accumulators are
+``Y = 2^MU Q_old + sum of h c^H``, and ``Q_old^H h = 8 c`` up to the rounding
+of ``c``, so ``Q_old^H Y = 8 C`` with::
+
+    C = 2^(MU+12) I + sum over the epoch's snapshots of c c^H
+
+MGS factors ``Y = Q_new R``, so ``M^H = Q_old^H Q_new = 8 C R^-1``. We get it
+by taking ``Z = 8 C`` through the same column steps as the working columns,
+with the coefficients that the reduction sends to the slices. ``Z`` behaves
+as a fifth, four-entry slice of ``Y`` that contributes nothing to the norms
+and projections. At the end its columns are ``M^H`` in Q1.15, and the history
+is projected onto them like a snapshot onto a basis.
+
+The inputs are the epoch's ``MU``, the set ``S`` of groups in the epoch, the
+coefficient vector ``c_g`` in slot ``ptr-1`` of each group ``g`` in ``S`` (the
+epoch's own, since no later snapshot of ``u`` has been projected), and the
+coefficients of the update: ``r1[k]`` and ``G[k]`` of the normalization of
+column ``k``, and ``rm[k][j]`` and ``ER[k][j]`` of the projection of column
+``j`` on pivot ``k``. Indices ``k``, ``j`` and ``l`` run over 0 to 3.
+
+**Start.** For each column ``k``::
+
+    C[l][k] = sum over g in S of c_g[l] * conj(c_g[k]),  plus 2^(MU+12) if l == k   (exact)
+    z[l]    = 8 * C[l][k]
+    e[k]    = norm_shift(z[0..3])
+    m[k][l] = sat16(rnd(z[l], e[k]))
+
+``|C| < 2^35``, so ``z`` fits 39 bits and ``e[k]`` is 1 to 23.
+
+**Column steps**, in the order of the MGS::
+
+    for k = 0..3:
+        v[k][l] = sat16(rnd(m[k][l] * r1[k], G[k] - e[k]))
+        for j = k+1..3:
+            s  = max(e[j] - 14, ER[k][j] - 30)
+            a  = sat16(rnd(rm[k][j], s - ER[k][j] + 30))              (complex)
+            T[l] = m[j][l] * 2^(e[j] - s) - a * v[k][l]               (complex, exact)
+            f  = norm_shift(T[0..3])
+            m[j][l] = sat16(rnd(T[l], f))
+            e[j] = s + f
+
+``m`` is complex with exponent ``e``, and ``v[k]`` is Q1.15. ``e[j] - s``
+is 0 to 14 and ``s - ER + 30`` is at least 0. ``G[k] - e[k]`` is 13 or more in
+practice, because the column's norm bounds its entries, but ``rnd`` is
+defined for a shift of either sign. ``|T| < 2^32``.
+
+**Rotation.** Each of the 24 readable slots ``x`` of ``u`` is replaced by::
+
+    x'[k] = sat16(rnd(sum over l of conj(v[k][l]) * x[l], 15))
+
+Slots are rotated in place, and ``ptr`` does not move. A dropped update
+rotates nothing, since the basis stays.
+
+**Accuracy.** The rounding of ``c`` sets the error, not the arithmetic.
+Against the exact rotation, taken in floating point from the two committed
+bases (``Q_int / 2^15``), every I and Q component of ``x'`` is within::
+
+    1.5 + |x| * |c_S| / 2^(MU+10)
+
+where ``|x|`` is the Euclidean norm of the slot's four coefficients and
+``|c_S|`` that of all the epoch's ``c_g`` together. The bound follows from
+``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is the rounding of
+``c`` (at most 0.5 a component), and from the ``mu`` term, which keeps the
+smallest singular value of ``Y`` near ``2^(MU+15)`` or above. In a model run
+of 24 users of rank 1 to 4, amplitudes of ``2^9`` to ``2^14.5`` and 95 commits,
+the largest error was 0.31 of the bound (125 on a slot whose largest
+component was 16,806, for a user near full scale), and with amplitudes of
+``2^11`` to ``2^13`` it stayed below 6.
+
+For a static channel that lies in the span of the user's basis, for example
+samples on antennas 0 to 3 only after a reset (the span of the canonical
+basis), taps ``(2, -1, 0, 0)`` (16384 and -8192) predict the channel itself:
+``2c - x2`` is the channel's coefficient vector on the new basis, up to the
+rounding of both coefficient vectors and of the rotation. Every prediction
+from the user's second epoch on must then be within 64 of the sample, in I
+and in Q on every antenna. Model runs at amplitudes up to full scale gave at
+most 24, and without the rotation the same runs err by hundreds to
+thousands for the first few epochs.
+
+Status: specified
+
 Expansion
 ~~~~~~~~~
 
@@ -224,9 +314,11 @@ Exponents are signed and fit eight bits.
 Dropped updates
 ~~~~~~~~~~~~~~~
 
-On a drop the user's basis stays as it was, the drop counter increments and
-``mu_boost[u]`` rises by 2 (at most 8). On a commit, the four new columns
-replace the basis together, the commit counter increments and ``mu_boost[u]``
+On a drop the user's basis stays as it was, and so does its history, which
+is not rotated. The drop counter increments and ``mu_boost[u]`` rises by 2
+(at most 8). On a commit, the four new columns
+replace the basis together, the user's history is rotated onto them
+(*History rotation*), the commit counter increments and ``mu_boost[u]``
 falls by 1 (not below 0). A larger ``mu`` keeps the columns of a rank-deficient
 channel apart, so that after a few dropped epochs the floor passes and the
 basis moves toward the channel.
@@ -291,7 +383,7 @@ named in its commit. The outlines above are fixed with it. What the frozen
 RTL leaves open (its size against the estimate, the AR history rotation and
 the two-user rate) is listed with the sign-off figures in the README.
 
-One change followed the freeze. The top's first full sign-off run missed
+Two changes followed the freeze. The top's first full sign-off run missed
 setup by 33.6 ps at SS on 287 paths, most of them from ``pred_ready`` to the
 prediction pin registers: synthesis had folded the registers' select into an
 enable with ``pred_valid``, which put an OR gate and a three-level select
@@ -299,6 +391,15 @@ ahead of the whole fanout, and hold at FF then asked for buffers on the same
 paths. The pin registers now sit behind a clock gate that ``pred_ready``
 enables, and the skid's valid bit no longer takes ``pred_ready`` at its
 input (*Clocks, ports and budgets*).
+
+The second is the history rotation (*History rotation* and *History
+rotation unit*), for review finding 21 and the ``history_rotation`` bench
+run, where the AR filter mixed coefficients of two bases after every
+commit. It changes the top alone: the AR unit gains the rotation unit, the
+spill queue and the MGS contexts carry each epoch's ``MU`` and groups, the
+scheduler holds a context while its coefficients are in use, and the
+reduction marks its reciprocal square roots. The slice's RTL, netlist and
+layout are unchanged.
 
 Clocks, ports and budgets
 -------------------------
@@ -1126,13 +1227,15 @@ A snapshot is projected in a frame when fewer than 6 snapshots lie between
 projection and the end of expansion, and, if it opens an epoch, when two
 conditions hold. No earlier epoch of its user may be unfinished: the
 sequencer compares the user with the epoch in the accumulators, the
-snapshot accumulated in the same frame, the spill queue and both MGS
-contexts. And the accumulators must be empty by its accumulation, that is,
-the epoch in them is spilled in this frame (by a last ``ACC`` or by
-``SPILL``) or before. A snapshot that continues an epoch is never held back by
-the scoreboard. The next epoch of a user is therefore projected only after
-the MGS of the previous one has committed or dropped, and ``mu_boost`` is
-up to date when its first accumulation reads it.
+snapshot accumulated in the same frame, the spill queue, both MGS
+contexts and the history rotation (*History rotation unit*). And the
+accumulators must be empty by its accumulation, that is, the epoch in them
+is spilled in this frame (by a last ``ACC`` or by ``SPILL``) or before. A
+snapshot that continues an epoch is never held back by the scoreboard. The
+next epoch of a user is therefore projected only after the MGS of the
+previous one has dropped, or has committed and its history rotation has
+written its last slot, and ``mu_boost`` is up to date when its first
+accumulation reads it.
 
 Expansion
 ~~~~~~~~~
@@ -1179,7 +1282,9 @@ at least ``LAT_UPDATE`` + 1 cycles (8, or 9 at four lanes) after its
 ``NORM_S``, as soon as no snapshot of the user
 lies between projection and the end of its expansion frame. After the fourth
 commit ``COMMITS`` counts one, ``mu_boost[u]`` falls by 1 (not below 0), and
-the user's next epoch may be projected. At eight lanes a user's MGS takes about 200 cycles
+the user's next epoch may be projected once the history rotation of the
+update has finished. The rotation is requested when the floor test of
+column 3 passes, so it runs while the commits wait. At eight lanes a user's MGS takes about 200 cycles
 from its last accumulation to its last commit. The chain of four
 normalization and three projection steps alone is at least 172 cycles, and
 176 when a ``PROJ_U`` takes the slot in which a column would first be
@@ -1188,6 +1293,122 @@ that becomes ready between MGS slots waits for the next one more often, and
 in the workload run a context takes 256 cycles (eight frames) from its first
 ``NORM_R`` to its last commit, against 176 to 188 cycles at eight lanes.
 
+History rotation unit
+~~~~~~~~~~~~~~~~~~~~~
+
+The rotation of *History rotation* runs in the AR unit, beside the history
+SRAMs, on the AR unit's four complex multipliers. An AR job uses them for
+four cycles a snapshot, so at four lanes they are free in 28 cycles of 32.
+The unit owns four more complex accumulators, a set of column registers
+(``m`` or ``v`` with ``e``, 16 complex entries and four exponents) and, for
+each MGS context, the coefficients of its update.
+
+**Coefficients.** Every MGS coefficient that the reduction sends to the
+slices is also captured for its context: ``r1`` and ``G`` of each
+normalization, and ``rm`` and ``ER`` of each projection, whose pivot is the
+column that the context normalized last. That is 332 bits a context. A
+context that has committed keeps its coefficients until the column steps of
+its rotation have read them, and takes no new spill entry before.
+
+**Request.** When the floor test of column 3 passes, the context hands its
+user, the epoch's ``MU`` and the epoch's set of groups to the unit, which
+starts once ``r1`` of column 3 has arrived, five cycles later. A second
+request waits for the first to finish. A dropped update makes no request.
+
+**Operations.** The unit issues at most one operation a cycle, each one cycle
+of the four multipliers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Operations
+     - Operand (all four multipliers)
+     - Operand (multiplier ``l``)
+   * - start, column ``k``
+     - one per group in ``S``
+     - ``conj(c_g[k])`` read from the history
+     - ``c_g[l]``
+   * - column step ``v[k]``
+     - 1
+     - ``r1[k]``
+     - ``m[k][l]``
+   * - column step on ``m[j]``
+     - 2
+     - ``2^(e[j] - s)``, then ``-a``
+     - ``m[j][l]``, then ``v[k][l]``
+   * - rotation of a slot
+     - 4, one for each ``l``
+     - ``x[l]`` read from the history
+     - ``conj(v[l][l'])`` for output ``l'``
+
+An operation issued in cycle ``d`` reads the history SRAM in ``d`` (if it
+reads), chooses its operands in ``d+3`` and loads the multipliers' operand
+registers in ``d+4``. The accumulators are final in ``d+8``. There the last
+operation of a rotated slot is rounded into the history write register, and
+the slot is written to its SRAM in ``d+9``, in a cycle that the unit keeps
+free of its own reads. Any other result chooses its shift in ``d+8``, is
+shifted in ``d+9`` and rounded into the column registers in ``d+10``. A
+result that ends in the column registers is followed by one idle cycle, so
+that the next accumulation starts after the shift has read the
+accumulators. A slot's word is kept in a register of the unit from its read
+on, because an AR job's reads replace the SRAM's output register before the
+slot's other three operations.
+
+An AR job has priority. The unit issues nothing in the cycle in which a job
+starts or while its step counter is 1 to 3, because the job loads its
+operands in steps 4 to 7, and nothing that reads the history while the
+counter is 1 to 5. The operation that ends a slot is not issued while a job
+is pending, and a job is not started while a rotated slot's write would meet
+its history accesses, so that the writes drain. That delays a job by at most
+six cycles, within the nine cycles by which its prediction precedes the
+frame decision at four lanes.
+
+**Cycles.** The column steps depend on each other's results, eleven cycles
+apart, in a chain of seven (``v[0]``, ``m[1]``, ``v[1]``, ``m[2]``,
+``v[2]``, ``m[3]``, ``v[3]``). The rotation starts seven cycles after the
+floor test. The table gives the cycles measured in the testbench for
+eight-group epochs at four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Operations
+     - Cycles, no snapshot in flight (``one_user``)
+     - Cycles, one snapshot every 32 cycles (``workload``)
+   * - start
+     - 32
+     - 16 to 36
+     - 36 to 48
+   * - column steps
+     - 16
+     - 71
+     - 71 to 75
+   * - rotation, to the last write
+     - 96
+     - 115
+     - 115 to 147
+   * - total
+     - 144
+     - 202 to 222
+     - 222 to 264 (260 on average)
+
+In the workload the unit is busy nearly all the time, because an
+eight-snapshot epoch lasts 256 cycles at four lanes, and a request waits up
+to 156 cycles for the previous rotation to end. The waits do not grow
+without bound, because a context whose request waits takes no new epoch,
+which paces the MGS. The workload still runs at 32 cycles a snapshot, but
+the unit has no margin there. At eight lanes it falls clearly behind, and
+sustained traffic would be held back by the MGS contexts waiting for it.
+
+**What waits.** The user's next epoch is not projected until the last
+rotated slot has been written (*Scoreboard and projection*), so its first AR
+job reads rotated history. Its predictions wait only through that
+projection. Other users are not held, and their AR jobs start on time apart
+from the delay above. A core reset abandons a rotation in progress together
+with the history, which the initialization sweep clears.
+
 Rate
 ~~~~
 
@@ -1195,8 +1416,9 @@ One snapshot a frame is absorbed when the traffic keeps a user's epochs
 about 13 frames apart or more, for instance three or more users in rotation
 with epochs of eight snapshots, and when the prediction output takes one
 prediction a frame. Two users with eight-snapshot epochs take about 21
-cycles a snapshot even then (34 at four lanes), because each user's next
-epoch waits for its MGS. Shorter
+cycles a snapshot even then (48 at four lanes, 34 before the history
+rotation), because each user's next epoch waits for its MGS and its
+history rotation. Shorter
 epochs and a single user are slower still, and back-pressure absorbs the
 difference: the projection waits, ``H_next`` and the ring fill, the ingest
 buffers are not released, and ``srs_ready`` falls.

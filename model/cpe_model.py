@@ -207,15 +207,19 @@ def remove_projection(q, column):
         e_new = w + f_new
         claim(-128 <= e_new <= 127, "working exponent outside eight bits")
         updated.append(([cround(v, f_new) for v in t], e_new))
-    return updated
+    return updated, (rm, er)
 
 
-def orthonormalize(columns, floor):
+def orthonormalize(columns, floor, coefficients=None):
     """MGS in right-looking order.
 
     Returns (basis, failed, norms): basis is None when column `failed` falls
-    below the floor, and norms holds the (after, before) norm pairs."""
+    below the floor, and norms holds the (after, before) norm pairs. A dict
+    passed as coefficients receives what the reduction sends: ("norm", k)
+    gives (r1, G) and ("projection", k, j) gives (rm, ER)."""
     columns = list(columns)
+    if coefficients is None:
+        coefficients = {}
     before = [None] + [column_norm(columns[k]) for k in range(1, COLUMNS)]
     basis = []
     norms = []
@@ -226,11 +230,78 @@ def orthonormalize(columns, floor):
             return None, k, norms
         r1, j = rsqrt(after[0])
         g = j + after[1] // 2
+        coefficients[("norm", k)] = (r1, g)
         q = scale_column(columns[k], r1, g)
         basis.append(q)
         for later in range(k + 1, COLUMNS):
-            columns[later] = remove_projection(q, columns[later])
+            columns[later], coefficients[("projection", k, later)] = remove_projection(q, columns[later])
     return basis, None, norms
+
+
+# History rotation
+#
+# The epoch's C = 2^(MU+12) I + sum of c c^H, scaled by 8, goes through the
+# MGS column steps with the update's own coefficients. Its columns end as
+# M^H in Q1.15, M = Q_new^H Q_old.
+
+def rotation_columns(coefficient_vectors, mu, coefficients):
+    m = []
+    e = []
+    for k in range(COLUMNS):
+        z = []
+        for l in range(COLUMNS):
+            re = im = 0
+            for c in coefficient_vectors:
+                p = cmulc(c[k], c[l])
+                re += p[0]
+                im += p[1]
+            if l == k:
+                re += 1 << (mu + 12)
+            claim(abs(re) < 1 << 35 and abs(im) < 1 << 35, "rotation: C outside 35 bits")
+            z.append((8 * re, 8 * im))
+        shift = norm_shift(z)
+        claim(1 <= shift <= 23, "rotation: start exponent outside 1..23")
+        m.append([cround(v, shift) for v in z])
+        e.append(shift)
+
+    v = [None] * COLUMNS
+    for k in range(COLUMNS):
+        r1, g = coefficients[("norm", k)]
+        v[k] = [cround((x[0] * r1, x[1] * r1), g - e[k]) for x in m[k]]
+        for j in range(k + 1, COLUMNS):
+            rm, er = coefficients[("projection", k, j)]
+            s = max(e[j] - 14, er - 30)
+            claim(e[j] >= s, "rotation: column shift negative")
+            a = cround(rm, s - er + 30)
+            t = []
+            for l in range(COLUMNS):
+                p = cmul(a, v[k][l])
+                t.append(((m[j][l][0] << (e[j] - s)) - p[0], (m[j][l][1] << (e[j] - s)) - p[1]))
+                claim(abs(t[-1][0]) < 1 << 32 and abs(t[-1][1]) < 1 << 32, "rotation: T outside 32 bits")
+            f = norm_shift(t)
+            m[j] = [cround(x, f) for x in t]
+            e[j] = s + f
+    return v
+
+
+def rotate_slot(columns, x):
+    out = []
+    for k in range(COLUMNS):
+        re = im = 0
+        for l in range(COLUMNS):
+            p = cmulc(columns[k][l], x[l])
+            re += p[0]
+            im += p[1]
+        out.append(cround((re, im), 15))
+    return out
+
+
+def rotate_history(slots, pointer, columns):
+    """Rotate the readable slots (ptr-1 to ptr-3) of every group in place."""
+    for g in range(GROUPS):
+        for back in range(1, 4):
+            index = (pointer[g] - back) % 4
+            slots[g][index] = rotate_slot(columns, slots[g][index])
 
 
 def canonical_basis():
@@ -444,12 +515,17 @@ class Engine:
         epoch = self.epoch
         self.epoch = None
         columns = [spill(epoch.y[k]) for k in range(COLUMNS)]
-        basis, failed, norms = orthonormalize(columns, epoch.floor)
+        coefficients = {}
+        basis, failed, norms = orthonormalize(columns, epoch.floor, coefficients)
         user = epoch.user
         if basis is None:
             self.drops = (self.drops + 1) & 0xFFFFFFFF
             self.mu_boost[user] = min(self.mu_boost[user] + BOOST_RISE, BOOST_LIMIT)
         else:
+            # the epoch's own coefficients, since no later snapshot of the user has been projected
+            latest = [self.history[user][g][(self.pointer[user][g] - 1) % 4] for g in sorted(epoch.groups)]
+            rotation = rotation_columns(latest, epoch.mu, coefficients)
+            rotate_history(self.history[user], self.pointer[user], rotation)
             self.basis[user] = basis
             self.commits = (self.commits + 1) & 0xFFFFFFFF
             self.mu_boost[user] = max(self.mu_boost[user] - 1, 0)

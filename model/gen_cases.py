@@ -2,6 +2,7 @@
 """Write the test cases of tests/cases from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -1038,9 +1039,159 @@ beat and the epoch left open, while the MGS of the earlier epochs finish.
     return "exponents", text, stimulus
 
 
+# History rotation
+#
+# Static channels under taps (2, -1, 0, 0). Once the channel lies in the bases
+# that measured a group's last coefficients and that project the new
+# snapshot, the rotated history equals the new projection and the prediction
+# equals the channel.
+
+ROTATION_TAPS = [tap_word(2.0), tap_word(-1.0), 0, 0]
+ROTATION_MAIN_USER = 9
+ROTATION_DROP_USER = 20
+ROTATION_SPAN_USER = 33
+ROTATION_ALONE_EPOCHS = 4
+ROTATION_ROUNDS = 8
+ROTATION_SHORT_ROUNDS = (2, 5)
+ROTATION_SHORT_GROUPS = 6
+ROTATION_ERROR = 64
+ROTATION_MIN_CHECKED = {ROTATION_MAIN_USER: 40, ROTATION_DROP_USER: 16}
+
+
+def span_tolerance(h):
+    """What a converged basis leaves outside its span: the rounding of the
+    samples, and of the Q1.15 basis entries against the whole snapshot."""
+    return 1.0 + math.sqrt(sum(re * re + im * im for re, im in h)) / 32768.0
+
+
+def span_residual(basis, h):
+    """Largest antenna of h outside the span of a Q1.15 basis, in sample units."""
+    matrix = [[complex(*v) / 32768.0 for v in column] for column in basis]
+    gram = [[sum(a.conjugate() * b for a, b in zip(x, y)) for y in matrix] for x in matrix]
+    inverse = invert(gram)
+    target = [complex(*v) for v in h]
+    inner = [sum(a.conjugate() * b for a, b in zip(column, target)) for column in matrix]
+    weights = [sum(inverse[i][j] * inner[j] for j in range(COLUMNS)) for i in range(COLUMNS)]
+    return max(abs(target[n] - sum(weights[k] * matrix[k][n] for k in range(COLUMNS))) for n in range(ANTENNAS))
+
+
+def invert(matrix):
+    size = len(matrix)
+    work = [list(row) + [1.0 if i == j else 0.0 for j in range(size)] for i, row in enumerate(matrix)]
+    for col in range(size):
+        pivot = max(range(col, size), key=lambda row: abs(work[row][col]))
+        work[col], work[pivot] = work[pivot], work[col]
+        scale = work[col][col]
+        work[col] = [v / scale for v in work[col]]
+        for row in range(size):
+            if row != col:
+                factor = work[row][col]
+                work[row] = [a - factor * b for a, b in zip(work[row], work[col])]
+    return [row[size:] for row in work]
+
+
+def rotation_static_errors(stimulus, channels):
+    """Run the model on the stimulus (every epoch closed by srs_epoch_end) and
+    return (user, epoch, largest I or Q error) for every prediction where the
+    channel lies in the basis that measured the group's last coefficients and
+    in the one that projects the snapshot."""
+    engine = Engine()
+    for op in stimulus.ring:
+        apply_ring(engine, op)
+    measured = {}
+    epochs = {user: 0 for user in channels}
+    results = []
+    for data, user, group, last, end, _ in stimulus.beats:
+        basis = engine.basis[user]
+        for user_out, group_out, h_pred, _ in engine.push_beat(data, user, group, last, end):
+            h = channels[user_out].sample(0, group_out)
+            earlier = measured.get((user_out, group_out))
+            measured[(user_out, group_out)] = basis
+            if earlier is not None and max(span_residual(earlier, h), span_residual(basis, h)) <= span_tolerance(h):
+                error = max(max(abs(a[0] - b[0]), abs(a[1] - b[1])) for a, b in zip(h_pred, h))
+                results.append((user_out, epochs[user_out], error))
+        if last and end:
+            epochs[user] += 1
+    return results
+
+
+def check_rotation_bound(errors, least, every_from=None):
+    """Hold the predictions to ROTATION_ERROR; least is the number each user
+    must have had checked, every_from maps a user to the epoch from which all
+    its predictions must have been checked."""
+    for user, count in least.items():
+        checked = [error for who, _, error in errors if who == user]
+        assert len(checked) >= count, f"user {user}: {len(checked)} predictions held to the bound, {count} expected"
+    for user, (first, expected) in (every_from or {}).items():
+        checked = [epoch for who, epoch, _ in errors if who == user and epoch >= first]
+        assert len(checked) == expected, f"user {user}: {len(checked)} predictions checked from epoch {first}, {expected} sent"
+    worst = max(errors, key=lambda item: item[2])
+    assert worst[2] <= ROTATION_ERROR, f"user {worst[0]} epoch {worst[1]}: prediction {worst[2]} from the channel, bound {ROTATION_ERROR}"
+    return worst
+
+
+def case_history_rotation():
+    # antennas 0 to 3 alone keep the channel inside the canonical basis
+    corner = [1.0] * COLUMNS + [0.0] * (ANTENNAS - COLUMNS)
+    channels = {
+        ROTATION_MAIN_USER: Channel(13000, 3, 4096.0, noise_db=None, doppler=0.0),
+        ROTATION_DROP_USER: Channel(13001, 1, 18000.0, noise_db=None, doppler=0.0),
+        ROTATION_SPAN_USER: Channel(13002, 3, 8192.0, noise_db=None, doppler=0.0, taper=corner),
+    }
+    stimulus = Stimulus(132)
+    for i, word in enumerate(ROTATION_TAPS):
+        stimulus.ring_op(REG_TAP_STAGE + i, word)
+    for user in channels:
+        stimulus.ring_op(REG_TAP_LOAD, user)
+
+    def epoch(user, groups):
+        for g in groups:
+            stimulus.snapshot(user, g, channels[user].sample(0, g), epoch_end=g == groups[-1], idle=0)
+
+    # one user alone, so each epoch is projected right after the previous commit
+    for _ in range(ROTATION_ALONE_EPOCHS):
+        epoch(ROTATION_MAIN_USER, list(range(GROUPS)))
+
+    # three users in rotation; short epochs leave groups 6 and 7 to be turned twice
+    for round_number in range(ROTATION_ROUNDS):
+        size = ROTATION_SHORT_GROUPS if round_number in ROTATION_SHORT_ROUNDS else GROUPS
+        epoch(ROTATION_MAIN_USER, list(range(size)))
+        epoch(ROTATION_DROP_USER, list(range(GROUPS)))
+        epoch(ROTATION_SPAN_USER, list(range(GROUPS)))
+
+    errors = rotation_static_errors(stimulus, channels)
+    worst = check_rotation_bound(errors, ROTATION_MIN_CHECKED,
+                                 {ROTATION_SPAN_USER: (1, GROUPS * (ROTATION_ROUNDS - 1))})
+
+    text = f"""
+History rotation under taps (2, -1, 0, 0), loaded before the stimulus for
+users {ROTATION_MAIN_USER}, {ROTATION_DROP_USER} and {ROTATION_SPAN_USER}. Every channel is static and noise-free (the same samples
+for a group in every epoch), and every basis starts canonical and turns at
+each commit.
+
+User {ROTATION_MAIN_USER} (rank 3 over all antennas) first sends {ROTATION_ALONE_EPOCHS} epochs alone, each projected
+as soon as the previous one has committed. Then users {ROTATION_MAIN_USER}, {ROTATION_DROP_USER} and {ROTATION_SPAN_USER} take
+{ROTATION_ROUNDS} rounds of 8-group epochs, user {ROTATION_MAIN_USER} sending only groups 0 to {ROTATION_SHORT_GROUPS - 1} in rounds
+{ROTATION_SHORT_ROUNDS[0]} and {ROTATION_SHORT_ROUNDS[1]}, so that groups {ROTATION_SHORT_GROUPS} and 7 are turned by two commits before they are
+used. User {ROTATION_DROP_USER} is a line of sight whose first update is dropped, which must
+leave its history as it is. User {ROTATION_SPAN_USER} is a three-path channel on antennas 0 to 3
+alone, inside the canonical basis from the start, so its basis turns within
+that span.
+
+The generator holds every prediction to {ROTATION_ERROR} in I and in Q on every antenna
+where the channel lies in both the basis that measured the group's last
+coefficients and the basis that projects the snapshot, to within the
+rounding of the samples and of the basis (1 + |h| / 2^15 sample units on
+every antenna): every prediction of user {ROTATION_SPAN_USER} from its second epoch on, and
+those of users {ROTATION_MAIN_USER} and {ROTATION_DROP_USER} once their bases hold the channel. The largest
+error is {worst[2]} (user {worst[0]}, epoch {worst[1]}).
+"""
+    return "history_rotation", text, stimulus
+
+
 CASES = [case_workload, case_stalls, case_malformed, case_taps, case_one_user,
          case_short_epochs, case_rank1, case_unequal, case_two_users, case_config, case_corners,
-         case_exponents]
+         case_exponents, case_history_rotation]
 
 
 def main():

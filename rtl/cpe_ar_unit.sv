@@ -2,7 +2,9 @@
 // coefficients of each snapshot, with x_1 = c and x_2..x_4 read from the history store.
 // A job reads the user's four taps and three history slots in one burst, feeds four
 // complex MACs (one per coefficient) a tap at a time, writes c to the oldest slot and
-// advances the slot pointer. Tap loads use the tap store only between job bursts.
+// advances the slot pointer. Tap loads use the tap store only between job bursts. The
+// history rotation shares the MACs and the history store in the cycles that jobs leave,
+// with accumulators of its own.
 module cpe_ar_unit
   import cpe_pkg::*;
 (
@@ -25,7 +27,24 @@ module cpe_ar_unit
   input  logic             tap_load_valid,
   input  logic [5:0]       tap_load_user,
   input  logic [3:0][31:0] tap_load_taps,
-  output logic             tap_load_ready
+  output logic             tap_load_ready,
+
+  // MGS coefficients, registered at the top
+  input  logic             mgs_valid,
+  input  logic             mgs_root,
+  input  logic             mgs_ctx,
+  input  logic [1:0]       mgs_col,
+  input  logic [31:0]      mgs_data,
+  input  logic [7:0]       mgs_exp,
+
+  // history rotation
+  input  logic [1:0]              rotate_request,
+  input  logic [1:0][5:0]         rotate_user,
+  input  logic [1:0][4:0]         rotate_mu,
+  input  logic [1:0][GROUPS-1:0]  rotate_groups,
+  output logic [1:0]              rotation_hold,
+  output logic [2:0]              rotation_busy,
+  output logic [2:0][5:0]         rotation_user
 );
 
   localparam int ACC_WIDTH = 36;
@@ -90,7 +109,10 @@ module cpe_ar_unit
   logic             load_start;
   logic [1:0]       burst_tap;
 
-  assign job_start = job_pending & (burst_left == 3'd0) & ~init_active;
+  // A job waits while a rotated slot is due in the cycles of its history accesses
+  logic rotation_write_due;
+
+  assign job_start = job_pending & (burst_left == 3'd0) & ~init_active & ~rotation_write_due;
   assign tap_load_ready = init_done & (burst_left == 3'd0) & ~job_pending;
   assign load_start = tap_load_valid & tap_load_ready;
   assign burst_tap = 2'(3'd4 - burst_left);
@@ -196,8 +218,17 @@ module cpe_ar_unit
   logic [127:0]      history_wdata;
   logic [GROUPS-1:0][127:0] history_rdata;
   logic              history_read_step;
+  logic              job_history;
+  logic              rotation_read;
+  logic [2:0]        rotation_read_group;
+  logic [7:0]        rotation_read_addr;
+  logic              rotation_write;
+  logic [2:0]        rotation_write_group;
+  logic [7:0]        rotation_write_addr;
+  logic [127:0]      rotation_write_data;
 
   assign history_read_step = job_active & (job_step >= 3'd2) & (job_step <= 3'd4);
+  assign job_history = history_read_step | (job_active & (job_step == 3'd5));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -215,9 +246,14 @@ module cpe_ar_unit
       tap_we <= burst_write;
       history_ce <= '0;
       history_we <= 1'b0;
-      if (history_read_step || (job_active && job_step == 3'd5)) begin
+      if (job_history) begin
         history_ce[job_group] <= 1'b1;
         history_we <= (job_step == 3'd5);
+      end else if (rotation_write) begin
+        history_ce[rotation_write_group] <= 1'b1;
+        history_we <= 1'b1;
+      end else if (rotation_read) begin
+        history_ce[rotation_read_group] <= 1'b1;
       end
     end
   end
@@ -240,6 +276,12 @@ module cpe_ar_unit
       tap_wdata <= load_taps[burst_tap];
       history_addr <= {job_user, history_slot};
       history_wdata <= job_c;
+      if (!job_history && rotation_write) begin
+        history_addr <= rotation_write_addr;
+        history_wdata <= rotation_write_data;
+      end else if (!job_history && rotation_read) begin
+        history_addr <= rotation_read_addr;
+      end
     end
   end
 
@@ -263,20 +305,115 @@ module cpe_ar_unit
     );
   end
 
+  // History rotation
+  // A rotation operation loads its operands four cycles after its issue, so it
+  // keeps off a job's start and steps 1 to 3 (operands in steps 4 to 7), and
+  // off steps 2 to 5 when it reads the history (job requests). The operation
+  // that ends a rotated slot waits while a job is pending, so that the slots'
+  // writes drain and leave the job four free history cycles.
+  logic                    rotation_free;
+  logic                    rotation_free_read;
+  logic                    rotation_free_write;
+  logic [5:0]              rotation_active_user;
+  logic [GROUPS-1:0][1:0]  rotation_pointers;
+  logic                    rotation_operand;
+  logic [127:0]            operand_word;
+  logic [31:0]             rotation_tap;
+  logic [3:0][31:0]        rotation_x;
+  logic                    rotation_first;
+  logic                    rotation_diagonal;
+  logic [1:0]              rotation_column;
+  logic [4:0]              rotation_mu;
+  logic signed [35:0]      rotation_accumulator_i [COLUMNS];
+  logic signed [35:0]      rotation_accumulator_q [COLUMNS];
+  logic [3:0][35:0]        rotation_sum_i;
+  logic [3:0][35:0]        rotation_sum_q;
+
+  assign rotation_free = ~(job_active & (job_step >= 3'd1) & (job_step <= 3'd3)) & ~job_start & ~init_start & ~init_active;
+  assign rotation_free_read = rotation_free & ~(job_active & (job_step >= 3'd4) & (job_step <= 3'd5));
+  assign rotation_free_write = ~job_pending;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_rotation_pointer
+    assign rotation_pointers[g] = pointer[{rotation_active_user, 3'(g)}];
+  end
+
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_rotation_sum
+    assign rotation_sum_i[k] = rotation_accumulator_i[k];
+    assign rotation_sum_q[k] = rotation_accumulator_q[k];
+  end
+
+  assign operand_word = history_rdata[job_group];
+
+  cpe_history_rotation u_rotation (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .coef_valid       (mgs_valid),
+    .coef_root        (mgs_root),
+    .coef_ctx         (mgs_ctx),
+    .coef_col         (mgs_col),
+    .coef_data        (mgs_data),
+    .coef_exp         (mgs_exp),
+    .request          (rotate_request),
+    .request_user     (rotate_user),
+    .request_mu       (rotate_mu),
+    .request_groups   (rotate_groups),
+    .hold             (rotation_hold),
+    .busy             (rotation_busy),
+    .busy_user        (rotation_user),
+    .free             (rotation_free),
+    .free_read        (rotation_free_read),
+    .free_write       (rotation_free_write),
+    .active_user      (rotation_active_user),
+    .pointers         (rotation_pointers),
+    .read_valid       (rotation_read),
+    .read_group       (rotation_read_group),
+    .read_addr        (rotation_read_addr),
+    .write_valid      (rotation_write),
+    .write_group      (rotation_write_group),
+    .write_addr       (rotation_write_addr),
+    .write_data       (rotation_write_data),
+    .write_due        (rotation_write_due),
+    .operand_valid    (rotation_operand),
+    .history_word     (history_rdata),
+    .operand_tap      (rotation_tap),
+    .operand_x        (rotation_x),
+    .operand_first    (rotation_first),
+    .operand_diagonal (rotation_diagonal),
+    .operand_column   (rotation_column),
+    .operand_mu       (rotation_mu),
+    .accumulator_i    (rotation_sum_i),
+    .accumulator_q    (rotation_sum_q)
+  );
+
   // MAC pipeline control
   // Operands are taken in steps 4 to 7, tap 0 with c itself and taps 1 to 3 with the
-  // history words. Each load bit marks the cycle in which that stage loads.
+  // history words. Each load bit marks the cycle in which that stage loads, and the
+  // owner bits tell which accumulators a stage feeds.
   logic       operand_load;
+  logic       mac_load;
   logic       operand_first;
+  logic       operand_owner;
+  logic       operand_diagonal;
+  logic [1:0] operand_column;
+  logic [4:0] operand_mu;
   logic       stage1_load;
   logic       stage1_first;
+  logic       stage1_owner;
+  logic       stage1_diagonal;
+  logic [1:0] stage1_column;
+  logic [4:0] stage1_mu;
   logic       stage2_load;
   logic       stage2_first;
+  logic       stage2_owner;
+  logic [3:0] stage2_diagonal;
+  logic [ACC_WIDTH-1:0] stage2_start;
   logic       accumulate_load;
   logic       round_load;
   logic [3:0] last_tap;
 
   assign operand_load = job_active & (job_step >= 3'd4);
+  assign mac_load = operand_load | rotation_operand;
   assign round_load = last_tap[3];
 
   always_ff @(posedge clk) begin
@@ -287,7 +424,7 @@ module cpe_ar_unit
       last_tap <= '0;
       p_valid <= 1'b0;
     end else begin
-      stage1_load <= operand_load;
+      stage1_load <= mac_load;
       stage2_load <= stage1_load;
       accumulate_load <= stage2_load;
       last_tap <= {last_tap[2:0], operand_load & (job_step == 3'd7)};
@@ -300,11 +437,12 @@ module cpe_ar_unit
   logic stage1_clk;
   logic stage2_clk;
   logic accumulate_clk;
+  logic rotation_accumulate_clk;
   logic round_clk;
 
   cpe_clock_gate u_operand_gate (
     .clk     (clk),
-    .en      (operand_load | rst),
+    .en      (mac_load | rst),
     .test_en (scan_en),
     .gclk    (operand_clk)
   );
@@ -325,9 +463,16 @@ module cpe_ar_unit
 
   cpe_clock_gate u_accumulate_gate (
     .clk     (clk),
-    .en      (accumulate_load | rst),
+    .en      ((accumulate_load & ~stage2_owner) | rst),
     .test_en (scan_en),
     .gclk    (accumulate_clk)
+  );
+
+  cpe_clock_gate u_rotation_accumulate_gate (
+    .clk     (clk),
+    .en      ((accumulate_load & stage2_owner) | rst),
+    .test_en (scan_en),
+    .gclk    (rotation_accumulate_clk)
   );
 
   cpe_clock_gate u_round_gate (
@@ -342,21 +487,41 @@ module cpe_ar_unit
   logic [3:0][31:0] operand_x;
 
   always_ff @(posedge operand_clk) begin
-    operand_tap <= tap_rdata;
-    operand_first <= (job_step == 3'd4);
-    if (job_step == 3'd4) begin
-      operand_x <= job_c;
+    operand_owner <= ~operand_load;
+    if (operand_load) begin
+      operand_tap <= tap_rdata;
+      operand_first <= (job_step == 3'd4);
+      operand_diagonal <= 1'b0;
+      if (job_step == 3'd4) begin
+        operand_x <= job_c;
+      end else begin
+        operand_x <= operand_word;
+      end
     end else begin
-      operand_x <= history_rdata[job_group];
+      operand_tap <= rotation_tap;
+      operand_first <= rotation_first;
+      operand_diagonal <= rotation_diagonal;
+      operand_x <= rotation_x;
     end
+    operand_column <= rotation_column;
+    operand_mu <= rotation_mu;
   end
 
   always_ff @(posedge stage1_clk) begin
     stage1_first <= operand_first;
+    stage1_owner <= operand_owner;
+    stage1_diagonal <= operand_diagonal;
+    stage1_column <= operand_column;
+    stage1_mu <= operand_mu;
   end
 
   always_ff @(posedge stage2_clk) begin
     stage2_first <= stage1_first;
+    stage2_owner <= stage1_owner;
+    for (int k = 0; k < COLUMNS; k++) begin
+      stage2_diagonal[k] <= stage1_diagonal & (stage1_column == 2'(k));
+    end
+    stage2_start <= ACC_WIDTH'(1) << (stage1_mu + 5'd12);
   end
 
   // Complex MACs
@@ -400,16 +565,27 @@ module cpe_ar_unit
       end
     end
 
-    // Accumulate
+    // Accumulate, into the job's accumulators or the rotation's, each with an
+    // adder of its own. A rotation's first product on the diagonal starts from
+    // 2^(MU+12), the mu term of C.
     logic signed [ACC_WIDTH-1:0] base_i;
     logic signed [ACC_WIDTH-1:0] base_q;
+    logic signed [ACC_WIDTH-1:0] rotation_base_i;
+    logic signed [ACC_WIDTH-1:0] rotation_base_q;
 
     assign base_i = stage2_first ? '0 : accumulator_i[k];
     assign base_q = stage2_first ? '0 : accumulator_q[k];
+    assign rotation_base_i = stage2_first ? (stage2_diagonal[k] ? stage2_start : '0) : rotation_accumulator_i[k];
+    assign rotation_base_q = stage2_first ? '0 : rotation_accumulator_q[k];
 
     always_ff @(posedge accumulate_clk) begin
       accumulator_i[k] <= base_i + ACC_WIDTH'(product[0]) - ACC_WIDTH'(product[1]);
       accumulator_q[k] <= base_q + ACC_WIDTH'(product[2]) + ACC_WIDTH'(product[3]);
+    end
+
+    always_ff @(posedge rotation_accumulate_clk) begin
+      rotation_accumulator_i[k] <= rotation_base_i + ACC_WIDTH'(product[0]) - ACC_WIDTH'(product[1]);
+      rotation_accumulator_q[k] <= rotation_base_q + ACC_WIDTH'(product[2]) + ACC_WIDTH'(product[3]);
     end
 
     // Round and saturate
@@ -436,6 +612,12 @@ module cpe_ar_unit
         else $error("snapshot coefficients arrived while the previous job still holds them");
       assert (!(tap_load_valid && !init_done))
         else $error("tap load before the initialization sweep ended");
+      assert (!(operand_load && rotation_operand))
+        else $error("job and history rotation load the MAC operands in one cycle");
+      assert (!(job_history && (rotation_read || rotation_write)) && !(rotation_read && rotation_write))
+        else $error("history store requests collide");
+      assert (!(job_start && rotation_busy[2] && job_user == rotation_active_user))
+        else $error("AR job of user %0d while its history is rotated", job_user);
     end
   end
 

@@ -20,12 +20,16 @@ module cpe_mgs_context
   input  logic [2:0] start_entry,
   input  logic [5:0] start_user,
   input  logic [3:0] start_floor,
+  input  logic [4:0] start_mu,
+  input  logic [GROUPS-1:0] start_groups,
   input  logic [3:0] spilled,
 
   output logic       busy,
   output logic       loading,
   output logic [5:0] user,
   output logic [3:0] floor_shift,
+  output logic [4:0] mu,
+  output logic [GROUPS-1:0] groups,
 
   // working-store loads, one a tick
   output logic       load_valid,
@@ -48,6 +52,9 @@ module cpe_mgs_context
   // norm-floor result of this context
   input  logic       result,
   input  logic       drop,
+
+  // history rotation, requested once column 3 passes its floor test
+  output logic       rotate_request,
 
   output logic       finish_commit,
   output logic       finish_drop
@@ -117,6 +124,7 @@ module cpe_mgs_context
 
   assign busy = (state != IDLE);
 
+  assign rotate_request = (state == COMMIT) & result & ~drop & ~floor_passed;
   assign finish_commit = commit_grant & (commit_count == 2'd3);
   assign finish_drop = result & drop & (state != IDLE);
 
@@ -201,6 +209,8 @@ module cpe_mgs_context
       entry <= start_entry;
       user <= start_user;
       floor_shift <= start_floor;
+      mu <= start_mu;
+      groups <= start_groups;
     end
   end
 

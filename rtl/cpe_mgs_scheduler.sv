@@ -22,6 +22,8 @@ module cpe_mgs_scheduler
   input  logic [2:0]                        head_index,
   input  logic [5:0]                        head_user,
   input  logic [3:0]                        head_floor,
+  input  logic [4:0]                        head_mu,
+  input  logic [GROUPS-1:0]                 head_groups,
   output logic                              head_pop,
 
   // norm-floor results
@@ -56,6 +58,13 @@ module cpe_mgs_scheduler
   output logic [1:0]                        ctx_busy,
   output logic [1:0][5:0]                   ctx_user,
   output logic [1:0][3:0]                   ctx_floor,
+  output logic [1:0][4:0]                   ctx_mu,
+  output logic [1:0][GROUPS-1:0]            ctx_groups,
+
+  // history rotation: a request once an update passes its last floor test,
+  // and contexts whose coefficients the rotation still reads
+  output logic [1:0]                        rotate_request,
+  input  logic [1:0]                        rotation_hold,
 
   output logic                              finish_commit,
   output logic                              finish_drop,
@@ -99,11 +108,15 @@ module cpe_mgs_scheduler
       .start_entry   (head_index),
       .start_user    (head_user),
       .start_floor   (head_floor),
+      .start_mu      (head_mu),
+      .start_groups  (head_groups),
       .spilled       (head_spilled),
       .busy          (ctx_busy[c]),
       .loading       (loading[c]),
       .user          (ctx_user[c]),
       .floor_shift   (ctx_floor[c]),
+      .mu            (ctx_mu[c]),
+      .groups        (ctx_groups[c]),
       .load_valid    (load_each[c]),
       .load_col      (load_col_each[c]),
       .load_half     (load_half_each[c]),
@@ -118,6 +131,7 @@ module cpe_mgs_scheduler
       .commit_grant  (grant_commit[c]),
       .result        (result_each[c]),
       .drop          (drop),
+      .rotate_request (rotate_request[c]),
       .finish_commit (done_commit[c]),
       .finish_drop   (done_drop[c])
     );
@@ -125,15 +139,19 @@ module cpe_mgs_scheduler
     assign result_each[c] = drop_valid & (drop_ctx == c[0]);
   end
 
-  // Start a load when the port is free, into an idle context
-  logic older;
+  // Start a load when the port is free, into an idle context whose last
+  // update's coefficients the history rotation has finished with
+  logic       older;
+  logic [1:0] available;
+
+  assign available = ~ctx_busy & ~rotation_hold;
 
   always_comb begin
     start = '0;
     if (head_valid && head_spilled[0] && loading == 2'b00) begin
-      if (!ctx_busy[0]) begin
+      if (available[0]) begin
         start[0] = 1'b1;
-      end else if (!ctx_busy[1]) begin
+      end else if (available[1]) begin
         start[1] = 1'b1;
       end
     end

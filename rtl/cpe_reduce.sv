@@ -34,6 +34,7 @@ module cpe_reduce
   output logic [3:0]              coef_sel,
   output logic [31:0]             coef_data,
   output logic [7:0]              coef_exp,
+  output logic                    coef_root,
 
   // projection to the AR unit, to its input registers
   output logic                    c_valid,
@@ -351,6 +352,8 @@ module cpe_reduce
       coef_exp = 8'd0;
     end
   end
+
+  assign coef_root = root_valid;
 
   assign c_valid = proj_done;
   assign c_col = tag2.col;

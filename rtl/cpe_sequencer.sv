@@ -59,6 +59,16 @@ module cpe_sequencer
   input  logic                    drop_ctx,
   input  logic                    drop,
 
+  // history rotation: requests with their epoch, contexts still held, and
+  // the users whose rotation is pending or running
+  output logic [1:0]              rotate_request,
+  output logic [1:0][5:0]         rotate_user,
+  output logic [1:0][4:0]         rotate_mu,
+  output logic [1:0][GROUPS-1:0]  rotate_groups,
+  input  logic [1:0]              rotation_hold,
+  input  logic [2:0]              rotation_busy,
+  input  logic [2:0][5:0]         rotation_user,
+
   // next command and coefficient, for the slice boundary registers
   output logic                    cmd_valid,
   output slice_cmd_t              cmd,
@@ -219,10 +229,12 @@ module cpe_sequencer
   logic [4:0] read_seq;
 
   // Epoch held in the lane accumulators
-  logic       held_valid;
-  logic [5:0] held_user;
-  logic [3:0] held_floor;
-  logic [4:0] held_tail;
+  logic              held_valid;
+  logic [5:0]        held_user;
+  logic [3:0]        held_floor;
+  logic [4:0]        held_mu;
+  logic [GROUPS-1:0] held_groups;
+  logic [4:0]        held_tail;
 
   // Snapshots between projection and the end of expansion
   logic [7:0]      window_valid;
@@ -255,6 +267,8 @@ module cpe_sequencer
   logic                          queue_push;
   logic [5:0]                    queue_push_user;
   logic [3:0]                    queue_push_floor;
+  logic [4:0]                    queue_push_mu;
+  logic [GROUPS-1:0]             queue_push_groups;
   logic [2:0]                    queue_push_index;
   logic                          queue_room;
   logic                          queue_mark;
@@ -265,6 +279,8 @@ module cpe_sequencer
   logic [2:0]                    queue_head_index;
   logic [5:0]                    queue_head_user;
   logic [3:0]                    queue_head_floor;
+  logic [4:0]                    queue_head_mu;
+  logic [GROUPS-1:0]             queue_head_groups;
   logic                          queue_pop;
   logic [SPILL_ENTRIES-1:0]      queue_valid;
   logic [SPILL_ENTRIES-1:0][5:0] queue_user;
@@ -275,6 +291,8 @@ module cpe_sequencer
     .push        (queue_push),
     .push_user   (queue_push_user),
     .push_floor  (queue_push_floor),
+    .push_mu     (queue_push_mu),
+    .push_groups (queue_push_groups),
     .push_index  (queue_push_index),
     .room        (queue_room),
     .mark_ready  (queue_mark),
@@ -285,6 +303,8 @@ module cpe_sequencer
     .head_index  (queue_head_index),
     .head_user   (queue_head_user),
     .head_floor  (queue_head_floor),
+    .head_mu     (queue_head_mu),
+    .head_groups (queue_head_groups),
     .pop         (queue_pop),
     .entry_valid (queue_valid),
     .entry_user  (queue_user)
@@ -307,6 +327,8 @@ module cpe_sequencer
   logic [6:0]      load_addr;
   logic [1:0]      ctx_busy;
   logic [1:0][5:0] ctx_user;
+  logic [1:0][4:0] ctx_mu;
+  logic [1:0][GROUPS-1:0] ctx_groups;
   logic            finish_commit;
   logic            finish_drop;
   logic [5:0]      finish_user;
@@ -322,6 +344,8 @@ module cpe_sequencer
     .head_index    (queue_head_index),
     .head_user     (queue_head_user),
     .head_floor    (queue_head_floor),
+    .head_mu       (queue_head_mu),
+    .head_groups   (queue_head_groups),
     .head_pop      (queue_pop),
     .drop_valid    (drop_valid),
     .drop_ctx      (drop_ctx),
@@ -346,10 +370,19 @@ module cpe_sequencer
     .ctx_busy      (ctx_busy),
     .ctx_user      (ctx_user),
     .ctx_floor     (ctx_floor),
+    .ctx_mu        (ctx_mu),
+    .ctx_groups    (ctx_groups),
+    .rotate_request (rotate_request),
+    .rotation_hold (rotation_hold),
     .finish_commit (finish_commit),
     .finish_drop   (finish_drop),
     .finish_user   (finish_user)
   );
+
+  // History rotation requests, with the epoch of the requesting context
+  assign rotate_user = ctx_user;
+  assign rotate_mu = ctx_mu;
+  assign rotate_groups = ctx_groups;
 
   // Boost of mu per user, one cycle after the result
   logic [USERS-1:0][3:0] boost;
@@ -436,6 +469,7 @@ module cpe_sequencer
   assign candidate_valid = shift ? hnext_valid : (hproj_valid & ~hproj_projected);
 
   logic [5:0] look_acc_user;
+  logic [2:0] look_acc_group;
   logic       look_acc_first;
   logic [3:0] look_acc_floor;
   logic [4:0] look_acc_mu;
@@ -477,13 +511,21 @@ module cpe_sequencer
   end
 
   // The user has an earlier epoch in the accumulators, the queue or a context
+  logic [2:0] rotation_match;
+
+  for (genvar r = 0; r < 3; r++) begin : g_rotation_match
+    assign rotation_match[r] = rotation_busy[r] & (rotation_user[r] == candidate_user);
+  end
+
   assign candidate_busy = (held_valid & (held_user == candidate_user))
                         | (|queue_match)
                         | (ctx_busy[0] & (ctx_user[0] == candidate_user))
-                        | (ctx_busy[1] & (ctx_user[1] == candidate_user));
+                        | (ctx_busy[1] & (ctx_user[1] == candidate_user))
+                        | (|rotation_match);
 
   always_ff @(posedge clk) begin
     look_acc_user <= acc_user;
+    look_acc_group <= descriptors[hproj_seq].group;
     look_acc_first <= descriptors[hproj_seq].first;
     look_acc_floor <= descriptors[hproj_seq].floor_shift;
     look_acc_mu <= (acc_mu_sum > 6'(MU_MAX)) ? 5'(MU_MAX) : acc_mu_sum[4:0];
@@ -513,7 +555,10 @@ module cpe_sequencer
   logic [4:0] write_seq_after;
   logic [4:0] ring_fill;
 
+  logic [GROUPS-1:0] groups_before_acc;
+
   assign acc = hproj_valid & hproj_projected;
+  assign groups_before_acc = look_acc_first ? '0 : held_groups;
   assign acc_last = acc & look_acc_closed & queue_room;
   assign spill = ~acc & held_valid & look_held_closed & queue_room;
   assign held_after = acc ? ~acc_last : (held_valid & ~spill);
@@ -533,6 +578,8 @@ module cpe_sequencer
   assign queue_push = decide & (acc_last | spill);
   assign queue_push_user = acc_last ? look_acc_user : held_user;
   assign queue_push_floor = (acc_last & look_acc_first) ? look_acc_floor : held_floor;
+  assign queue_push_mu = (acc_last & look_acc_first) ? look_acc_mu : held_mu;
+  assign queue_push_groups = acc_last ? (groups_before_acc | (GROUPS'(1) << look_acc_group)) : held_groups;
   assign p_pop = decide & window_pop;
 
   always_ff @(posedge clk) begin
@@ -547,6 +594,8 @@ module cpe_sequencer
       held_valid <= 1'b0;
       held_user <= '0;
       held_floor <= '0;
+      held_mu <= '0;
+      held_groups <= '0;
       held_tail <= '0;
       window_valid <= '0;
       window_head <= '0;
@@ -583,7 +632,9 @@ module cpe_sequencer
         if (look_acc_first) begin
           held_user <= look_acc_user;
           held_floor <= look_acc_floor;
+          held_mu <= look_acc_mu;
         end
+        held_groups <= groups_before_acc | (GROUPS'(1) << look_acc_group);
       end
       held_valid <= held_after;
 

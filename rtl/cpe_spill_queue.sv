@@ -9,6 +9,8 @@ module cpe_spill_queue
   input  logic                          push,
   input  logic [5:0]                    push_user,
   input  logic [3:0]                    push_floor,
+  input  logic [4:0]                    push_mu,
+  input  logic [GROUPS-1:0]             push_groups,
   output logic [2:0]                    push_index,
   output logic                          room,
 
@@ -23,6 +25,8 @@ module cpe_spill_queue
   output logic [2:0]                    head_index,
   output logic [5:0]                    head_user,
   output logic [3:0]                    head_floor,
+  output logic [4:0]                    head_mu,
+  output logic [GROUPS-1:0]             head_groups,
   input  logic                          pop,
 
   output logic [SPILL_ENTRIES-1:0]      entry_valid,
@@ -31,6 +35,8 @@ module cpe_spill_queue
 
   logic [SPILL_ENTRIES-1:0][3:0] spilled;
   logic [SPILL_ENTRIES-1:0][3:0] entry_floor;
+  logic [SPILL_ENTRIES-1:0][4:0] entry_mu;
+  logic [SPILL_ENTRIES-1:0][GROUPS-1:0] entry_groups;
   logic [2:0]                    tail;
   logic [3:0]                    count;
 
@@ -62,6 +68,8 @@ module cpe_spill_queue
     if (push) begin
       entry_user[tail] <= push_user;
       entry_floor[tail] <= push_floor;
+      entry_mu[tail] <= push_mu;
+      entry_groups[tail] <= push_groups;
     end
   end
 
@@ -71,6 +79,8 @@ module cpe_spill_queue
   assign head_spilled = spilled[head_index];
   assign head_user = entry_user[head_index];
   assign head_floor = entry_floor[head_index];
+  assign head_mu = entry_mu[head_index];
+  assign head_groups = entry_groups[head_index];
 
   // Checks start once the module has seen its reset
   logic reset_seen;

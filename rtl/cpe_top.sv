@@ -124,6 +124,14 @@ module cpe_top
   logic [3:0]       reduce_coef_sel;
   logic [31:0]      reduce_coef_data;
   logic [7:0]       reduce_coef_exp;
+  logic             reduce_coef_root;
+  logic [1:0]             rotate_request;
+  logic [1:0][5:0]        rotate_user;
+  logic [1:0][4:0]        rotate_mu;
+  logic [1:0][GROUPS-1:0] rotate_groups;
+  logic [1:0]             rotation_hold;
+  logic [2:0]             rotation_busy;
+  logic [2:0][5:0]        rotation_user;
   logic             drop_valid;
   logic             drop_ctx;
   logic             drop;
@@ -173,6 +181,13 @@ module cpe_top
     .drop_valid          (drop_valid),
     .drop_ctx            (drop_ctx),
     .drop                (drop),
+    .rotate_request      (rotate_request),
+    .rotate_user         (rotate_user),
+    .rotate_mu           (rotate_mu),
+    .rotate_groups       (rotate_groups),
+    .rotation_hold       (rotation_hold),
+    .rotation_busy       (rotation_busy),
+    .rotation_user       (rotation_user),
     .cmd_valid           (cmd_valid),
     .cmd                 (cmd),
     .cmd_init            (cmd_init),
@@ -368,6 +383,7 @@ module cpe_top
     .coef_sel    (reduce_coef_sel),
     .coef_data   (reduce_coef_data),
     .coef_exp    (reduce_coef_exp),
+    .coef_root   (reduce_coef_root),
     .c_valid     (c_valid),
     .c_col       (c_col),
     .c_data      (c_data),
@@ -404,6 +420,36 @@ module cpe_top
     c_group_q <= c_group;
   end
 
+  // MGS coefficients for the history rotation
+  logic        mgs_valid_q;
+  logic        mgs_root_q;
+  logic        mgs_ctx_q;
+  logic [1:0]  mgs_col_q;
+  logic [31:0] mgs_data_q;
+  logic [7:0]  mgs_exp_q;
+  logic        mgs_capture;
+  logic        clk_mgs;
+
+  assign mgs_capture = reduce_coef_valid & reduce_coef_sel[3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mgs_valid_q <= 1'b0;
+    end else begin
+      mgs_valid_q <= mgs_capture;
+    end
+  end
+
+  cpe_clock_gate u_gate_mgs (.clk(clk), .en(mgs_capture | rst), .test_en(scan_en), .gclk(clk_mgs));
+
+  always_ff @(posedge clk_mgs) begin
+    mgs_root_q <= reduce_coef_root;
+    mgs_ctx_q <= reduce_coef_sel[2];
+    mgs_col_q <= reduce_coef_sel[1:0];
+    mgs_data_q <= reduce_coef_data;
+    mgs_exp_q <= reduce_coef_exp;
+  end
+
   cpe_ar_unit u_ar (
     .clk            (clk),
     .rst            (rst),
@@ -420,7 +466,20 @@ module cpe_top
     .tap_load_valid (tap_load_valid),
     .tap_load_user  (tap_load_user),
     .tap_load_taps  (tap_load_taps),
-    .tap_load_ready (tap_load_ready)
+    .tap_load_ready (tap_load_ready),
+    .mgs_valid      (mgs_valid_q),
+    .mgs_root       (mgs_root_q),
+    .mgs_ctx        (mgs_ctx_q),
+    .mgs_col        (mgs_col_q),
+    .mgs_data       (mgs_data_q),
+    .mgs_exp        (mgs_exp_q),
+    .rotate_request (rotate_request),
+    .rotate_user    (rotate_user),
+    .rotate_mu      (rotate_mu),
+    .rotate_groups  (rotate_groups),
+    .rotation_hold  (rotation_hold),
+    .rotation_busy  (rotation_busy),
+    .rotation_user  (rotation_user)
   );
 
   // Prediction output

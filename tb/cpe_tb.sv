@@ -1074,6 +1074,17 @@ module cpe_tb;
     $display("FIGURE lanes %0d", cpe_pkg::LANES);
   endtask
 
+  // Taps loaded before and during traffic, then taps (2, -1) on a static
+  // channel whose basis turns at every commit
+  task automatic test_taps();
+    run_case("taps", 0);
+    clear_taps_defaulted();
+    pulse_core_reset();
+    wait_core_ready();
+    check_clean();
+    run_case("history_rotation", 0);
+  endtask
+
   task automatic test_two_users();
     run_case("two_users", 0);
     $display("FIGURE two_user_cycles %0d", snapshot_period());
@@ -1417,7 +1428,8 @@ module cpe_tb;
       "stalls":        test_stalls();
       "long_stalls":   test_long_stalls();
       "malformed":     test_plain("malformed");
-      "taps":          test_plain("taps");
+      "taps":          test_taps();
+      "history_rotation": test_plain("history_rotation");
       "one_user":      test_plain("one_user");
       "short_epochs":  test_plain("short_epochs");
       "rank1_unequal": test_rank1_unequal();

@@ -27,6 +27,10 @@ ORTHO_STEADY = 2.0 ** -10
 # Static channel with default taps, in sample units (c has a step of 8)
 STATIC_ERROR = 6.0
 IN_SPAN_ERROR = 6.0
+# Static channel inside the basis with taps (2, -1), from the second epoch
+# on, in I and in Q
+EXTRAPOLATION_ERROR = 64
+EXTRAPOLATION_TAPS = [(16384, 0), (-8192, 0), (0, 0), (0, 0)]
 
 
 def basis_matrix(q):
@@ -243,26 +247,155 @@ def test_extrapolation_taps_track_doppler():
 
 
 def test_history_per_group():
-    """With a[2] = 1 alone, a prediction expands the previous coefficients of the same group."""
-    engine = cm.Engine()
-    engine.taps[4] = [(0, 0), (8192, 0), (0, 0), (0, 0)]
-    channel = Channel(131, 2, 4096.0)
-    previous = {}
-    for i in range(12):
-        group = 3 if i % 2 == 0 else 5
-        h = channel.sample(i, group)
-        q = engine.basis[4]
-        _, _, h_pred, _ = engine.snapshot(4, group, h, epoch_end=True)
-        expected = cm.Engine._expand(q, previous.get(group, [(0, 0)] * cm.COLUMNS))
-        assert h_pred == expected, (i, group)
-        coefficients = []
-        for k in range(cm.COLUMNS):
-            s_re = sum(q[k][n][0] * h[n][0] + q[k][n][1] * h[n][1] for n in range(cm.ANTENNAS))
-            s_im = sum(q[k][n][0] * h[n][1] - q[k][n][1] * h[n][0] for n in range(cm.ANTENNAS))
-            coefficients.append(cm.cround((s_re, s_im), 18))
-        previous[group] = coefficients
+    """With a[2] = 1 alone, a prediction expands the previous coefficients of
+    the same group, turned by every commit since."""
+    rotations = []
+    rotate = cm.rotate_history
+
+    def recording(slots, pointer, columns):
+        rotations.append(columns)
+        rotate(slots, pointer, columns)
+
+    cm.rotate_history = recording
+    try:
+        engine = cm.Engine()
+        engine.taps[4] = [(0, 0), (8192, 0), (0, 0), (0, 0)]
+        channel = Channel(131, 2, 4096.0)
+        previous = {}
+        for i in range(12):
+            group = 3 if i % 2 == 0 else 5
+            h = channel.sample(i, group)
+            q = engine.basis[4]
+            seen = len(rotations)
+            _, _, h_pred, _ = engine.snapshot(4, group, h, epoch_end=True)
+            expected = cm.Engine._expand(q, previous.get(group, [(0, 0)] * cm.COLUMNS))
+            assert h_pred == expected, (i, group)
+            coefficients = []
+            for k in range(cm.COLUMNS):
+                s_re = sum(q[k][n][0] * h[n][0] + q[k][n][1] * h[n][1] for n in range(cm.ANTENNAS))
+                s_im = sum(q[k][n][0] * h[n][1] - q[k][n][1] * h[n][0] for n in range(cm.ANTENNAS))
+                coefficients.append(cm.cround((s_re, s_im), 18))
+            previous[group] = coefficients
+            for columns in rotations[seen:]:
+                previous = {g: cm.rotate_slot(columns, x) for g, x in previous.items()}
+    finally:
+        cm.rotate_history = rotate
     assert engine.pointer[4][3] == 2 and engine.pointer[4][5] == 2
-    assert engine.commits == 12
+    assert engine.commits == 12 and len(rotations) == 12
+
+
+# History rotation
+
+def rotation_engine():
+    """Engine that holds every rotated slot to the specification's accuracy
+    against the exact M = Q_new^H Q_old, and every dropped update to an
+    unchanged history."""
+    engine = cm.Engine()
+    close = engine.close_epoch
+    engine.rotated = 0
+    engine.kept = 0
+    engine.worst = 0.0
+
+    def checked_close():
+        epoch = engine.epoch
+        user = epoch.user
+        old = basis_matrix(engine.basis[user])
+        before = [[list(slot) for slot in group] for group in engine.history[user]]
+        pointer = list(engine.pointer[user])
+        latest = [before[g][(pointer[g] - 1) % 4] for g in epoch.groups]
+        close()
+        if not engine.events[-1].committed:
+            assert engine.history[user] == before, "a dropped update changed the history"
+            engine.kept += 1
+            return
+        rotation = basis_matrix(engine.basis[user]).conj().T @ old
+        c_norm = math.sqrt(sum(re * re + im * im for c in latest for re, im in c))
+        for g in range(cm.GROUPS):
+            for back in range(1, 4):
+                slot = (pointer[g] - back) % 4
+                x = samples_vector(before[g][slot])
+                exact = rotation @ x
+                got = engine.history[user][g][slot]
+                error = max(max(abs(v[0] - w.real), abs(v[1] - w.imag)) for v, w in zip(got, exact))
+                bound = 1.5 + np.linalg.norm(x) * c_norm / 2.0 ** (epoch.mu + 10)
+                assert error <= bound, f"user {user} group {g} slot {slot}: rotation off by {error:.2f}, bound {bound:.2f}"
+                engine.worst = max(engine.worst, error / bound)
+                engine.rotated += 1
+            assert engine.history[user][g][pointer[g]] == before[g][pointer[g]], "the oldest slot was rotated"
+
+    engine.close_epoch = checked_close
+    return engine
+
+
+def rotation_traffic(engine):
+    """Users of rank 1 to 4 from 2^9 to near full scale, static and moving,
+    in random epochs, with a line of sight whose first updates drop."""
+    rng = random.Random(151)
+    channels = {}
+    for user in range(12):
+        amplitude = 2.0 ** rng.uniform(9, 14.5)
+        channels[user] = Channel(160 + user, 1 + user % 4, amplitude, noise_db=rng.choice([None, -30.0]),
+                                 doppler=rng.choice([0.0, 0.03]))
+    channels[12] = Channel(172, 1, 28000.0, noise_db=None, doppler=0.0)
+    for user in channels:
+        engine.taps[user] = EXTRAPOLATION_TAPS
+    clock = {user: 0 for user in channels}
+    for group in range(cm.GROUPS):
+        engine.snapshot(12, group, channels[12].sample(0, group), epoch_end=group == cm.GROUPS - 1)
+    for _ in range(500):
+        user = rng.choice(list(channels))
+        group = rng.randrange(cm.GROUPS)
+        engine.snapshot(user, group, channels[user].sample(clock[user], group), epoch_end=rng.random() < 0.2)
+        clock[user] += rng.random() < 0.3
+    return engine
+
+
+def test_rotation_follows_basis():
+    engine = rotation_traffic(rotation_engine())
+    assert engine.commits >= 60 and engine.rotated == 24 * engine.commits, (engine.commits, engine.rotated)
+    assert engine.drops >= 1 and engine.kept == engine.drops, (engine.drops, engine.kept)
+
+
+def test_rotation_check_rejects_wrong_rotations():
+    rotate = cm.rotate_history
+
+    def transposed(slots, pointer, columns):
+        # M^H in place of M
+        rotate(slots, pointer, [[(re, -im) for re, im in row] for row in zip(*columns)])
+
+    for name, wrong in (("none", lambda slots, pointer, columns: None), ("transposed", transposed)):
+        cm.rotate_history = wrong
+        try:
+            rotation_traffic(rotation_engine())
+        except AssertionError as error:
+            if "rotation off by" in str(error):
+                continue
+            raise
+        finally:
+            cm.rotate_history = rotate
+        raise AssertionError(f"rotation {name} passed the check")
+
+
+def test_static_channel_extrapolation_taps():
+    """A static channel on antennas 0 to 3 stays inside the basis from the
+    reset on, so taps (2, -1) predict it from the second epoch on."""
+    corner = [1.0] * 4 + [0.0] * (cm.ANTENNAS - 4)
+    misses = []
+    for rank in range(1, 5):
+        for amplitude in (2.0 ** 11, 2.0 ** 13, 2.0 ** 14, 2.0 ** 14.5):
+            engine = cm.Engine()
+            engine.taps[5] = EXTRAPOLATION_TAPS
+            channel = Channel(140 + rank, rank, amplitude, noise_db=None, doppler=0.0, taper=corner)
+            worst = 0
+            for epoch in range(6):
+                for group in range(8):
+                    h = channel.sample(0, group)
+                    _, _, h_pred, _ = engine.snapshot(5, group, h, epoch_end=group == 7)
+                    if epoch >= 1:
+                        worst = max(worst, max(max(abs(a[0] - b[0]), abs(a[1] - b[1])) for a, b in zip(h_pred, h)))
+            if worst > EXTRAPOLATION_ERROR:
+                misses.append(f"rank {rank} at 2^{math.log2(amplitude):g}: {worst}")
+    assert not misses, "; ".join(misses)
 
 
 # Framing and counters
