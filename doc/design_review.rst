@@ -235,7 +235,7 @@ plan, with a bit-level model written from the plan.
    * - 34
      - The operand table of *History rotation unit* is transposed (``conj(v[l][l'])`` for output ``l'``), so the unit as tabled computes ``M^T x``: a rank-2 channel at 8,000 from a reset basis gives an error of 807 against a bound of 46.
      - serious
-     - Open in the table. The RTL and the model follow the formula of *History rotation* and meet the bound against the exact rotation over 469 model commits; the table is to be corrected.
+     - The table now gives multiplier ``i`` the operand ``conj(v[i][l])``, with an example. The RTL and the model already followed the formula of *History rotation* and met the bound against the exact rotation over 469 model commits.
      - ``test=taps`` (plays ``history_rotation``); model ``test_rotation_follows_basis``, ``test_rotation_check_rejects_wrong_rotations``
    * - 35
      - A saturated coefficient breaks ``Q_old^H Y = 8 C``: a converged column ``2896+2896j`` and one full-scale snapshot give ``u[0] = 46,335`` against ``c[0] = 32,767``, and a rotated slot errs by 9,585 against a bound of 4,097 (771 against 1.7 at MU 22).
@@ -245,40 +245,40 @@ plan, with a bit-level model written from the plan.
    * - 36
      - The bound leaves out that the rounded old basis is not exactly orthonormal: an unsaturated flat channel at 23,000 and MU 22 gives 5.95 against 1.75.
      - minor
-     - Open. Add about ``|x| / 2^12`` to the bound.
-     - open
+     - The bound gains the term ``|x| / 2^12`` for the two bases' own rounding.
+     - model tests of the bound (to follow the new term)
    * - 37
      - The static-channel rule (within 64 from the user's second epoch on) fails for a group first seen in a later epoch, where ``x2 = 0`` and ``p = 2c``.
      - moderate
-     - Open. State the rule per user and group, from the group's second snapshot after reset.
+     - The rule is stated per user and group, from the group's second snapshot after a reset.
      - case generator's check applies it where both bases hold the channel
    * - 38
      - At four lanes the unit needs about 243 and 248 cycles for six- and seven-snapshot epochs that last 192 and 224 cycles, so those traffic mixes fall to about 40 and 35 cycles a snapshot.
      - moderate
-     - Open. Overlap the start and column steps with the MGS, issue dependent steps sooner, skip slots never written, and restate the rates.
+     - Rates restated: one snapshot every 32 cycles needs eight-snapshot epochs on average; six and seven give about 40 and 35 (estimates). Speeding up the unit is left open.
      - ``test=workload`` still gives 32 cycles a snapshot for eight-snapshot epochs
    * - 39
      - Each user's turnaround grows by about 235 cycles, so three users with eight-snapshot epochs miss the projection decision about once in 25 frames, and two users run at about 50 cycles a snapshot.
      - moderate
-     - Open. The bench measured 48 cycles a snapshot for two users (34 before). Restate both rate paragraphs.
+     - Rates restated in the plan and the interface: a user's epochs must start about 24 frames apart, three users sit at that limit, two users take 48 cycles a snapshot (measured, 34 before).
      - ``test=two_users`` prints its figure
    * - 40
      - At eight lanes the rate of one snapshot every 16 cycles is no longer met (at least 27 cycles a snapshot).
      - moderate
-     - Open. A second multiplier set, or the rotation limits the lane count to four.
+     - The rotation limits the lane count to four, as stated in the plan and the interface. A second multiplier set would lift it.
      - none; only four lanes are built
    * - 41
      - The scoreboard may compare a new epoch's user only with the running rotation, not with a queued request.
      - moderate
-     - Open. Compare every held request, with an assertion in the sequencer.
-     - open
+     - The scoreboard already compares the running rotation and both queued requests. An assertion in the sequencer fails any projection for a user whose rotation is queued or running, and it fired in ``test=short_epochs`` on a copy of the RTL that left the queued requests out of the comparison.
+     - sequencer assertion in every bench run
    * - 42
      - The interface's timing of ``COMMITS`` and ``DROPS`` no longer holds when a rotation holds a context (about 370 cycles).
      - minor
-     - Open. Restate the bound, or copy the coefficients into the request queue.
-     - open
+     - The interface restates when the counters move: a context stays held until its rotation's column steps end (up to 272 cycles after the request in the bench runs, not 370), and each further waiting epoch adds about one rotation time.
+     - counter checks of every bench run
    * - 43
      - The rotation is a second change after the RTL freeze, adds about 1,700 flops to a fixed outline, and has to land before the ECO's reference is fixed.
      - moderate
-     - Open. Trial synthesis misses 740 ps by about 125 ps; the change waits for timing and the findings above before it joins the design.
+     - Trial synthesis meets 740 ps by the estimate (2 ps to spare, 1 ps for the frozen RTL) since the job's and the rotation's accumulators share one adder and the update's exponent arithmetic takes a second cycle. The top grows from 18,760 to 21,414 registers and from 10,372 to 12,179 um2 of cells. Finding 35 is still open, so the change does not join the design yet.
      - trial synthesis

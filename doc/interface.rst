@@ -90,18 +90,33 @@ A snapshot is 16 beats. ``srs_ready`` leaves a register, so it may fall one
 cycle after the block can take no more, and the skid buffer absorbs the beat.
 ``srs_ready`` is low while the core is in reset or initializing.
 
-**Rate.** At eight lanes the block takes one snapshot every 16 cycles, and at
-four lanes one every 32, when each user's epochs are at least 13 frames apart
-(for example three or more users in rotation with epochs of six to eight
-snapshots) and ``pred_ready`` keeps up. A user's next epoch waits for the
-MGS of its previous one, which takes about 200 cycles, and after a commit
-for the rotation of the user's AR history onto the new basis, which ends
-about 230 cycles after the MGS's last norm test at four lanes when no other
-rotation is in progress, and up to about 420 cycles later in sustained
-traffic. Shorter epochs or fewer users therefore lower the rate, and
-``srs_ready`` absorbs the difference. At eight lanes the rotation takes longer than an
-eight-snapshot epoch, so sustained traffic runs below one snapshot every 16
-cycles.
+**Rate.** The block is built with four lanes and takes one snapshot every 32
+cycles when ``pred_ready`` keeps up, epochs hold eight snapshots on average,
+and each user's epochs start at least 24 frames (768 cycles) apart, for
+example with four or more users in rotation. Other traffic runs slower, and
+``srs_ready`` absorbs the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic (eight-snapshot epochs unless stated)
+     - Cycles a snapshot
+   * - 64 users in rotation (``workload`` run)
+     - 32, measured
+   * - three users in rotation
+     - about 32, with a lost frame about once in 25 frames (estimate)
+   * - two users in rotation (``two_users`` run)
+     - 48, measured
+   * - many users, epochs of seven or six snapshots
+     - about 35 or 40 (estimate)
+
+A user's next epoch waits for the MGS of its previous one and, after a
+commit, for the rotation of the user's AR history onto the new basis. The
+rotation unit serves one commit at a time and takes 202 to 222 cycles with
+no other traffic and 222 to 264 in sustained traffic, where a request also
+waits up to 156 cycles for the rotation before it. Epochs shorter than
+eight snapshots end faster than the unit can rotate them. At eight lanes the
+same unit would hold the rate to about 27 cycles a snapshot at best, not 16.
 
 **Malformed snapshots.** A snapshot is malformed when ``srs_last`` is high on a
 beat other than 15, or low on beat 15, or when the user or group of a beat
@@ -244,13 +259,18 @@ Registers
 
 Any other address, a write to a read-only register, and any access to a core
 register while ``core_ready`` is low answer with an error and have no effect.
-Taps are used as written, ``-32768`` included. Counters are 32 bits and wrap. ``COMMITS`` and ``DROPS`` count an epoch when
-its MGS ends, which is up to about 200 cycles (eight lanes) or 260 cycles
-(four lanes) after the epoch's last accumulation when no other epoch waits for
-an MGS context. With no snapshot offered after the last prediction they are up
-to date 1,000 cycles later when at most two epochs wait for MGS at that
-point, and each further waiting epoch adds about half an MGS time, because
-two contexts run at once.
+Taps are used as written, ``-32768`` included. Counters are 32 bits and wrap.
+``COMMITS`` and ``DROPS`` count an epoch when its MGS ends, which is up to
+about 260 cycles after the epoch's last accumulation when an MGS context is
+free. A context is not free while the history rotation still reads the
+coefficients of its last update, that is from its last norm test until the
+rotation's column steps end. In the bench runs that took up to 272 cycles
+(243 after the context's last commit), in sustained traffic where the
+request waits for the rotation before it. With no snapshot offered after the last
+prediction the counters are up to date 1,000 cycles later when at most two
+epochs wait for MGS at that point. Each further waiting epoch adds about one
+rotation time (up to 264 cycles), because the contexts are freed one
+rotation at a time.
 A change to ``CONFIG`` applies to epochs that open after the write has been
 answered: an epoch's accumulation and its MGS use the ``MU_BASE`` and
 ``FLOOR`` sampled when its first snapshot completed.

@@ -193,26 +193,39 @@ rotates nothing, since the basis stays.
 Against the exact rotation, taken in floating point from the two committed
 bases (``Q_int / 2^15``), every I and Q component of ``x'`` is within::
 
-    1.5 + |x| * |c_S| / 2^(MU+10)
+    1.5 + |x| * (|c_S| / 2^(MU+10) + 2^-12)
 
 where ``|x|`` is the Euclidean norm of the slot's four coefficients and
-``|c_S|`` that of all the epoch's ``c_g`` together. The bound follows from
-``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is the rounding of
+``|c_S|`` that of all the epoch's ``c_g`` together. The second term follows
+from ``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is the rounding of
 ``c`` (at most 0.5 a component), and from the ``mu`` term, which keeps the
-smallest singular value of ``Y`` near ``2^(MU+15)`` or above. In a model run
-of 24 users of rank 1 to 4, amplitudes of ``2^9`` to ``2^14.5`` and 95 commits,
-the largest error was 0.31 of the bound (125 on a slot whose largest
-component was 16,806, for a user near full scale), and with amplitudes of
-``2^11`` to ``2^13`` it stayed below 6.
+smallest singular value of ``Y`` near ``2^(MU+15)`` or above. The last term
+covers the two bases themselves, which are orthonormal only as far as their
+Q1.15 entries and the MGS that built them allow. It matters for strong
+channels at a large ``MU``, where the second term is small: a flat channel
+at 23,000 with ``MU`` 22 erred by 5.95, against 1.75 without it. In a model
+run of 24 users of rank 1 to 4, amplitudes of ``2^9`` to ``2^14.5`` and 95
+commits, the largest error was 0.31 of the bound without the last term (125
+on a slot whose largest component was 16,806, for a user near full scale),
+and with amplitudes of ``2^11`` to ``2^13`` it stayed below 6.
+
+The bound holds only for epochs in which no ``c_g`` saturated. A saturated
+coefficient breaks ``Q_old^H Y = 8 C``, and the rotation can then err by
+thousands (*Design review*, section *Review of the history rotation*).
 
 For a static channel that lies in the span of the user's basis, for example
 samples on antennas 0 to 3 only after a reset (the span of the canonical
 basis), taps ``(2, -1, 0, 0)`` (16384 and -8192) predict the channel itself:
 ``2c - x2`` is the channel's coefficient vector on the new basis, up to the
-rounding of both coefficient vectors and of the rotation. Every prediction
-from the user's second epoch on must then be within 64 of the sample, in I
-and in Q on every antenna. Model runs at amplitudes up to full scale gave at
-most 24, and without the rotation the same runs err by hundreds to
+rounding of both coefficient vectors and of the rotation. The rule holds for
+each user and group separately: from the second snapshot of a user and group
+after a reset on, every prediction of that user and group must be within 64
+of the sample, in I and in Q on every antenna. The first snapshot of a user
+and group after a reset finds ``x2 = 0`` and predicts ``2c``, twice the
+channel, even when it comes in a later epoch of the user. The reference
+model meets the rule for channels of rank 1 to 4 at amplitudes of ``2^11``
+and ``2^13`` a sample, but misses it by 86 to 486 at ``2^14`` (ranks 1, 2
+and 4) and ``2^14.5`` (every rank), which is still open. Without the rotation the same runs err by hundreds to
 thousands for the first few epochs.
 
 Status: specified
@@ -1228,14 +1241,17 @@ projection and the end of expansion, and, if it opens an epoch, when two
 conditions hold. No earlier epoch of its user may be unfinished: the
 sequencer compares the user with the epoch in the accumulators, the
 snapshot accumulated in the same frame, the spill queue, both MGS
-contexts and the history rotation (*History rotation unit*). And the
+contexts and the history rotation unit, both the rotation it runs and the
+requests queued for it (*History rotation unit*). And the
 accumulators must be empty by its accumulation, that is, the epoch in them
 is spilled in this frame (by a last ``ACC`` or by ``SPILL``) or before. A
 snapshot that continues an epoch is never held back by the scoreboard. The
 next epoch of a user is therefore projected only after the MGS of the
 previous one has dropped, or has committed and its history rotation has
 written its last slot, and ``mu_boost`` is up to date when its first
-accumulation reads it.
+accumulation reads it. An assertion in the sequencer fails any projection,
+of an opening or a continuing snapshot, whose user has a rotation queued or
+running.
 
 Expansion
 ~~~~~~~~~
@@ -1301,7 +1317,9 @@ SRAMs, on the AR unit's four complex multipliers. An AR job uses them for
 four cycles a snapshot, so at four lanes they are free in 28 cycles of 32.
 The unit owns four more complex accumulators, a set of column registers
 (``m`` or ``v`` with ``e``, 16 complex entries and four exponents) and, for
-each MGS context, the coefficients of its update.
+each MGS context, the coefficients of its update. Its accumulators share the
+AR filters' adders, because an AR job and the rotation never accumulate in
+the same cycle.
 
 **Coefficients.** Every MGS coefficient that the reduction sends to the
 slices is also captured for its context: ``r1`` and ``G`` of each
@@ -1316,31 +1334,38 @@ starts once ``r1`` of column 3 has arrived, five cycles later. A second
 request waits for the first to finish. A dropped update makes no request.
 
 **Operations.** The unit issues at most one operation a cycle, each one cycle
-of the four multipliers:
+of the four multipliers. Multiplier ``i`` forms entry ``i`` of the result:
+``C[i][k]`` of a start, entry ``i`` of a column in a column step, and
+``x'[i]`` of a rotated slot.
 
 .. list-table::
    :header-rows: 1
 
    * - Work
      - Operations
-     - Operand (all four multipliers)
-     - Operand (multiplier ``l``)
+     - Operand of all four multipliers
+     - Operand of multiplier ``i``
    * - start, column ``k``
      - one per group in ``S``
      - ``conj(c_g[k])`` read from the history
-     - ``c_g[l]``
+     - ``c_g[i]``
    * - column step ``v[k]``
      - 1
      - ``r1[k]``
-     - ``m[k][l]``
+     - ``m[k][i]``
    * - column step on ``m[j]``
      - 2
      - ``2^(e[j] - s)``, then ``-a``
-     - ``m[j][l]``, then ``v[k][l]``
+     - ``m[j][i]``, then ``v[k][i]``
    * - rotation of a slot
      - 4, one for each ``l``
      - ``x[l]`` read from the history
-     - ``conj(v[l][l'])`` for output ``l'``
+     - ``conj(v[i][l])``
+
+For example, the rotation's operation for ``l = 2`` multiplies ``x[2]`` by
+``conj(v[0][2])`` in multiplier 0 and by ``conj(v[3][2])`` in multiplier 3,
+so that after the four operations multiplier ``i`` holds
+``sum over l of conj(v[i][l]) * x[l]``, as *History rotation* requires.
 
 An operation issued in cycle ``d`` reads the history SRAM in ``d`` (if it
 reads), chooses its operands in ``d+3`` and loads the multipliers' operand
@@ -1399,8 +1424,8 @@ eight-snapshot epoch lasts 256 cycles at four lanes, and a request waits up
 to 156 cycles for the previous rotation to end. The waits do not grow
 without bound, because a context whose request waits takes no new epoch,
 which paces the MGS. The workload still runs at 32 cycles a snapshot, but
-the unit has no margin there. At eight lanes it falls clearly behind, and
-sustained traffic would be held back by the MGS contexts waiting for it.
+the unit has no margin there, and shorter epochs or eight lanes outrun it
+(*Rate*).
 
 **What waits.** The user's next epoch is not projected until the last
 rotated slot has been written (*Scoreboard and projection*), so its first AR
@@ -1412,16 +1437,37 @@ with the history, which the initialization sweep clears.
 Rate
 ~~~~
 
-One snapshot a frame is absorbed when the traffic keeps a user's epochs
-about 13 frames apart or more, for instance three or more users in rotation
-with epochs of eight snapshots, and when the prediction output takes one
-prediction a frame. Two users with eight-snapshot epochs take about 21
-cycles a snapshot even then (48 at four lanes, 34 before the history
-rotation), because each user's next epoch waits for its MGS and its
-history rotation. Shorter
-epochs and a single user are slower still, and back-pressure absorbs the
-difference: the projection waits, ``H_next`` and the ring fill, the ingest
-buffers are not released, and ``srs_ready`` falls.
+The rates below are for four lanes, the only width built. One snapshot
+every 32 cycles is absorbed when three things hold: the prediction output
+takes one prediction a frame, epochs hold eight snapshots on average, and a
+user's epochs start at least about 24 frames apart. The workload run (64
+users, eight-snapshot epochs) measures 32 cycles a snapshot.
+
+The epoch length matters because the history rotation unit takes 222 to 264
+cycles a commit in sustained traffic (*History rotation unit*), about as
+long as an eight-snapshot epoch (256 cycles). Epochs of six and seven
+snapshots last 192 and 224 cycles, so the unit sets the pace and the block
+takes about 40 and 35 cycles a snapshot. These two figures are estimates
+from the unit's cycle counts and have not been run.
+
+The spacing matters because a user's next epoch waits for the MGS of its
+previous one and then for that update's history rotation. Two users with
+eight-snapshot epochs take 48 cycles a snapshot (``two_users`` run, 34
+before the history rotation), so a user's epochs then start 16 x 48 = 768
+cycles, or 24 frames, apart. Four or more users in rotation keep at least
+that spacing at the full rate. Three users with eight-snapshot epochs start
+a user's epochs 24 frames apart, right at the limit, and lose a frame
+decision now and then (about one in 25, by the count of the design review).
+
+At eight lanes the frame is 16 cycles, but the unit still needs over 200
+cycles a commit (202 to 222 with no snapshot in flight), so eight-snapshot
+epochs would take at least about 27 cycles a snapshot instead of 16, by the
+estimate of the design review. The history rotation therefore limits the
+block to four lanes unless the unit gets a second set of multipliers.
+
+Shorter epochs and a single user are slower still, and back-pressure absorbs
+the difference: the projection waits, ``H_next`` and the ring fill, the
+ingest buffers are not released, and ``srs_ready`` falls.
 
 Initialization
 ~~~~~~~~~~~~~~

@@ -404,9 +404,10 @@ module cpe_ar_unit
   logic [1:0] stage1_column;
   logic [4:0] stage1_mu;
   logic       stage2_load;
-  logic       stage2_first;
   logic       stage2_owner;
-  logic [3:0] stage2_diagonal;
+  logic [3:0] stage2_keep_job;
+  logic [3:0] stage2_keep_rotation;
+  logic [3:0] stage2_seed;
   logic [ACC_WIDTH-1:0] stage2_start;
   logic       accumulate_load;
   logic       round_load;
@@ -516,10 +517,11 @@ module cpe_ar_unit
   end
 
   always_ff @(posedge stage2_clk) begin
-    stage2_first <= stage1_first;
     stage2_owner <= stage1_owner;
     for (int k = 0; k < COLUMNS; k++) begin
-      stage2_diagonal[k] <= stage1_diagonal & (stage1_column == 2'(k));
+      stage2_keep_job[k] <= ~stage1_owner & ~stage1_first;
+      stage2_keep_rotation[k] <= stage1_owner & ~stage1_first;
+      stage2_seed[k] <= stage1_owner & stage1_first & stage1_diagonal & (stage1_column == 2'(k));
     end
     stage2_start <= ACC_WIDTH'(1) << (stage1_mu + 5'd12);
   end
@@ -565,27 +567,33 @@ module cpe_ar_unit
       end
     end
 
-    // Accumulate, into the job's accumulators or the rotation's, each with an
-    // adder of its own. A rotation's first product on the diagonal starts from
-    // 2^(MU+12), the mu term of C.
+    // Accumulate
+    // The job's and the rotation's accumulators share one adder, because only
+    // one of them loads in a cycle, and two adders on the product registers
+    // missed the clock. Each column has its own copy of the select bits, so
+    // that no register drives the base of all four columns. A rotation's first
+    // product on the diagonal starts from 2^(MU+12), the mu term of C.
     logic signed [ACC_WIDTH-1:0] base_i;
     logic signed [ACC_WIDTH-1:0] base_q;
-    logic signed [ACC_WIDTH-1:0] rotation_base_i;
-    logic signed [ACC_WIDTH-1:0] rotation_base_q;
+    logic signed [ACC_WIDTH-1:0] sum_i;
+    logic signed [ACC_WIDTH-1:0] sum_q;
 
-    assign base_i = stage2_first ? '0 : accumulator_i[k];
-    assign base_q = stage2_first ? '0 : accumulator_q[k];
-    assign rotation_base_i = stage2_first ? (stage2_diagonal[k] ? stage2_start : '0) : rotation_accumulator_i[k];
-    assign rotation_base_q = stage2_first ? '0 : rotation_accumulator_q[k];
+    assign base_i = ({ACC_WIDTH{stage2_keep_job[k]}} & accumulator_i[k])
+                  | ({ACC_WIDTH{stage2_keep_rotation[k]}} & rotation_accumulator_i[k])
+                  | ({ACC_WIDTH{stage2_seed[k]}} & stage2_start);
+    assign base_q = ({ACC_WIDTH{stage2_keep_job[k]}} & accumulator_q[k])
+                  | ({ACC_WIDTH{stage2_keep_rotation[k]}} & rotation_accumulator_q[k]);
+    assign sum_i = base_i + ACC_WIDTH'(product[0]) - ACC_WIDTH'(product[1]);
+    assign sum_q = base_q + ACC_WIDTH'(product[2]) + ACC_WIDTH'(product[3]);
 
     always_ff @(posedge accumulate_clk) begin
-      accumulator_i[k] <= base_i + ACC_WIDTH'(product[0]) - ACC_WIDTH'(product[1]);
-      accumulator_q[k] <= base_q + ACC_WIDTH'(product[2]) + ACC_WIDTH'(product[3]);
+      accumulator_i[k] <= sum_i;
+      accumulator_q[k] <= sum_q;
     end
 
     always_ff @(posedge rotation_accumulate_clk) begin
-      rotation_accumulator_i[k] <= rotation_base_i + ACC_WIDTH'(product[0]) - ACC_WIDTH'(product[1]);
-      rotation_accumulator_q[k] <= rotation_base_q + ACC_WIDTH'(product[2]) + ACC_WIDTH'(product[3]);
+      rotation_accumulator_i[k] <= sum_i;
+      rotation_accumulator_q[k] <= sum_q;
     end
 
     // Round and saturate

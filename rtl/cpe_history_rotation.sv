@@ -235,7 +235,6 @@ module cpe_history_rotation
   // Issue state
   result_tag_t       result_line [8];
   operand_tag_t      operand_line [4];
-  logic [7:0]        sigma_kept;
   logic [2:0]        update_line;
   logic [1:0]        decided_target;
   logic [1:0]        start_column;
@@ -302,15 +301,21 @@ module cpe_history_rotation
   end
 
   // Exponent arithmetic of an update: s = max(e[j] - 14, ER - 30), the shift
-  // 2^(e[j] - s) of m and the rounding shift s - ER + 30 of rm
+  // 2^(e[j] - s) of m and the rounding shift s - ER + 30 of rm. It works on
+  // e[j] and ER as kept by the update's first operation, a cycle after its
+  // issue, because the selection of both exponents and the arithmetic did not
+  // fit one cycle. The second operation is issued one cycle later at the
+  // earliest and needs s only then.
+  logic [7:0]        update_exponent;
+  logic [7:0]        update_pair_exponent;
   logic signed [9:0] target_exponent;
   logic signed [9:0] pair_exponent;
   logic signed [9:0] sigma;
   logic signed [9:0] rm_shift;
   logic signed [9:0] scale_shift;
 
-  assign target_exponent = 10'(signed'(exponent[step_target])) - 10'sd14;
-  assign pair_exponent = 10'(signed'(projection_exp[active_ctx][step_pair])) - 10'sd30;
+  assign target_exponent = 10'(signed'(update_exponent)) - 10'sd14;
+  assign pair_exponent = 10'(signed'(update_pair_exponent)) - 10'sd30;
   assign sigma = (target_exponent > pair_exponent) ? target_exponent : pair_exponent;
   assign rm_shift = sigma - pair_exponent;
   assign scale_shift = 10'(signed'(root_exp[active_ctx][step_pivot])) - 10'(signed'(exponent[step_pivot]));
@@ -354,7 +359,7 @@ module cpe_history_rotation
           decided = '{1'b1, OP_DEDUCT, 1'b0, step_pivot, 2'd0, 3'd0};
           decided_last = 1'b1;
           decided_norm = 1'b1;
-          decided_parameter = sigma_kept;
+          decided_parameter = sigma[7:0];
         end
       end
       ROTATE: begin
@@ -402,12 +407,13 @@ module cpe_history_rotation
 
   always_ff @(posedge clk_update) begin
     if (shift_issue) begin
-      sigma_kept <= sigma[7:0];
-      shift_power <= 4'(10'(signed'(exponent[step_target])) - sigma);
-      rm_shift_kept <= (rm_shift > 10'sd31) ? 5'd31 : rm_shift[4:0];
+      update_exponent <= exponent[step_target];
+      update_pair_exponent <= projection_exp[active_ctx][step_pair];
       pair_kept <= step_pair;
     end
     if (update_line[0]) begin
+      shift_power <= 4'(10'(signed'(update_exponent)) - sigma);
+      rm_shift_kept <= (rm_shift > 10'sd31) ? 5'd31 : rm_shift[4:0];
       rm_selected <= projection[active_ctx][pair_kept];
     end
     if (update_line[1]) begin
@@ -824,7 +830,7 @@ module cpe_history_rotation
         else $error("history rotation requested twice by one context");
       assert (!(issue && phase == STEPS && step_scale && scale_shift < 0))
         else $error("negative scale shift G - e of %0d", scale_shift);
-      assert (!(issue && phase == STEPS && !step_scale && !step_second && (sigma < -10'sd128 || sigma > 10'sd127)))
+      assert (!(update_line[0] && (sigma < -10'sd128 || sigma > 10'sd127)))
         else $error("update exponent outside eight bits");
       assert (!(issue && (!free || (read_valid && !free_read))))
         else $error("history rotation issued in a cycle that an AR job needs");

@@ -969,6 +969,12 @@ module cpe_sequencer
         else $error("expansion frame without its prediction");
       assert (!(decide && project && !look_candidate_first && !held_after))
         else $error("projection of a continuing epoch without its accumulators");
+      for (int r = 0; r < 2; r++) begin
+        assert (!(decide && project && rotation_busy[r] && rotation_user[r] == look_candidate_user))
+          else $error("projection for user %0d while a history rotation of that user is queued", look_candidate_user);
+      end
+      assert (!(decide && project && rotation_busy[2] && rotation_user[2] == look_candidate_user))
+        else $error("projection for user %0d while a history rotation of that user is running", look_candidate_user);
     end
   end
 

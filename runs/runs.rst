@@ -36,6 +36,8 @@ port buffers kept      cpe_top    detailed route   +6.1      0.0         +7.8   
 gate ICGx5, BUFx12     cpe_top    detailed route   +9.6      0.0         +4.0      1 edge    0      184,663         route_4.rst
 gate ICGx5, BUFx2      cpe_top    detailed route   +6.3      0.0         +7.1      1 edge    0      184,758         route_4.rst
 gate ICGx5 alone       cpe_top    detailed route   +5.7      0.0         +7.0      1 edge    0      184,635         route_4.rst
+rotation trial         cpe_top    synthesis        -125.4    n/a         n/a       n/a       n/a    23,570 (synth)  rotation_synth.rst
+rotation, one adder    cpe_top    synthesis        +1.7      n/a         n/a       n/a       n/a    23,531 (synth)  rotation_synth.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
