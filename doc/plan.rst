@@ -131,16 +131,21 @@ History rotation
 ~~~~~~~~~~~~~~~~
 
 A history slot holds coefficients on the basis that was current when its
-snapshot was projected. When an update of user ``u`` commits, every slot of
-``u`` that can still be read (slots ``ptr-1``, ``ptr-2`` and ``ptr-3`` of each
+snapshot was projected. When an update of a user commits, every slot of the
+user that can still be read (slots ``ptr-1``, ``ptr-2`` and ``ptr-3`` of each
 of the eight groups) is rotated onto the new basis, so that the AR filter never
 mixes bases. The exact rotation is ``x' = M x`` with ``M = Q_new^H Q_old``.
 The top never sees the basis, which lives in the slices, but it holds what
-``M`` is made of. The epoch's accumulators are
-``Y = 2^MU Q_old + sum of h c^H``, and ``Q_old^H h = 8 c`` up to the rounding
-of ``c``, so ``Q_old^H Y = 8 C`` with::
+``M`` is made of.
 
-    C = 2^(MU+12) I + sum over the epoch's snapshots of c c^H
+We write ``u[k] = rnd(S[k], 18)`` for a snapshot's projection before it is
+saturated, so that ``c = sat16(u)``, and ``d = u - c`` for the part that the
+saturation cut off, which is zero unless ``c`` saturated. The epoch's
+accumulators are ``Y = 2^MU Q_old + sum of h c^H``, built with the saturated
+``c``, and ``Q_old^H h = 8 u`` up to the rounding of ``u``, so
+``Q_old^H Y = 8 C`` with::
+
+    C = 2^(MU+12) I + sum over the epoch's snapshots of u c^H
 
 MGS factors ``Y = Q_new R``, so ``M^H = Q_old^H Q_new = 8 C R^-1``. We get it
 by taking ``Z = 8 C`` through the same column steps as the working columns,
@@ -149,21 +154,46 @@ as a fifth, four-entry slice of ``Y`` that contributes nothing to the norms
 and projections. At the end its columns are ``M^H`` in Q1.15, and the history
 is projected onto them like a snapshot onto a basis.
 
-The inputs are the epoch's ``MU``, the set ``S`` of groups in the epoch, the
-coefficient vector ``c_g`` in slot ``ptr-1`` of each group ``g`` in ``S`` (the
-epoch's own, since no later snapshot of ``u`` has been projected), and the
-coefficients of the update: ``r1[k]`` and ``G[k]`` of the normalization of
-column ``k``, and ``rm[k][j]`` and ``ER[k][j]`` of the projection of column
-``j`` on pivot ``k``. Indices ``k``, ``j`` and ``l`` run over 0 to 3.
+The excess ``d`` is kept in the history. Every AR job writes its snapshot's
+``d`` (16-bit I/Q) to slot ``ptr+1`` of its user and group, the slot that it
+has just read as ``x4``, before ``ptr`` advances. After the advance that slot
+is slot ``ptr``, which neither the AR filter nor the rotation reads, and the
+group's next job overwrites it with its ``c``. The slot stays unread after a
+dropped update (nothing is rotated), after a core reset (the sweep clears it
+with the rest of the history and sets every pointer to 0), in epochs of any
+length, and for groups left out of an epoch, whose slots the start does not
+read. A job writes
+``d`` on every snapshot, zero when nothing saturated, so that the slot never
+holds the excess of an older epoch, such as a dropped one. Each epoch also
+has a mask ``D``, the groups of the epoch whose ``c`` saturated in any
+component.
+
+The inputs are the epoch's ``MU``, the set ``S`` of groups in the epoch, its
+mask ``D``, and for each group ``g`` in ``S`` the coefficient vector ``c_g``
+in slot ``ptr-1`` and the excess ``d_g`` in slot ``ptr``. Both are the
+epoch's own, since no later snapshot of the user has been projected. The
+other inputs are the coefficients of the update: ``r1[k]`` and ``G[k]`` of
+the normalization of column ``k``, and ``rm[k][j]`` and ``ER[k][j]`` of the
+projection of column ``j`` on pivot ``k``. Indices ``k``, ``j`` and ``l`` run
+over 0 to 3.
 
 **Start.** For each column ``k``::
 
-    C[l][k] = sum over g in S of c_g[l] * conj(c_g[k]),  plus 2^(MU+12) if l == k   (exact)
+    C[l][k] = sum over g in S of c_g[l] * conj(c_g[k])
+            + sum over g in D of d_g[l] * conj(c_g[k]),  plus 2^(MU+12) if l == k   (exact)
     z[l]    = 8 * C[l][k]
     e[k]    = norm_shift(z[0..3])
     m[k][l] = sat16(rnd(z[l], e[k]))
 
-``|C| < 2^35``, so ``z`` fits 39 bits and ``e[k]`` is 1 to 23.
+``d_g`` is zero for a group outside ``D``, so this is the ``C`` above. A basis
+column has unit norm and a snapshot is at most 32767 x sqrt(128) = 370,716
+long, so ``|u|`` stays below 46,400 (46,335 for a flat full-scale snapshot on
+a column of 2896+2896j). ``u`` therefore fits 17 bits and ``d``, below
+13,700 in I or Q, fits 16. Each product in ``C`` is below ``2^31.1`` and the
+``MU`` term adds at most ``2^34``, so ``|C| < 2^36`` (37 bits) and ``z`` fits
+40 bits. Saturation keeps the sign of each component, so
+``u_g[k] * conj(c_g[k])`` has a real part of 0 or more, the real part of
+the diagonal of ``C`` is at least ``2^(MU+12)``, and ``e[k]`` is 1 to 24.
 
 **Column steps**, in the order of the MGS::
 
@@ -182,36 +212,49 @@ is 0 to 14 and ``s - ER + 30`` is at least 0. ``G[k] - e[k]`` is 13 or more in
 practice, because the column's norm bounds its entries, but ``rnd`` is
 defined for a shift of either sign. ``|T| < 2^32``.
 
-**Rotation.** Each of the 24 readable slots ``x`` of ``u`` is replaced by::
+**Rotation.** Each of the 24 readable slots ``x`` of the user is replaced by::
 
     x'[k] = sat16(rnd(sum over l of conj(v[k][l]) * x[l], 15))
 
 Slots are rotated in place, and ``ptr`` does not move. A dropped update
 rotates nothing, since the basis stays.
 
-**Accuracy.** The rounding of ``c`` sets the error, not the arithmetic.
+**Accuracy.** The rounding of ``u`` sets the error, not the arithmetic.
 Against the exact rotation, taken in floating point from the two committed
-bases (``Q_int / 2^15``), every I and Q component of ``x'`` is within::
+bases (``Q_int / 2^15``) and clamped to 32767 in I and Q like the slot
+itself, every I and Q component of ``x'`` is within::
 
     1.5 + |x| * (|c_S| / 2^(MU+10) + 2^-12)
 
 where ``|x|`` is the Euclidean norm of the slot's four coefficients and
-``|c_S|`` that of all the epoch's ``c_g`` together. The second term follows
-from ``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is the rounding of
-``c`` (at most 0.5 a component), and from the ``mu`` term, which keeps the
-smallest singular value of ``Y`` near ``2^(MU+15)`` or above. The last term
-covers the two bases themselves, which are orthonormal only as far as their
-Q1.15 entries and the MGS that built them allow. It matters for strong
-channels at a large ``MU``, where the second term is small: a flat channel
-at 23,000 with ``MU`` 22 erred by 5.95, against 1.75 without it. In a model
-run of 24 users of rank 1 to 4, amplitudes of ``2^9`` to ``2^14.5`` and 95
-commits, the largest error was 0.31 of the bound without the last term (125
-on a slot whose largest component was 16,806, for a user near full scale),
-and with amplitudes of ``2^11`` to ``2^13`` it stayed below 6.
+``|c_S|`` that of all the epoch's ``c_g`` together, as saturated. The second
+term follows from ``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is
+the rounding of ``u`` (at most 0.5 a component), and from the ``mu`` term,
+which keeps the smallest singular value of ``Y`` near ``2^(MU+15)`` or
+above. The last term covers the two bases themselves, which are orthonormal
+only as far as their Q1.15 entries and the MGS that built them allow. It
+matters for strong channels at a large ``MU``, where the second term is
+small: a flat channel at 23,000 with ``MU`` 22 erred by 5.95, against 1.75
+without it. In a model run of 24 users of rank 1 to 4, amplitudes of ``2^9``
+to ``2^14.5`` and 95 commits, the largest error was 0.31 of the bound without
+the last term (125 on a slot whose largest component was 16,806, for a user
+near full scale), and with amplitudes of ``2^11`` to ``2^13`` it stayed below
+6.
 
-The bound holds only for epochs in which no ``c_g`` saturated. A saturated
-coefficient breaks ``Q_old^H Y = 8 C``, and the rotation can then err by
-thousands (*Design review*, section *Review of the history rotation*).
+The bound holds whether or not a ``c_g`` saturated. For the flat full-scale
+snapshot on a converged column of 2896+2896j (``u[0]`` = 46,335 against
+``c[0]`` = 32,767) a rotated slot errs by 3 against a bound of 4,105 at
+``MU`` 8, and by 6 against 9.75 at ``MU`` 22. A start from ``c c^H`` alone
+erred by 9,585 and 771 there (*Design review*, section *Review of the history
+rotation*). A channel along that column at a modulus of 36,000, with a random
+phase in each group so that some groups saturate and others do not, stays
+within 0.01 of the bound at ``MU`` 12, where the start from ``c c^H`` reached
+2.9 times the bound (2,142 against 745). In a model run of 16
+users of rank 1 to 4 at ``2^14.6`` to ``2^15.6``, which clip at ingest, with
+``MU`` from 0 to 22 and 476 commits, 20 of them with saturated coefficients,
+the largest error was 0.42 of the bound in a saturated epoch. Unsaturated
+epochs of that run came closer, at 0.90, in updates of ``MU`` 9 and 10 that
+passed the norm floor with little to spare.
 
 For a static channel that lies in the span of the user's basis, for example
 samples on antennas 0 to 3 only after a reset (the span of the canonical
@@ -222,11 +265,13 @@ each user and group separately: from the second snapshot of a user and group
 after a reset on, every prediction of that user and group must be within 64
 of the sample, in I and in Q on every antenna. The first snapshot of a user
 and group after a reset finds ``x2 = 0`` and predicts ``2c``, twice the
-channel, even when it comes in a later epoch of the user. The reference
-model meets the rule for channels of rank 1 to 4 at amplitudes of ``2^11``
-and ``2^13`` a sample, but misses it by 86 to 486 at ``2^14`` (ranks 1, 2
-and 4) and ``2^14.5`` (every rank), which is still open. Without the rotation the same runs err by hundreds to
-thousands for the first few epochs.
+channel, even when it comes in a later epoch of the user. The rule assumes
+that ``c`` does not saturate, since a saturated ``c`` predicts less than the
+channel whatever the rotation does. The reference model meets the rule for
+channels of rank 1 to 4 at amplitudes of ``2^11`` and ``2^13`` a sample, but
+misses it by 86 to 486 at ``2^14`` (ranks 1, 2 and 4) and ``2^14.5`` (every
+rank), which is still open. Without the rotation the same runs err by
+hundreds to thousands for the first few epochs.
 
 Status: specified
 
@@ -1319,7 +1364,8 @@ The unit owns four more complex accumulators, a set of column registers
 (``m`` or ``v`` with ``e``, 16 complex entries and four exponents) and, for
 each MGS context, the coefficients of its update. Its accumulators share the
 AR filters' adders, because an AR job and the rotation never accumulate in
-the same cycle.
+the same cycle. The shared accumulators are 37 bits wide, because the sums
+of the start can pass ``2^35``.
 
 **Coefficients.** Every MGS coefficient that the reduction sends to the
 slices is also captured for its context: ``r1`` and ``G`` of each
@@ -1328,8 +1374,21 @@ column that the context normalized last. That is 332 bits a context. A
 context that has committed keeps its coefficients until the column steps of
 its rotation have read them, and takes no new spill entry before.
 
+**Excess and mask.** The reduction rounds each projection to ``u`` in 17
+bits. It sends ``c = sat16(u)`` to the slices as before, and ``d = u - c``
+(16-bit I/Q) to the AR unit together with ``c``. An AR job therefore makes
+five history accesses instead of four: it reads ``x2``, ``x3`` and ``x4``
+and writes ``c`` to slot ``ptr`` as before, and then writes ``d`` to slot
+``ptr+1`` in step 6, after its other accesses. The write of ``d`` must not
+come before the read of ``x4``, because both use the same slot. A snapshot
+whose ``d`` is not zero sets its group's bit in the mask ``D`` of its epoch.
+The sequencer keeps the mask with the open epoch, and it travels with the
+epoch's ``MU`` and groups through the spill queue and the MGS context (8
+bits each). All of an epoch's bits are set by its last accumulation, since
+each accumulation uses its own ``c``.
+
 **Request.** When the floor test of column 3 passes, the context hands its
-user, the epoch's ``MU`` and the epoch's set of groups to the unit, which
+user, the epoch's ``MU``, its set of groups and its mask to the unit, which
 starts once ``r1`` of column 3 has arrived, five cycles later. A second
 request waits for the first to finish. A dropped update makes no request.
 
@@ -1349,6 +1408,10 @@ of the four multipliers. Multiplier ``i`` forms entry ``i`` of the result:
      - one per group in ``S``
      - ``conj(c_g[k])`` read from the history
      - ``c_g[i]``
+   * - start, column ``k``, excess
+     - one per group in ``D``
+     - ``conj(c_g[k])`` of the operation before
+     - ``d_g[i]`` read from the history
    * - column step ``v[k]``
      - 1
      - ``r1[k]``
@@ -1367,13 +1430,21 @@ For example, the rotation's operation for ``l = 2`` multiplies ``x[2]`` by
 so that after the four operations multiplier ``i`` holds
 ``sum over l of conj(v[i][l]) * x[l]``, as *History rotation* requires.
 
-An operation issued in cycle ``d`` reads the history SRAM in ``d`` (if it
-reads), chooses its operands in ``d+3`` and loads the multipliers' operand
-registers in ``d+4``. The accumulators are final in ``d+8``. There the last
+In each column of the start, the operation on ``d_g`` of a group in ``D``
+follows the operation on ``c_g`` and reads ``d_g`` from slot ``ptr``. Its
+operand for all four multipliers is ``conj(c_g[k])``, which the unit keeps
+in a register of its own from the operation before. ``d_g`` is read again in
+every column, so a group in ``D`` costs four reads and four operations.
+Reading it once would mean holding up to eight words (1,024 flops) through
+the whole start, because the accumulators hold one column at a time.
+
+An operation issued in cycle ``t`` reads the history SRAM in ``t`` (if it
+reads), chooses its operands in ``t+3`` and loads the multipliers' operand
+registers in ``t+4``. The accumulators are final in ``t+8``. There the last
 operation of a rotated slot is rounded into the history write register, and
-the slot is written to its SRAM in ``d+9``, in a cycle that the unit keeps
-free of its own reads. Any other result chooses its shift in ``d+8``, is
-shifted in ``d+9`` and rounded into the column registers in ``d+10``. A
+the slot is written to its SRAM in ``t+9``, in a cycle that the unit keeps
+free of its own reads. Any other result chooses its shift in ``t+8``, is
+shifted in ``t+9`` and rounded into the column registers in ``t+10``. A
 result that ends in the column registers is followed by one idle cycle, so
 that the next accumulation starts after the shift has read the
 accumulators. A slot's word is kept in a register of the unit from its read
@@ -1383,11 +1454,12 @@ slot's other three operations.
 An AR job has priority. The unit issues nothing in the cycle in which a job
 starts or while its step counter is 1 to 3, because the job loads its
 operands in steps 4 to 7, and nothing that reads the history while the
-counter is 1 to 5. The operation that ends a slot is not issued while a job
-is pending, and a job is not started while a rotated slot's write would meet
-its history accesses, so that the writes drain. That delays a job by at most
-six cycles, within the nine cycles by which its prediction precedes the
-frame decision at four lanes.
+counter is 1 to 6, the last being the write of ``d``. The operation that
+ends a slot is not issued while a job is pending, and a job is not started
+while a rotated slot's write would meet its history accesses, the write of
+``d`` included, so that the writes drain. That delays a job by at most seven
+cycles, within the nine cycles by which its prediction precedes the frame
+decision at four lanes.
 
 **Cycles.** The column steps depend on each other's results, eleven cycles
 apart, in a chain of seven (``v[0]``, ``m[1]``, ``v[1]``, ``m[2]``,
@@ -1418,6 +1490,15 @@ eight-group epochs at four lanes.
      - 144
      - 202 to 222
      - 222 to 264 (260 on average)
+
+An epoch with saturated coefficients adds four operations to the start for
+each group in ``D``, up to 32 for eight groups, or 176 operations a commit
+in all. With no snapshot in flight that adds about four cycles a group, up
+to about 234 to 254 cycles for eight saturated groups, and in traffic the
+reads of ``d_g`` also wait for the AR jobs like the other reads. These
+figures are estimates from the operation counts. A coefficient saturates
+only for a channel near full scale that lies along one basis column, so
+ordinary traffic, the workload included, adds nothing.
 
 In the workload the unit is busy nearly all the time, because an
 eight-snapshot epoch lasts 256 cycles at four lanes, and a request waits up

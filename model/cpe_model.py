@@ -240,27 +240,30 @@ def orthonormalize(columns, floor, coefficients=None):
 
 # History rotation
 #
-# The epoch's C = 2^(MU+12) I + sum of c c^H, scaled by 8, goes through the
+# The epoch's C = 2^(MU+12) I + sum of u c^H, scaled by 8, goes through the
 # MGS column steps with the update's own coefficients. Its columns end as
 # M^H in Q1.15, M = Q_new^H Q_old.
 
-def rotation_columns(coefficient_vectors, mu, coefficients):
+def rotation_columns(groups, mu, coefficients):
+    """groups holds (c, d) of each group of the epoch, d being the excess
+    u - c kept for a saturated group and None for the others."""
     m = []
     e = []
     for k in range(COLUMNS):
         z = []
         for l in range(COLUMNS):
             re = im = 0
-            for c in coefficient_vectors:
-                p = cmulc(c[k], c[l])
-                re += p[0]
-                im += p[1]
+            for c, d in groups:
+                for operand in (c, d) if d is not None else (c,):
+                    p = cmulc(c[k], operand[l])
+                    re += p[0]
+                    im += p[1]
             if l == k:
                 re += 1 << (mu + 12)
-            claim(abs(re) < 1 << 35 and abs(im) < 1 << 35, "rotation: C outside 35 bits")
+            claim(fits(re, 37) and fits(im, 37), "rotation: C outside 37 bits")
             z.append((8 * re, 8 * im))
         shift = norm_shift(z)
-        claim(1 <= shift <= 23, "rotation: start exponent outside 1..23")
+        claim(1 <= shift <= 24, "rotation: start exponent outside 1..24")
         m.append([cround(v, shift) for v in z])
         e.append(shift)
 
@@ -389,6 +392,7 @@ class Epoch:
         self.mu = mu
         self.floor = floor
         self.groups = set()
+        self.saturated = set()
         self.y = None
         self.size = 0
 
@@ -440,7 +444,7 @@ class Engine:
         q = self.basis[user]
 
         # projection
-        c = []
+        u = []
         for k in range(COLUMNS):
             s_re = s_im = 0
             for n in range(ANTENNAS):
@@ -448,7 +452,11 @@ class Engine:
                 s_re += p[0]
                 s_im += p[1]
             claim(fits(s_re, 40) and fits(s_im, 40), "projection outside 40 bits")
-            c.append(cround((s_re, s_im), 18))
+            u.append((rnd(s_re, 18), rnd(s_im, 18)))
+            claim(fits(u[-1][0], 17) and fits(u[-1][1], 17), "unsaturated projection outside 17 bits")
+        c = [(sat16(re), sat16(im)) for re, im in u]
+        excess = [(a[0] - b[0], a[1] - b[1]) for a, b in zip(u, c)]
+        claim(all(fits(v[0], 16) and fits(v[1], 16) for v in excess), "projection excess outside 16 bits")
 
         # accumulation
         if epoch.y is None:
@@ -461,6 +469,8 @@ class Engine:
                 claim(fits(v[0], 40) and fits(v[1], 40), "accumulator outside 40 bits")
                 row[n] = v
         epoch.groups.add(group)
+        if excess != [(0, 0)] * COLUMNS:
+            epoch.saturated.add(group)
         epoch.size += 1
 
         # AR prediction
@@ -476,7 +486,9 @@ class Engine:
             if window[1] == 0:
                 self.taps[user] = window[0]
                 del self.pending_taps[user]
+        # the excess goes to the slot that x4 came from, which no job reads again
         slots[ptr] = c
+        slots[(ptr + 1) % 4] = excess
         self.pointer[user][group] = (ptr + 1) % 4
 
         # expansion
@@ -523,8 +535,12 @@ class Engine:
             self.mu_boost[user] = min(self.mu_boost[user] + BOOST_RISE, BOOST_LIMIT)
         else:
             # the epoch's own coefficients, since no later snapshot of the user has been projected
-            latest = [self.history[user][g][(self.pointer[user][g] - 1) % 4] for g in sorted(epoch.groups)]
-            rotation = rotation_columns(latest, epoch.mu, coefficients)
+            groups = []
+            for g in sorted(epoch.groups):
+                slots = self.history[user][g]
+                ptr = self.pointer[user][g]
+                groups.append((slots[(ptr - 1) % 4], slots[ptr] if g in epoch.saturated else None))
+            rotation = rotation_columns(groups, epoch.mu, coefficients)
             rotate_history(self.history[user], self.pointer[user], rotation)
             self.basis[user] = basis
             self.commits = (self.commits + 1) & 0xFFFFFFFF

@@ -1057,6 +1057,17 @@ ROTATION_SHORT_GROUPS = 6
 ROTATION_ERROR = 64
 ROTATION_MIN_CHECKED = {ROTATION_MAIN_USER: 40, ROTATION_DROP_USER: 16}
 
+# A flat full-scale channel whose projection runs past 32767 once the basis
+# holds it. Antenna 0 is real, so the converged column 0 is real there and
+# 2908+2908j elsewhere, and the projection comes out real at 46,163. With a[2]
+# alone the prediction expands the group's previous coefficients as rotated.
+FULL_USER = 47
+FULL_TAPS = [0, tap_word(1.0), 0, 0]
+FULL_HALF_GROUP = 2
+FULL_GROUPS = ([0, 1, FULL_HALF_GROUP], [3])
+FULL_MIN_SATURATED = 6
+BASIS_ROUNDING = 2.0 ** -12
+
 
 def span_tolerance(h):
     """What a converged basis leaves outside its span: the rounding of the
@@ -1104,13 +1115,15 @@ def rotation_static_errors(stimulus, channels):
     for data, user, group, last, end, _ in stimulus.beats:
         basis = engine.basis[user]
         for user_out, group_out, h_pred, _ in engine.push_beat(data, user, group, last, end):
+            if user_out not in channels:
+                continue
             h = channels[user_out].sample(0, group_out)
             earlier = measured.get((user_out, group_out))
             measured[(user_out, group_out)] = basis
             if earlier is not None and max(span_residual(earlier, h), span_residual(basis, h)) <= span_tolerance(h):
                 error = max(max(abs(a[0] - b[0]), abs(a[1] - b[1])) for a, b in zip(h_pred, h))
                 results.append((user_out, epochs[user_out], error))
-        if last and end:
+        if last and end and user in channels:
             epochs[user] += 1
     return results
 
@@ -1130,6 +1143,57 @@ def check_rotation_bound(errors, least, every_from=None):
     return worst
 
 
+def full_scale_snapshot(group):
+    level = 16384 if group == FULL_HALF_GROUP else 32767
+    return [(level, 0)] + [(level, level)] * (ANTENNAS - 1)
+
+
+def full_scale_rotations(stimulus):
+    """Run the model on the stimulus and hold every rotated slot of FULL_USER
+    to the accuracy of the specification against the exact rotation
+    Q_new^H Q_old, clamped to 16 bits. Returns the number of commits with a
+    saturated coefficient and the largest error over its bound."""
+    engine = Engine()
+    for op in stimulus.ring:
+        apply_ring(engine, op)
+    close = engine.close_epoch
+    found = {"saturated": 0, "worst": 0.0}
+
+    def checked_close():
+        epoch = engine.epoch
+        if epoch.user != FULL_USER:
+            close()
+            return
+        old = engine.basis[FULL_USER]
+        history = [[list(slot) for slot in slots] for slots in engine.history[FULL_USER]]
+        pointer = list(engine.pointer[FULL_USER])
+        latest = [history[g][(pointer[g] - 1) % 4] for g in epoch.groups]
+        close()
+        if not engine.events[-1].committed:
+            return
+        found["saturated"] += bool(epoch.saturated)
+        new = engine.basis[FULL_USER]
+        rotation = [[sum(complex(*a).conjugate() * complex(*b) for a, b in zip(new[k], old[l])) / 2.0 ** 30
+                     for l in range(COLUMNS)] for k in range(COLUMNS)]
+        c_norm = math.sqrt(sum(re * re + im * im for c in latest for re, im in c))
+        for g in range(GROUPS):
+            for back in range(1, 4):
+                slot = (pointer[g] - back) % 4
+                x = [complex(*v) for v in history[g][slot]]
+                x_norm = math.sqrt(sum(abs(v) ** 2 for v in x))
+                bound = 1.5 + x_norm * (c_norm / 2.0 ** (epoch.mu + 10) + BASIS_ROUNDING)
+                for k in range(COLUMNS):
+                    exact = sum(rotation[k][l] * x[l] for l in range(COLUMNS))
+                    got = engine.history[FULL_USER][g][slot][k]
+                    error = max(abs(got[0] - clamp16(exact.real)), abs(got[1] - clamp16(exact.imag)))
+                    assert error <= bound, f"user {FULL_USER} group {g}: rotation off by {error:.1f}, bound {bound:.1f}"
+                    found["worst"] = max(found["worst"], error / bound)
+
+    engine.close_epoch = checked_close
+    run(stimulus, engine)
+    return found["saturated"], found["worst"]
+
+
 def case_history_rotation():
     # antennas 0 to 3 alone keep the channel inside the canonical basis
     corner = [1.0] * COLUMNS + [0.0] * (ANTENNAS - COLUMNS)
@@ -1143,10 +1207,14 @@ def case_history_rotation():
         stimulus.ring_op(REG_TAP_STAGE + i, word)
     for user in channels:
         stimulus.ring_op(REG_TAP_LOAD, user)
+    for i, word in enumerate(FULL_TAPS):
+        stimulus.ring_op(REG_TAP_STAGE + i, word)
+    stimulus.ring_op(REG_TAP_LOAD, FULL_USER)
 
     def epoch(user, groups):
         for g in groups:
-            stimulus.snapshot(user, g, channels[user].sample(0, g), epoch_end=g == groups[-1], idle=0)
+            h = full_scale_snapshot(g) if user == FULL_USER else channels[user].sample(0, g)
+            stimulus.snapshot(user, g, h, epoch_end=g == groups[-1], idle=0)
 
     # one user alone, so each epoch is projected right after the previous commit
     for _ in range(ROTATION_ALONE_EPOCHS):
@@ -1158,10 +1226,13 @@ def case_history_rotation():
         epoch(ROTATION_MAIN_USER, list(range(size)))
         epoch(ROTATION_DROP_USER, list(range(GROUPS)))
         epoch(ROTATION_SPAN_USER, list(range(GROUPS)))
+        epoch(FULL_USER, FULL_GROUPS[round_number % 2])
 
     errors = rotation_static_errors(stimulus, channels)
     worst = check_rotation_bound(errors, ROTATION_MIN_CHECKED,
                                  {ROTATION_SPAN_USER: (1, GROUPS * (ROTATION_ROUNDS - 1))})
+    saturated, full_worst = full_scale_rotations(stimulus)
+    assert saturated >= FULL_MIN_SATURATED, f"user {FULL_USER}: {saturated} commits with a saturated coefficient"
 
     text = f"""
 History rotation under taps (2, -1, 0, 0), loaded before the stimulus for
@@ -1185,6 +1256,18 @@ rounding of the samples and of the basis (1 + |h| / 2^15 sample units on
 every antenna): every prediction of user {ROTATION_SPAN_USER} from its second epoch on, and
 those of users {ROTATION_MAIN_USER} and {ROTATION_DROP_USER} once their bases hold the channel. The largest
 error is {worst[2]} (user {worst[0]}, epoch {worst[1]}).
+
+User {FULL_USER} has taps (0, 1, 0, 0), so each prediction expands the group's
+previous coefficients as the commits since have rotated them. Its channel is
+flat at full scale, (32767, 32767) on antennas 1 to 63 and (32767, 0) on
+antenna 0, with half that level in group {FULL_HALF_GROUP}. It takes one epoch a round,
+groups 0, 1 and {FULL_HALF_GROUP} and group 3 alone in turn, and its first update is
+dropped at the norm floor. Once its basis holds the channel,
+column 0 is 2908+2908j on antennas 1 to 63 and the projection is 46,163,
+so c saturates in groups 0, 1 and 3 but not in group {FULL_HALF_GROUP}. {saturated} of its
+commits rotate an epoch with a saturated coefficient. The generator holds
+each of its rotated slots to the accuracy bound of the specification against
+the exact rotation, and the largest error is {full_worst:.2f} of the bound.
 """
     return "history_rotation", text, stimulus
 

@@ -97,3 +97,18 @@ RTL. A margin of 2 ps is no more than the frozen RTL has, and the estimate
 moves by a few picoseconds with small changes of the text, so the first
 placement of the top is the real test. The top gains 2,654 registers and
 1,807 um2 of cells (17%) inside the fixed outline.
+
+First layout
+------------
+
+The branch's RTL at commit 711e792 was taken through the whole flow of both
+levels (a build of its own, from synthesis, with the grid of the base). The
+top placed at +26.0 ps of setup, but global routing found 6% of the die
+asking for more tracks than detailed routing can fill, up to 146% near
+(221.2, 179.0) um, where the channel meets the spine, and setup fell to
+-537.5 ps (history SRAM read data and the AR multiplier operands). After
+detailed routing the flow read -124.4 ps (``u_ar.rotation_accumulator_q`` to
+``u_ar.history_wdata``, the AR multipliers' operand taps, and the prediction
+output's bus words), with hold at +5.2 ps. The AR unit and the rotation need
+a placement region in the north band beside the history SRAMs before this
+layout can close.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-test of the reference model: properties that the specification implies."""
 
+import cmath
 import filecmp
 import math
 import os
@@ -31,6 +32,8 @@ IN_SPAN_ERROR = 6.0
 # on, in I and in Q
 EXTRAPOLATION_ERROR = 64
 EXTRAPOLATION_TAPS = [(16384, 0), (-8192, 0), (0, 0), (0, 0)]
+# Rotation bound's term for the rounding of the two bases
+BASIS_ROUNDING = 2.0 ** -12
 
 
 def basis_matrix(q):
@@ -286,15 +289,17 @@ def test_history_per_group():
 
 # History rotation
 
-def rotation_engine():
+def rotation_engine(basis_term=0.0):
     """Engine that holds every rotated slot to the specification's accuracy
     against the exact M = Q_new^H Q_old, and every dropped update to an
-    unchanged history."""
+    unchanged history. basis_term is the bound's allowance for the rounding
+    of the two bases, left out unless asked for."""
     engine = cm.Engine()
     close = engine.close_epoch
     engine.rotated = 0
     engine.kept = 0
     engine.worst = 0.0
+    engine.committed_epochs = []
 
     def checked_close():
         epoch = engine.epoch
@@ -308,16 +313,19 @@ def rotation_engine():
             assert engine.history[user] == before, "a dropped update changed the history"
             engine.kept += 1
             return
+        engine.committed_epochs.append(epoch)
         rotation = basis_matrix(engine.basis[user]).conj().T @ old
         c_norm = math.sqrt(sum(re * re + im * im for c in latest for re, im in c))
         for g in range(cm.GROUPS):
             for back in range(1, 4):
                 slot = (pointer[g] - back) % 4
                 x = samples_vector(before[g][slot])
+                # a slot holds 16 bits, so the bound applies to the exact value clamped there
                 exact = rotation @ x
+                exact = np.clip(exact.real, -32767, 32767) + 1j * np.clip(exact.imag, -32767, 32767)
                 got = engine.history[user][g][slot]
                 error = max(max(abs(v[0] - w.real), abs(v[1] - w.imag)) for v, w in zip(got, exact))
-                bound = 1.5 + np.linalg.norm(x) * c_norm / 2.0 ** (epoch.mu + 10)
+                bound = 1.5 + np.linalg.norm(x) * (c_norm / 2.0 ** (epoch.mu + 10) + basis_term)
                 assert error <= bound, f"user {user} group {g} slot {slot}: rotation off by {error:.2f}, bound {bound:.2f}"
                 engine.worst = max(engine.worst, error / bound)
                 engine.rotated += 1
@@ -374,6 +382,102 @@ def test_rotation_check_rejects_wrong_rotations():
         finally:
             cm.rotate_history = rotate
         raise AssertionError(f"rotation {name} passed the check")
+
+
+def flat_basis():
+    """Column 0 along a flat channel, 2896+2896j on every antenna, so that the
+    flat full-scale snapshot projects onto it as 46,335 in I, and columns 1
+    to 3 the same under the Walsh signs of antenna bits 0, 1 and 2."""
+    basis = []
+    for bits in (0, 1, 2, 4):
+        sign = [-1 if bin(n & bits).count("1") % 2 else 1 for n in range(cm.ANTENNAS)]
+        basis.append([(2896 * s, 2896 * s) for s in sign])
+    return basis
+
+
+def unsaturated_projection(q, h):
+    u = []
+    for column in q:
+        s = sum(complex(*cm.cmulc(a, b)) for a, b in zip(column, h))
+        u.append((cm.rnd(int(s.real), 18), cm.rnd(int(s.imag), 18)))
+    return u
+
+
+def saturation_driver(engine):
+    """send(user, group, h, epoch_end) for a rotation engine, which counts
+    in every epoch the snapshots with a coefficient past 32767 before
+    saturation, as found from the basis and the samples."""
+    marked = {}
+
+    def send(user, group, h, epoch_end):
+        epoch = engine.epoch
+        if epoch is not None and (epoch.user != user or group in epoch.groups):
+            engine.close_epoch()
+        u = unsaturated_projection(engine.basis[user], h)
+        engine.snapshot(user, group, h)
+        if max(max(abs(re), abs(im)) for re, im in u) > 32767:
+            entry = marked.setdefault(id(engine.epoch), [engine.epoch, 0])
+            entry[1] += 1
+        if epoch_end:
+            engine.close_epoch()
+
+    def saturated_commits():
+        return [(epoch, marked[id(epoch)][1]) for epoch in engine.committed_epochs if id(epoch) in marked]
+
+    return send, saturated_commits
+
+
+def test_rotation_with_saturated_coefficients():
+    """Coefficients past full scale: the flat full-scale snapshot of the
+    design review on a converged basis, at MU 8 and 22, and a channel along
+    that basis column at modulus 36,000 with a random phase in every group,
+    at MU 12, which saturates some groups and not others."""
+    engine = rotation_engine(BASIS_ROUNDING)
+    send, saturated_commits = saturation_driver(engine)
+
+    flat = [(32767, 32767)] * cm.ANTENNAS
+    for user, mu in ((0, 8), (1, 22)):
+        engine.mu_base = mu
+        engine.basis[user] = flat_basis()
+        for epoch in range(3):
+            send(user, epoch, flat, True)
+
+    engine.mu_base = 12
+    engine.basis[2] = flat_basis()
+    rng = random.Random(181)
+    for epoch in range(4):
+        for group in range(cm.GROUPS):
+            h = cmath.exp(1j * rng.uniform(0.0, 2.0 * math.pi)) * 36000.0 * (1 + 1j) / math.sqrt(2.0)
+            sample = (max(-32767, min(32767, round(h.real))), max(-32767, min(32767, round(h.imag))))
+            send(2, group, [sample] * cm.ANTENNAS, group == cm.GROUPS - 1)
+
+    assert engine.commits == 10 and engine.rotated == 240, (engine.commits, engine.rotated)
+    counts = [(epoch.user, count) for epoch, count in saturated_commits()]
+    assert counts[:6] == [(0, 1)] * 3 + [(1, 1)] * 3, counts
+    assert len(counts) == 10 and all(0 < count < cm.GROUPS for _, count in counts[6:]), counts
+
+
+def test_rotation_in_clipping_traffic():
+    """Users of rank 1 to 4 from 2^14.6 to 2^15.6, which clip at ingest and
+    saturate their coefficients once the basis has found them, at MU 0 to 22."""
+    engine = rotation_engine(BASIS_ROUNDING)
+    send, saturated_commits = saturation_driver(engine)
+    rng = random.Random(191)
+    channels = {}
+    mu = {}
+    for user in range(16):
+        channels[user] = Channel(200 + user, 1 + user % 4, 2.0 ** rng.uniform(14.6, 15.6),
+                                 noise_db=rng.choice([None, -30.0, -20.0]), doppler=rng.choice([0.0, 0.02]))
+        mu[user] = rng.choice([0, 4, 8, 12, 16, 20, 22])
+    clock = {user: 0 for user in channels}
+    for _ in range(600):
+        user = rng.randrange(16)
+        group = rng.randrange(cm.GROUPS)
+        engine.mu_base = mu[user]
+        send(user, group, channels[user].sample(clock[user], group), rng.random() < 0.2)
+        clock[user] += rng.random() < 0.3
+    assert engine.commits >= 300 and engine.rotated == 24 * engine.commits, (engine.commits, engine.rotated)
+    assert len(saturated_commits()) >= 15, len(saturated_commits())
 
 
 def test_static_channel_extrapolation_taps():
