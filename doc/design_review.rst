@@ -240,8 +240,8 @@ plan, with a bit-level model written from the plan.
    * - 35
      - A saturated coefficient breaks ``Q_old^H Y = 8 C``: a converged column ``2896+2896j`` and one full-scale snapshot give ``u[0] = 46,335`` against ``c[0] = 32,767``, and a rotated slot errs by 9,585 against a bound of 4,097 (771 against 1.7 at MU 22).
      - serious
-     - Open. Build the start from the unsaturated projection (``u c^H``), or form ``Q_old^H W`` in the slices, and state the bound's range.
-     - open
+     - The start is built from the unsaturated projection: ``C`` adds ``d_g c_g^H`` for every group whose ``c`` saturated, with ``d = u - c`` formed in the reduction, written by every AR job to history slot ``ptr+1`` and read back from slot ``ptr``, and a mask of saturated groups carried with each epoch to the rotation. In the model the failing case now errs by 3 against a bound of 4,105, and the bound of *History rotation* holds for saturated epochs.
+     - ``test=taps`` (plays ``history_rotation``: six commits of a full-scale user with saturated coefficients, predictions bit for bit against the model); model ``test_rotation_with_saturated_coefficients``, ``test_rotation_in_clipping_traffic``; assertions in the sequencer and the spill queue on when a saturated group joins its epoch's mask
    * - 36
      - The bound leaves out that the rounded old basis is not exactly orthonormal: an unsaturated flat channel at 23,000 and MU 22 gives 5.95 against 1.75.
      - minor
@@ -280,5 +280,5 @@ plan, with a bit-level model written from the plan.
    * - 43
      - The rotation is a second change after the RTL freeze, adds about 1,700 flops to a fixed outline, and has to land before the ECO's reference is fixed.
      - moderate
-     - Trial synthesis meets 740 ps by the estimate (2 ps to spare, 1 ps for the frozen RTL) since the job's and the rotation's accumulators share one adder and the update's exponent arithmetic takes a second cycle. The top grows from 18,760 to 21,414 registers and from 10,372 to 12,179 um2 of cells. Finding 35 is still open, so the change does not join the design yet.
+     - Trial synthesis meets 740 ps by the estimate (2 ps to spare, 1 ps for the frozen RTL) since the job's and the rotation's accumulators share one adder and the update's exponent arithmetic takes a second cycle. The top grows from 18,760 to 21,414 registers and from 10,372 to 12,179 um2 of cells. With finding 35 it has 21,806 registers and 12,453 um2 and meets by 0.8 ps.
      - trial synthesis

@@ -964,10 +964,11 @@ The second is the history rotation (*History rotation* and *History
 rotation unit*), for review finding 21 and the ``history_rotation`` bench
 run, where the AR filter mixed coefficients of two bases after every
 commit. It changes the top alone: the AR unit gains the rotation unit, the
-spill queue and the MGS contexts carry each epoch's ``MU`` and groups, the
-scheduler holds a context while its coefficients are in use, and the
-reduction marks its reciprocal square roots. The slice's RTL, netlist and
-layout are unchanged.
+spill queue and the MGS contexts carry each epoch's ``MU``, groups and mask
+of saturated groups, the scheduler holds a context while its coefficients
+are in use, and the reduction marks its reciprocal square roots and sends
+the excess ``d`` of every projection with its ``c``. The slice's RTL,
+netlist and layout are unchanged.
 
 Clocks, ports and budgets
 -------------------------
@@ -1961,17 +1962,37 @@ context that has committed keeps its coefficients until the column steps of
 its rotation have read them, and takes no new spill entry before.
 
 **Excess and mask.** The reduction rounds each projection to ``u`` in 17
-bits. It sends ``c = sat16(u)`` to the slices as before, and ``d = u - c``
-(16-bit I/Q) to the AR unit together with ``c``. An AR job therefore makes
-five history accesses instead of four: it reads ``x2``, ``x3`` and ``x4``
-and writes ``c`` to slot ``ptr`` as before, and then writes ``d`` to slot
-``ptr+1`` in step 6, after its other accesses. The write of ``d`` must not
-come before the read of ``x4``, because both use the same slot. A snapshot
-whose ``d`` is not zero sets its group's bit in the mask ``D`` of its epoch.
-The sequencer keeps the mask with the open epoch, and it travels with the
-epoch's ``MU`` and groups through the spill queue and the MGS context (8
-bits each). All of an epoch's bits are set by its last accumulation, since
-each accumulation uses its own ``c``.
+bits, in the stage that forms ``c``. It sends ``c = sat16(u)`` to the slices
+as before, and ``d = u - c`` (16-bit I/Q) to the AR unit together with ``c``,
+through one more 32-bit register at the top. ``d`` is taken from the
+rounding's half-step value ``h = floor(S / 2^17)`` as ``(h - 65533) >> 1``
+above the clamp and ``(h + 65535) >> 1`` below it, so that it needs one adder
+beside the clamp rather than one after the rounding.
+
+An AR job therefore makes five history accesses instead of four. It writes
+``c`` to slot ``ptr`` in the cycle in which it starts, reads ``x2``, ``x3``
+and ``x4`` in steps 2 to 4 as before, and writes ``d`` to slot ``ptr+1`` in
+step 5. The write of ``d`` must not come before the read of ``x4``, because
+both use the same slot. The write of ``c`` can go first because the job
+reads no slot ``ptr``, and the job looks ``ptr`` up when its coefficients
+arrive so that its first cycle can write. Both writes fall in cycles in which
+the rotation may not read anyway (see below), so the fifth access costs the
+rotation no cycle and the unit's cycle counts below are those of four
+accesses. Other placements of the two writes made the workload's rotations
+longer than an eight-snapshot epoch (*Trial synthesis of the history
+rotation*, section *Saturated coefficients*).
+
+A snapshot whose ``d`` is not zero sets its group's bit in the mask ``D`` of
+its epoch. The reduction flags every ``c`` that it clamped, and the sequencer
+knows a snapshot's flag when its column 3 returns, in cycle 8 of the
+snapshot's accumulation frame at four lanes. The bit goes to the epoch in the
+accumulators, or, when that accumulation carries ``last``, to the spill
+queue entry that the frame decision has already given the epoch. A context
+can take that entry only once column 0 is spilled, from cycle 16, so the mask
+is complete when a context copies it. It travels with the epoch's ``MU`` and
+groups through the spill queue, the MGS context and the rotation request (8
+bits each). Assertions fail a flag that arrives outside its accumulation
+frame, or after a context could have taken the entry.
 
 **Request.** When the floor test of column 3 passes, the context hands its
 user, the epoch's ``MU``, its set of groups and its mask to the unit, which
@@ -2018,8 +2039,9 @@ so that after the four operations multiplier ``i`` holds
 
 In each column of the start, the operation on ``d_g`` of a group in ``D``
 follows the operation on ``c_g`` and reads ``d_g`` from slot ``ptr``. Its
-operand for all four multipliers is ``conj(c_g[k])``, which the unit keeps
-in a register of its own from the operation before. ``d_g`` is read again in
+operand for all four multipliers is ``conj(c_g[k])``, which stays in the
+unit's operand register from the operation before, because the operation on
+``d_g`` loads only the four multiplier operands. ``d_g`` is read again in
 every column, so a group in ``D`` costs four reads and four operations.
 Reading it once would mean holding up to eight words (1,024 flops) through
 the whole start, because the accumulators hold one column at a time.
@@ -2040,12 +2062,12 @@ slot's other three operations.
 An AR job has priority. The unit issues nothing in the cycle in which a job
 starts or while its step counter is 1 to 3, because the job loads its
 operands in steps 4 to 7, and nothing that reads the history while the
-counter is 1 to 6, the last being the write of ``d``. The operation that
+counter is 4 or 5, the last being the write of ``d``. The operation that
 ends a slot is not issued while a job is pending, and a job is not started
-while a rotated slot's write would meet its history accesses, the write of
-``d`` included, so that the writes drain. That delays a job by at most seven
-cycles, within the nine cycles by which its prediction precedes the frame
-decision at four lanes.
+while a rotated slot's write would meet its history accesses (its first
+cycle and steps 2 to 5), so that the writes drain. That delays a job by at
+most six cycles in the bench runs, within the nine cycles by which its
+prediction precedes the frame decision at four lanes.
 
 **Cycles.** The column steps depend on each other's results, eleven cycles
 apart, in a chain of seven (``v[0]``, ``m[1]``, ``v[1]``, ``m[2]``,
@@ -2079,12 +2101,15 @@ eight-group epochs at four lanes.
 
 An epoch with saturated coefficients adds four operations to the start for
 each group in ``D``, up to 32 for eight groups, or 176 operations a commit
-in all. With no snapshot in flight that adds about four cycles a group, up
-to about 234 to 254 cycles for eight saturated groups, and in traffic the
-reads of ``d_g`` also wait for the AR jobs like the other reads. These
-figures are estimates from the operation counts. A coefficient saturates
-only for a channel near full scale that lies along one basis column, so
-ordinary traffic, the workload included, adds nothing.
+in all. In the ``history_rotation`` run six commits rotate such an epoch,
+with two of its three groups in ``D`` or with its one group in ``D``. Their
+starts took 12 to 30 cycles in traffic and the whole rotation 198 to 252
+cycles, inside the range of the other commits. Eight saturated groups have
+not been run. By the operation count they add about four cycles a group with
+no snapshot in flight, up to about 234 to 254 cycles a commit, and in
+traffic the reads of ``d_g`` wait for the AR jobs like the other reads. A
+coefficient saturates only for a channel near full scale that lies along one
+basis column, so ordinary traffic, the workload included, adds nothing.
 
 In the workload the unit is busy nearly all the time, because an
 eight-snapshot epoch lasts 256 cycles at four lanes, and a request waits up

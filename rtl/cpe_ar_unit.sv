@@ -2,9 +2,10 @@
 // coefficients of each snapshot, with x_1 = c and x_2..x_4 read from the history store.
 // A job reads the user's four taps and three history slots in one burst, feeds four
 // complex MACs (one per coefficient) a tap at a time, writes c to the oldest slot and
-// advances the slot pointer. Tap loads use the tap store only between job bursts. The
-// history rotation shares the MACs and the history store in the cycles that jobs leave,
-// with accumulators of its own.
+// the saturation excess d to the slot it read last, and advances the slot pointer.
+// Tap loads use the tap store only between job bursts. The history rotation shares
+// the MACs and the history store in the cycles that jobs leave, with accumulators of
+// its own.
 module cpe_ar_unit
   import cpe_pkg::*;
 (
@@ -18,6 +19,7 @@ module cpe_ar_unit
   input  logic             c_valid,
   input  logic [1:0]       c_col,
   input  logic [31:0]      c_data,
+  input  logic [31:0]      c_excess,
   input  logic [5:0]       c_user,
   input  logic [2:0]       c_group,
 
@@ -42,12 +44,14 @@ module cpe_ar_unit
   input  logic [1:0][5:0]         rotate_user,
   input  logic [1:0][4:0]         rotate_mu,
   input  logic [1:0][GROUPS-1:0]  rotate_groups,
+  input  logic [1:0][GROUPS-1:0]  rotate_mask,
   output logic [1:0]              rotation_hold,
   output logic [2:0]              rotation_busy,
   output logic [2:0][5:0]         rotation_user
 );
 
-  localparam int ACC_WIDTH = 36;
+  // The rotation's start sums u c^H over eight groups and the mu term, up to 2^36
+  localparam int ACC_WIDTH = 37;
 
   // sat16(rnd(x, 13))
   function automatic logic [15:0] round_saturate(input logic signed [ACC_WIDTH-1:0] value);
@@ -64,6 +68,7 @@ module cpe_ar_unit
 
   // Coefficient collection
   logic [2:0][31:0] collect_c;
+  logic [2:0][31:0] collect_d;
   logic [5:0]       collect_user;
   logic [2:0]       collect_group;
   logic             snapshot_in;
@@ -71,6 +76,7 @@ module cpe_ar_unit
   always_ff @(posedge clk) begin
     if (c_valid && c_col != 2'd3) begin
       collect_c[c_col] <= c_data;
+      collect_d[c_col] <= c_excess;
     end
     if (c_valid && c_col == 2'd0) begin
       collect_user <= c_user;
@@ -82,6 +88,7 @@ module cpe_ar_unit
 
   // Job registers
   logic [3:0][31:0] job_c;
+  logic [3:0][31:0] job_d;
   logic [5:0]       job_user;
   logic [2:0]       job_group;
   logic             job_pending;
@@ -92,6 +99,7 @@ module cpe_ar_unit
   always_ff @(posedge clk) begin
     if (snapshot_in) begin
       job_c <= {c_data, collect_c};
+      job_d <= {c_excess, collect_d};
       job_user <= collect_user;
       job_group <= collect_group;
     end
@@ -171,7 +179,10 @@ module cpe_ar_unit
 
   // Job sequence
   // Step k is cycle s+k after the start cycle s. Tap j and history slot ptr-j are on
-  // the SRAM pins in cycle s+2+j, so both words arrive together in s+4+j.
+  // the SRAM pins in cycle s+2+j, so both words arrive together in s+4+j. c goes to
+  // slot ptr ahead of the reads, from the start cycle, and d to slot ptr+1 in step 5,
+  // after x4 has been read from it. Both writes then fall in cycles that a job already
+  // keeps the rotation's reads out of.
   logic [1:0] job_pointer;
 
   always_ff @(posedge clk) begin
@@ -192,9 +203,11 @@ module cpe_ar_unit
   // Slot pointers
   logic [USERS*GROUPS-1:0][1:0] pointer;
 
+  // The pointer is looked up with the coefficients, so that the start cycle can
+  // write c. The group's previous job has advanced it by then.
   always_ff @(posedge clk) begin
-    if (job_start) begin
-      job_pointer <= pointer[{job_user, job_group}];
+    if (snapshot_in) begin
+      job_pointer <= pointer[{collect_user, collect_group}];
     end
   end
 
@@ -219,6 +232,8 @@ module cpe_ar_unit
   logic [GROUPS-1:0][127:0] history_rdata;
   logic              history_read_step;
   logic              job_history;
+  logic              job_excess;
+  logic [127:0]      job_word;
   logic              rotation_read;
   logic [2:0]        rotation_read_group;
   logic [7:0]        rotation_read_addr;
@@ -228,7 +243,13 @@ module cpe_ar_unit
   logic [127:0]      rotation_write_data;
 
   assign history_read_step = job_active & (job_step >= 3'd2) & (job_step <= 3'd4);
-  assign job_history = history_read_step | (job_active & (job_step == 3'd5));
+  assign job_history = job_start | history_read_step | (job_active & (job_step == 3'd5));
+
+  always_ff @(posedge clk) begin
+    job_excess <= job_active & (job_step == 3'd4);
+  end
+
+  assign job_word = job_excess ? job_d : job_c;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -248,7 +269,7 @@ module cpe_ar_unit
       history_we <= 1'b0;
       if (job_history) begin
         history_ce[job_group] <= 1'b1;
-        history_we <= (job_step == 3'd5);
+        history_we <= ~history_read_step;
       end else if (rotation_write) begin
         history_ce[rotation_write_group] <= 1'b1;
         history_we <= 1'b1;
@@ -263,7 +284,15 @@ module cpe_ar_unit
   logic [1:0]  history_slot;
 
   assign init_address = init_start ? 8'd0 : init_count;
-  assign history_slot = job_pointer - 2'(job_step - 3'd1);
+  always_comb begin
+    if (job_start) begin
+      history_slot = job_pointer;
+    end else if (job_step == 3'd5) begin
+      history_slot = job_pointer + 2'd1;
+    end else begin
+      history_slot = job_pointer - 2'(job_step - 3'd1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (init_start || init_active) begin
@@ -275,7 +304,7 @@ module cpe_ar_unit
       tap_addr <= {burst_user, burst_tap};
       tap_wdata <= load_taps[burst_tap];
       history_addr <= {job_user, history_slot};
-      history_wdata <= job_c;
+      history_wdata <= job_word;
       if (!job_history && rotation_write) begin
         history_addr <= rotation_write_addr;
         history_wdata <= rotation_write_data;
@@ -308,9 +337,9 @@ module cpe_ar_unit
   // History rotation
   // A rotation operation loads its operands four cycles after its issue, so it
   // keeps off a job's start and steps 1 to 3 (operands in steps 4 to 7), and
-  // off steps 2 to 5 when it reads the history (job requests). The operation
-  // that ends a rotated slot waits while a job is pending, so that the slots'
-  // writes drain and leave the job four free history cycles.
+  // off steps 4 and 5 too when it reads the history (job requests). The
+  // operation that ends a rotated slot waits while a job is pending, so that
+  // the slots' writes drain and leave the job its history cycles.
   logic                    rotation_free;
   logic                    rotation_free_read;
   logic                    rotation_free_write;
@@ -324,10 +353,10 @@ module cpe_ar_unit
   logic                    rotation_diagonal;
   logic [1:0]              rotation_column;
   logic [4:0]              rotation_mu;
-  logic signed [35:0]      rotation_accumulator_i [COLUMNS];
-  logic signed [35:0]      rotation_accumulator_q [COLUMNS];
-  logic [3:0][35:0]        rotation_sum_i;
-  logic [3:0][35:0]        rotation_sum_q;
+  logic signed [ACC_WIDTH-1:0] rotation_accumulator_i [COLUMNS];
+  logic signed [ACC_WIDTH-1:0] rotation_accumulator_q [COLUMNS];
+  logic [3:0][ACC_WIDTH-1:0]   rotation_sum_i;
+  logic [3:0][ACC_WIDTH-1:0]   rotation_sum_q;
 
   assign rotation_free = ~(job_active & (job_step >= 3'd1) & (job_step <= 3'd3)) & ~job_start & ~init_start & ~init_active;
   assign rotation_free_read = rotation_free & ~(job_active & (job_step >= 3'd4) & (job_step <= 3'd5));
@@ -358,6 +387,7 @@ module cpe_ar_unit
     .request_user     (rotate_user),
     .request_mu       (rotate_mu),
     .request_groups   (rotate_groups),
+    .request_mask     (rotate_mask),
     .hold             (rotation_hold),
     .busy             (rotation_busy),
     .busy_user        (rotation_user),
@@ -523,7 +553,7 @@ module cpe_ar_unit
       stage2_keep_rotation[k] <= stage1_owner & ~stage1_first;
       stage2_seed[k] <= stage1_owner & stage1_first & stage1_diagonal & (stage1_column == 2'(k));
     end
-    stage2_start <= ACC_WIDTH'(1) << (stage1_mu + 5'd12);
+    stage2_start <= ACC_WIDTH'(1) << (6'(stage1_mu) + 6'd12);
   end
 
   // Complex MACs

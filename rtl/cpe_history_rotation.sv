@@ -2,7 +2,8 @@
 //
 // The MGS coefficients of each context are kept as they pass. Once a context's
 // update passes its last floor test, we rebuild Z = 8 C from the epoch's
-// coefficient vectors in the history, take its four columns through the same
+// coefficient vectors in the history, with the saturation excess d of the
+// groups whose c saturated, take its four columns through the same
 // scale and update steps as the slices' working columns, and project every
 // readable history slot of the user onto the resulting columns. Every step is
 // a pass through the AR unit's multipliers in a cycle that no AR job needs.
@@ -26,6 +27,7 @@ module cpe_history_rotation
   input  logic [1:0][5:0]             request_user,
   input  logic [1:0][4:0]             request_mu,
   input  logic [1:0][GROUPS-1:0]      request_groups,
+  input  logic [1:0][GROUPS-1:0]      request_mask,
   output logic [1:0]                  hold,
   output logic [2:0]                  busy,
   output logic [2:0][5:0]             busy_user,
@@ -59,8 +61,8 @@ module cpe_history_rotation
   output logic [4:0]                  operand_mu,
 
   // rotation accumulators
-  input  logic signed [3:0][35:0]     accumulator_i,
-  input  logic signed [3:0][35:0]     accumulator_q
+  input  logic signed [3:0][36:0]     accumulator_i,
+  input  logic signed [3:0][36:0]     accumulator_q
 );
 
   typedef enum logic [2:0] {
@@ -68,7 +70,8 @@ module cpe_history_rotation
     OP_SCALE  = 3'd1,
     OP_SHIFT  = 3'd2,
     OP_DEDUCT = 3'd3,
-    OP_ROTATE = 3'd4
+    OP_ROTATE = 3'd4,
+    OP_EXCESS = 3'd5
   } op_kind_t;
 
   typedef struct packed {
@@ -161,10 +164,12 @@ module cpe_history_rotation
   logic [1:0][5:0]          pending_user;
   logic [1:0][4:0]          pending_mu;
   logic [1:0][GROUPS-1:0]   pending_groups;
+  logic [1:0][GROUPS-1:0]   pending_mask;
   logic                     pending_older;
   logic                     active_ctx;
   logic [4:0]               active_mu;
   logic [GROUPS-1:0]        active_groups;
+  logic [GROUPS-1:0]        active_mask;
   logic [GROUPS-1:0][1:0]   active_pointers;
   logic [1:0]               ready;
   logic                     begin_rotation;
@@ -207,6 +212,7 @@ module cpe_history_rotation
         pending_user[c] <= request_user[c];
         pending_mu[c] <= request_mu[c];
         pending_groups[c] <= request_groups[c];
+        pending_mask[c] <= request_mask[c];
       end
     end
     if (begin_rotation) begin
@@ -214,6 +220,7 @@ module cpe_history_rotation
       active_user <= pending_user[begin_ctx];
       active_mu <= pending_mu[begin_ctx];
       active_groups <= pending_groups[begin_ctx];
+      active_mask <= pending_mask[begin_ctx] & pending_groups[begin_ctx];
     end
     if (phase == LOAD) begin
       active_pointers <= pointers;
@@ -240,6 +247,8 @@ module cpe_history_rotation
   logic [1:0]        start_column;
   logic [2:0]        start_group;
   logic              start_first;
+  logic              start_excess;
+  logic              start_column_end;
   logic [3:0]        step;
   logic              step_second;
   logic [2:0]        rotate_group;
@@ -256,6 +265,9 @@ module cpe_history_rotation
   logic [2:0]        next_start_group;
   logic [2:0]        first_start_group;
   logic              last_start_group;
+
+  // A group of the mask takes a second operation, on its d, after that on its c
+  assign start_column_end = last_start_group & (start_excess | ~active_mask[start_group]);
 
   // groups of the epoch after the current one, and the first
   always_comb begin
@@ -337,11 +349,15 @@ module cpe_history_rotation
       START: begin
         issue = free_read & ~gap;
         decided = '{1'b1, OP_START, start_first, start_column, start_column, start_group};
-        decided_last = last_start_group;
-        decided_norm = last_start_group;
+        decided_last = start_column_end;
+        decided_norm = start_column_end;
         read_valid = issue;
         read_group = start_group;
         read_addr = {active_user, active_pointers[start_group] - 2'd1};
+        if (start_excess) begin
+          decided.kind = OP_EXCESS;
+          read_addr = {active_user, active_pointers[start_group]};
+        end
       end
       STEPS: begin
         if (step_scale) begin
@@ -453,7 +469,7 @@ module cpe_history_rotation
           phase <= START;
         end
         START: begin
-          if (issue && last_start_group && start_column == 2'd3) begin
+          if (issue && start_column_end && start_column == 2'd3) begin
             phase <= STEPS;
           end
         end
@@ -485,6 +501,7 @@ module cpe_history_rotation
         start_column <= 2'd0;
         start_group <= first_start_group;
         start_first <= 1'b1;
+        start_excess <= 1'b0;
         step <= 4'd0;
         step_second <= 1'b0;
         rotate_group <= 3'd0;
@@ -493,10 +510,16 @@ module cpe_history_rotation
       end
       START: begin
         if (issue) begin
-          start_first <= last_start_group;
-          start_group <= last_start_group ? first_start_group : next_start_group;
-          if (last_start_group) begin
-            start_column <= start_column + 2'd1;
+          if (!start_excess && active_mask[start_group]) begin
+            start_first <= 1'b0;
+            start_excess <= 1'b1;
+          end else begin
+            start_first <= last_start_group;
+            start_excess <= 1'b0;
+            start_group <= last_start_group ? first_start_group : next_start_group;
+            if (last_start_group) begin
+              start_column <= start_column + 2'd1;
+            end
           end
         end
       end
@@ -569,8 +592,11 @@ module cpe_history_rotation
   // N1 chooses the shift and a rotated slot is rounded and written. N2 shifts
   // in d+9 and N3 rounds into the column registers in d+10.
   result_tag_t decided_result;
+  op_kind_t    decided_result_kind;
 
-  assign decided_result = '{issue & decided_last, decided.kind, decided_target, decided_parameter, decided.group, decided_slot};
+  // A column of the start may end on a d operation, and is normalized as a start
+  assign decided_result_kind = (decided.kind == OP_EXCESS) ? OP_START : decided.kind;
+  assign decided_result = '{issue & decided_last, decided_result_kind, decided_target, decided_parameter, decided.group, decided_slot};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -585,9 +611,10 @@ module cpe_history_rotation
     end
   end
 
-  // An AR job must not start while a rotated slot is due in its history cycles
+  // An AR job must not start while a rotated slot is due in its history
+  // cycles, its start and steps 2 to 5
   always_comb begin
-    write_due = 1'b0;
+    write_due = writing_now;
     for (int i = 2; i <= 5; i++) begin
       write_due = write_due | (result_line[i].valid & (result_line[i].kind == OP_ROTATE));
     end
@@ -596,7 +623,8 @@ module cpe_history_rotation
   // Operands
   // A rotated slot's word is kept from the operand cycle of its read, because
   // a job's reads replace the SRAM's output register before the slot's other
-  // three operations.
+  // three operations. An operation on d_g leaves operand_tap as the operation
+  // on c_g just before it set it, to conj(c_g[k]).
   operand_tag_t      at_choice;
   logic [127:0]      word;
   logic [3:0][31:0]  word_element;
@@ -626,7 +654,7 @@ module cpe_history_rotation
       chosen_x[l] = column[at_choice.column][l];
     end
     case (at_choice.kind)
-      OP_START: begin
+      OP_START, OP_EXCESS: begin
         chosen_tap = {16'(-signed'(tap_word[31:16])), tap_word[15:0]};
         chosen_x = word_element;
       end
@@ -647,10 +675,16 @@ module cpe_history_rotation
     endcase
   end
 
+  logic clk_choice_tap;
+
   cpe_clock_gate u_gate_choice (.clk(clk), .en(at_choice.valid | rst), .test_en(scan_en), .gclk(clk_choice));
+  cpe_clock_gate u_gate_choice_tap (.clk(clk), .en((at_choice.valid & (at_choice.kind != OP_EXCESS)) | rst), .test_en(scan_en), .gclk(clk_choice_tap));
+
+  always_ff @(posedge clk_choice_tap) begin
+    operand_tap <= chosen_tap;
+  end
 
   always_ff @(posedge clk_choice) begin
-    operand_tap <= chosen_tap;
     operand_x <= chosen_x;
   end
 
@@ -664,8 +698,8 @@ module cpe_history_rotation
   logic [3:0][31:0] rotated;
 
   for (genvar k = 0; k < 4; k++) begin : g_rotated
-    cpe_round_sat #(.WIDTH(36)) u_round_i (.value(accumulator_i[k]), .shift(5'd15), .result(rotated[k][15:0]));
-    cpe_round_sat #(.WIDTH(36)) u_round_q (.value(accumulator_q[k]), .shift(5'd15), .result(rotated[k][31:16]));
+    cpe_round_sat #(.WIDTH(37)) u_round_i (.value(accumulator_i[k]), .shift(5'd15), .result(rotated[k][15:0]));
+    cpe_round_sat #(.WIDTH(37)) u_round_q (.value(accumulator_q[k]), .shift(5'd15), .result(rotated[k][31:16]));
   end
 
   assign write_valid = writing_now;
@@ -677,8 +711,8 @@ module cpe_history_rotation
   op_kind_t         normalize_kind;
   logic [1:0]       normalize_column;
   logic [7:0]       normalize_parameter;
-  logic [38:0]      mask_start;
-  logic [35:0]      mask_update;
+  logic [39:0]      mask_start;
+  logic [36:0]      mask_update;
   logic [4:0]       shift_start;
   logic [4:0]       shift_update;
   logic [4:0]       normalize_shift;
@@ -692,20 +726,20 @@ module cpe_history_rotation
     mask_start = '0;
     mask_update = '0;
     for (int k = 0; k < 4; k++) begin
-      mask_update = mask_update | (accumulator_i[k][35] ? ~accumulator_i[k] : accumulator_i[k])
-                                | (accumulator_q[k][35] ? ~accumulator_q[k] : accumulator_q[k]);
+      mask_update = mask_update | (accumulator_i[k][36] ? ~accumulator_i[k] : accumulator_i[k])
+                                | (accumulator_q[k][36] ? ~accumulator_q[k] : accumulator_q[k]);
     end
-    mask_start = {mask_update, 3'b000} | {36'd0, {3{|mask_negative}}};
+    mask_start = {mask_update, 3'b000} | {37'd0, {3{|mask_negative}}};
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      mask_negative[k] = accumulator_i[k][35] | accumulator_q[k][35];
+      mask_negative[k] = accumulator_i[k][36] | accumulator_q[k][36];
     end
   end
 
-  cpe_norm_shift #(.WIDTH(39)) u_shift_start (.mask(mask_start), .shift(shift_start));
-  cpe_norm_shift #(.WIDTH(36)) u_shift_update (.mask(mask_update), .shift(shift_update));
+  cpe_norm_shift #(.WIDTH(40)) u_shift_start (.mask(mask_start), .shift(shift_start));
+  cpe_norm_shift #(.WIDTH(37)) u_shift_update (.mask(mask_update), .shift(shift_update));
 
   assign normalize_load = result_line[7].valid & (result_line[7].kind != OP_ROTATE);
 
@@ -765,21 +799,21 @@ module cpe_history_rotation
 
   for (genvar k = 0; k < 4; k++) begin : g_normalized
     for (genvar h = 0; h < 2; h++) begin : g_half
-      logic signed [35:0] entry;
-      logic signed [38:0] value;
-      logic signed [39:0] halves;
+      logic signed [36:0] entry;
+      logic signed [39:0] value;
+      logic signed [40:0] halves;
       logic        [16:0] kept_halves;
       logic               kept_high;
       logic               kept_low;
 
       assign entry = (h == 0) ? accumulator_i[k] : accumulator_q[k];
-      assign value = (normalize_kind == OP_START) ? {entry, 3'b000} : 39'(entry);
+      assign value = (normalize_kind == OP_START) ? {entry, 3'b000} : 40'(entry);
       assign halves = signed'({value, 1'b0}) >>> normalize_shift;
 
       always_ff @(posedge clk_shifted) begin
         kept_halves <= halves[16:0];
-        kept_high <= (halves >= 40'sd65535);
-        kept_low <= (halves < -40'sd65535);
+        kept_high <= (halves >= 41'sd65535);
+        kept_low <= (halves < -41'sd65535);
       end
 
       // sat16 of rnd, from the halves

@@ -22,6 +22,7 @@ module cpe_mgs_context
   input  logic [3:0] start_floor,
   input  logic [4:0] start_mu,
   input  logic [GROUPS-1:0] start_groups,
+  input  logic [GROUPS-1:0] start_mask,
   input  logic [3:0] spilled,
 
   output logic       busy,
@@ -30,6 +31,7 @@ module cpe_mgs_context
   output logic [3:0] floor_shift,
   output logic [4:0] mu,
   output logic [GROUPS-1:0] groups,
+  output logic [GROUPS-1:0] mask,
 
   // working-store loads, one a tick
   output logic       load_valid,
@@ -211,6 +213,7 @@ module cpe_mgs_context
       floor_shift <= start_floor;
       mu <= start_mu;
       groups <= start_groups;
+      mask <= start_mask;
     end
   end
 

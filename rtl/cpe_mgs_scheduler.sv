@@ -24,6 +24,7 @@ module cpe_mgs_scheduler
   input  logic [3:0]                        head_floor,
   input  logic [4:0]                        head_mu,
   input  logic [GROUPS-1:0]                 head_groups,
+  input  logic [GROUPS-1:0]                 head_mask,
   output logic                              head_pop,
 
   // norm-floor results
@@ -60,6 +61,7 @@ module cpe_mgs_scheduler
   output logic [1:0][3:0]                   ctx_floor,
   output logic [1:0][4:0]                   ctx_mu,
   output logic [1:0][GROUPS-1:0]            ctx_groups,
+  output logic [1:0][GROUPS-1:0]            ctx_mask,
 
   // history rotation: a request once an update passes its last floor test,
   // and contexts whose coefficients the rotation still reads
@@ -110,6 +112,7 @@ module cpe_mgs_scheduler
       .start_floor   (head_floor),
       .start_mu      (head_mu),
       .start_groups  (head_groups),
+      .start_mask    (head_mask),
       .spilled       (head_spilled),
       .busy          (ctx_busy[c]),
       .loading       (loading[c]),
@@ -117,6 +120,7 @@ module cpe_mgs_scheduler
       .floor_shift   (ctx_floor[c]),
       .mu            (ctx_mu[c]),
       .groups        (ctx_groups[c]),
+      .mask          (ctx_mask[c]),
       .load_valid    (load_each[c]),
       .load_col      (load_col_each[c]),
       .load_half     (load_half_each[c]),

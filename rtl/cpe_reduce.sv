@@ -3,9 +3,10 @@
 // Partials come back a fixed number of cycles after their command, so the
 // sequencer's tag for each command rides a delay line and meets its partials
 // at the capture registers. The first stage shifts every partial to the
-// largest exponent, the second adds, and the third rounds: a projection to c,
-// a projection coefficient to (rm, ER), a norm either into the store of
-// "before" norms or into the drop test and the reciprocal square root.
+// largest exponent, the second adds, and the third rounds: a projection to c
+// and its excess d, a projection coefficient to (rm, ER), a norm either into
+// the store of "before" norms or into the drop test and the reciprocal square
+// root.
 module cpe_reduce
   import cpe_pkg::*;
 (
@@ -40,6 +41,8 @@ module cpe_reduce
   output logic                    c_valid,
   output logic [1:0]              c_col,
   output logic [31:0]             c_data,
+  output logic [31:0]             c_excess,
+  output logic                    c_saturated,
   output logic [5:0]              c_user,
   output logic [2:0]              c_group,
 
@@ -193,6 +196,29 @@ module cpe_reduce
 
   cpe_round_sat #(.WIDTH(42)) u_round_c_i (.value(total_i), .shift(5'd18), .result(c_i));
   cpe_round_sat #(.WIDTH(42)) u_round_c_q (.value(total_q), .shift(5'd18), .result(c_q));
+
+  // Excess d = u - c of the unsaturated u = rnd(S, 18)
+  // With h = floor(S / 2^17), u = floor((h + 1) / 2), so u - 32767 and
+  // u + 32767 are (h - 65533) >> 1 and (h + 65535) >> 1. Each takes one adder
+  // beside the clamp instead of following the rounding. |d| stays below 2^14.
+  logic [1:0][15:0] excess;
+  logic [1:0]       clamped;
+
+  for (genvar h = 0; h < 2; h++) begin : g_excess
+    logic signed [24:0] halves;
+    logic signed [24:0] above;
+    logic signed [24:0] below;
+    logic               high;
+    logic               low;
+
+    assign halves = 25'((h == 0 ? total_i : total_q) >>> 17);
+    assign above = halves - 25'sd65533;
+    assign below = halves + 25'sd65535;
+    assign high = (halves >= 25'sd65535);
+    assign low = (halves < -25'sd65535);
+    assign excess[h] = high ? above[16:1] : low ? below[16:1] : 16'd0;
+    assign clamped[h] = high | low;
+  end
 
   // Stage 3b: projection coefficient rm = sat16(rnd(R, f)), ER = E + f
   logic [15:0] rm_i;
@@ -358,6 +384,8 @@ module cpe_reduce
   assign c_valid = proj_done;
   assign c_col = tag2.col;
   assign c_data = {c_q, c_i};
+  assign c_excess = {excess[1], excess[0]};
+  assign c_saturated = |clamped;
   assign c_user = tag2.user;
   assign c_group = tag2.group;
 

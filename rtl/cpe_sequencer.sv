@@ -55,6 +55,7 @@ module cpe_sequencer
   input  logic [3:0]              reduce_coef_sel,
   input  logic [31:0]             reduce_coef_data,
   input  logic [7:0]              reduce_coef_exp,
+  input  logic                    reduce_c_saturated,
   input  logic                    drop_valid,
   input  logic                    drop_ctx,
   input  logic                    drop,
@@ -65,6 +66,7 @@ module cpe_sequencer
   output logic [1:0][5:0]         rotate_user,
   output logic [1:0][4:0]         rotate_mu,
   output logic [1:0][GROUPS-1:0]  rotate_groups,
+  output logic [1:0][GROUPS-1:0]  rotate_mask,
   input  logic [1:0]              rotation_hold,
   input  logic [2:0]              rotation_busy,
   input  logic [2:0][5:0]         rotation_user,
@@ -234,6 +236,7 @@ module cpe_sequencer
   logic [3:0]        held_floor;
   logic [4:0]        held_mu;
   logic [GROUPS-1:0] held_groups;
+  logic [GROUPS-1:0] held_mask;
   logic [4:0]        held_tail;
 
   // Snapshots between projection and the end of expansion
@@ -249,6 +252,7 @@ module cpe_sequencer
   logic [2:0] plan_proj_group;
   logic       plan_acc;
   logic [5:0] plan_acc_user;
+  logic [2:0] plan_acc_group;
   logic       plan_acc_first;
   logic       plan_acc_last;
   logic [4:0] plan_acc_mu;
@@ -269,6 +273,7 @@ module cpe_sequencer
   logic [3:0]                    queue_push_floor;
   logic [4:0]                    queue_push_mu;
   logic [GROUPS-1:0]             queue_push_groups;
+  logic [GROUPS-1:0]             queue_push_mask;
   logic [2:0]                    queue_push_index;
   logic                          queue_room;
   logic                          queue_mark;
@@ -281,6 +286,8 @@ module cpe_sequencer
   logic [3:0]                    queue_head_floor;
   logic [4:0]                    queue_head_mu;
   logic [GROUPS-1:0]             queue_head_groups;
+  logic [GROUPS-1:0]             queue_head_mask;
+  logic                          queue_saturated;
   logic                          queue_pop;
   logic [SPILL_ENTRIES-1:0]      queue_valid;
   logic [SPILL_ENTRIES-1:0][5:0] queue_user;
@@ -293,6 +300,7 @@ module cpe_sequencer
     .push_floor  (queue_push_floor),
     .push_mu     (queue_push_mu),
     .push_groups (queue_push_groups),
+    .push_mask   (queue_push_mask),
     .push_index  (queue_push_index),
     .room        (queue_room),
     .mark_ready  (queue_mark),
@@ -305,6 +313,10 @@ module cpe_sequencer
     .head_floor  (queue_head_floor),
     .head_mu     (queue_head_mu),
     .head_groups (queue_head_groups),
+    .head_mask   (queue_head_mask),
+    .saturated       (queue_saturated),
+    .saturated_index (plan_spill_entry),
+    .saturated_group (plan_acc_group),
     .pop         (queue_pop),
     .entry_valid (queue_valid),
     .entry_user  (queue_user)
@@ -329,6 +341,7 @@ module cpe_sequencer
   logic [1:0][5:0] ctx_user;
   logic [1:0][4:0] ctx_mu;
   logic [1:0][GROUPS-1:0] ctx_groups;
+  logic [1:0][GROUPS-1:0] ctx_mask;
   logic            finish_commit;
   logic            finish_drop;
   logic [5:0]      finish_user;
@@ -346,6 +359,7 @@ module cpe_sequencer
     .head_floor    (queue_head_floor),
     .head_mu       (queue_head_mu),
     .head_groups   (queue_head_groups),
+    .head_mask     (queue_head_mask),
     .head_pop      (queue_pop),
     .drop_valid    (drop_valid),
     .drop_ctx      (drop_ctx),
@@ -372,6 +386,7 @@ module cpe_sequencer
     .ctx_floor     (ctx_floor),
     .ctx_mu        (ctx_mu),
     .ctx_groups    (ctx_groups),
+    .ctx_mask      (ctx_mask),
     .rotate_request (rotate_request),
     .rotation_hold (rotation_hold),
     .finish_commit (finish_commit),
@@ -383,6 +398,36 @@ module cpe_sequencer
   assign rotate_user = ctx_user;
   assign rotate_mu = ctx_mu;
   assign rotate_groups = ctx_groups;
+  assign rotate_mask = ctx_mask;
+
+  // Saturated projections
+  // A snapshot's four c return in column order before the end of its
+  // accumulation frame, which plan_acc describes. Its group joins the epoch's
+  // mask there, in the accumulators' epoch or, for a last ACC, in the spill
+  // queue entry already taken for it.
+  logic c_return;
+  logic snapshot_saturated;
+  logic saturation_known;
+  logic saturated_mark;
+
+  assign c_return = reduce_coef_valid & (reduce_coef_sel[3:2] == 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturation_known <= 1'b0;
+    end else begin
+      saturation_known <= c_return & (reduce_coef_sel[1:0] == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_return) begin
+      snapshot_saturated <= reduce_c_saturated | ((reduce_coef_sel[1:0] != 2'd0) & snapshot_saturated);
+    end
+  end
+
+  assign saturated_mark = saturation_known & snapshot_saturated;
+  assign queue_saturated = saturated_mark & plan_acc_last;
 
   // Boost of mu per user, one cycle after the result
   logic [USERS-1:0][3:0] boost;
@@ -580,6 +625,7 @@ module cpe_sequencer
   assign queue_push_floor = (acc_last & look_acc_first) ? look_acc_floor : held_floor;
   assign queue_push_mu = (acc_last & look_acc_first) ? look_acc_mu : held_mu;
   assign queue_push_groups = acc_last ? (groups_before_acc | (GROUPS'(1) << look_acc_group)) : held_groups;
+  assign queue_push_mask = (acc_last & look_acc_first) ? '0 : held_mask;
   assign p_pop = decide & window_pop;
 
   always_ff @(posedge clk) begin
@@ -596,6 +642,7 @@ module cpe_sequencer
       held_floor <= '0;
       held_mu <= '0;
       held_groups <= '0;
+      held_mask <= '0;
       held_tail <= '0;
       window_valid <= '0;
       window_head <= '0;
@@ -635,6 +682,9 @@ module cpe_sequencer
           held_mu <= look_acc_mu;
         end
         held_groups <= groups_before_acc | (GROUPS'(1) << look_acc_group);
+        if (look_acc_first) begin
+          held_mask <= '0;
+        end
       end
       held_valid <= held_after;
 
@@ -658,6 +708,8 @@ module cpe_sequencer
       plan_expand <= expand;
       plan_write <= write_ring;
       plan_read <= read_ring;
+    end else if (saturated_mark && !plan_acc_last) begin
+      held_mask[plan_acc_group] <= 1'b1;
     end
   end
 
@@ -670,6 +722,7 @@ module cpe_sequencer
       plan_proj_group <= look_candidate_group;
       plan_acc_user <= look_acc_user;
       plan_acc_mu <= look_acc_mu;
+      plan_acc_group <= look_acc_group;
       plan_spill_entry <= queue_push_index;
       plan_expand_user <= look_expand_user;
       plan_expand_group <= look_expand_group;
@@ -975,6 +1028,8 @@ module cpe_sequencer
       end
       assert (!(decide && project && rotation_busy[2] && rotation_user[2] == look_candidate_user))
         else $error("projection for user %0d while a history rotation of that user is running", look_candidate_user);
+      assert (!(saturation_known && (decide || !plan_acc)))
+        else $error("projection result outside the accumulation frame of its snapshot");
     end
   end
 

@@ -11,6 +11,7 @@ module cpe_spill_queue
   input  logic [3:0]                    push_floor,
   input  logic [4:0]                    push_mu,
   input  logic [GROUPS-1:0]             push_groups,
+  input  logic [GROUPS-1:0]             push_mask,
   output logic [2:0]                    push_index,
   output logic                          room,
 
@@ -27,7 +28,13 @@ module cpe_spill_queue
   output logic [3:0]                    head_floor,
   output logic [4:0]                    head_mu,
   output logic [GROUPS-1:0]             head_groups,
+  output logic [GROUPS-1:0]             head_mask,
   input  logic                          pop,
+
+  // saturated group of an entry's last snapshot, known after its push
+  input  logic                          saturated,
+  input  logic [2:0]                    saturated_index,
+  input  logic [2:0]                    saturated_group,
 
   output logic [SPILL_ENTRIES-1:0]      entry_valid,
   output logic [SPILL_ENTRIES-1:0][5:0] entry_user
@@ -37,6 +44,7 @@ module cpe_spill_queue
   logic [SPILL_ENTRIES-1:0][3:0] entry_floor;
   logic [SPILL_ENTRIES-1:0][4:0] entry_mu;
   logic [SPILL_ENTRIES-1:0][GROUPS-1:0] entry_groups;
+  logic [SPILL_ENTRIES-1:0][GROUPS-1:0] entry_mask;
   logic [2:0]                    tail;
   logic [3:0]                    count;
 
@@ -70,6 +78,10 @@ module cpe_spill_queue
       entry_floor[tail] <= push_floor;
       entry_mu[tail] <= push_mu;
       entry_groups[tail] <= push_groups;
+      entry_mask[tail] <= push_mask;
+    end
+    if (saturated) begin
+      entry_mask[saturated_index][saturated_group] <= 1'b1;
     end
   end
 
@@ -81,6 +93,7 @@ module cpe_spill_queue
   assign head_floor = entry_floor[head_index];
   assign head_mu = entry_mu[head_index];
   assign head_groups = entry_groups[head_index];
+  assign head_mask = entry_mask[head_index];
 
   // Checks start once the module has seen its reset
   logic reset_seen;
@@ -97,6 +110,8 @@ module cpe_spill_queue
         else $error("spill queue overflow");
       assert (!(pop && !head_valid))
         else $error("spill queue popped while empty");
+      assert (!(saturated && (!entry_valid[saturated_index] || spilled[saturated_index][0] || (push && tail == saturated_index))))
+        else $error("saturation mark for spill queue entry %0d after a context could take it", saturated_index);
     end
   end
 

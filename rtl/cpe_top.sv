@@ -125,10 +125,12 @@ module cpe_top
   logic [31:0]      reduce_coef_data;
   logic [7:0]       reduce_coef_exp;
   logic             reduce_coef_root;
+  logic             reduce_c_saturated;
   logic [1:0]             rotate_request;
   logic [1:0][5:0]        rotate_user;
   logic [1:0][4:0]        rotate_mu;
   logic [1:0][GROUPS-1:0] rotate_groups;
+  logic [1:0][GROUPS-1:0] rotate_mask;
   logic [1:0]             rotation_hold;
   logic [2:0]             rotation_busy;
   logic [2:0][5:0]        rotation_user;
@@ -178,6 +180,7 @@ module cpe_top
     .reduce_coef_sel     (reduce_coef_sel),
     .reduce_coef_data    (reduce_coef_data),
     .reduce_coef_exp     (reduce_coef_exp),
+    .reduce_c_saturated  (reduce_c_saturated),
     .drop_valid          (drop_valid),
     .drop_ctx            (drop_ctx),
     .drop                (drop),
@@ -185,6 +188,7 @@ module cpe_top
     .rotate_user         (rotate_user),
     .rotate_mu           (rotate_mu),
     .rotate_groups       (rotate_groups),
+    .rotate_mask         (rotate_mask),
     .rotation_hold       (rotation_hold),
     .rotation_busy       (rotation_busy),
     .rotation_user       (rotation_user),
@@ -362,6 +366,7 @@ module cpe_top
   logic        c_valid;
   logic [1:0]  c_col;
   logic [31:0] c_data;
+  logic [31:0] c_excess;
   logic [5:0]  c_user;
   logic [2:0]  c_group;
 
@@ -387,6 +392,8 @@ module cpe_top
     .c_valid     (c_valid),
     .c_col       (c_col),
     .c_data      (c_data),
+    .c_excess    (c_excess),
+    .c_saturated (reduce_c_saturated),
     .c_user      (c_user),
     .c_group     (c_group),
     .drop_valid  (drop_valid),
@@ -398,6 +405,7 @@ module cpe_top
   logic             c_valid_q;
   logic [1:0]       c_col_q;
   logic [31:0]      c_data_q;
+  logic [31:0]      c_excess_q;
   logic [5:0]       c_user_q;
   logic [2:0]       c_group_q;
   logic             tap_load_valid;
@@ -416,6 +424,7 @@ module cpe_top
   always_ff @(posedge clk) begin
     c_col_q <= c_col;
     c_data_q <= c_data;
+    c_excess_q <= c_excess;
     c_user_q <= c_user;
     c_group_q <= c_group;
   end
@@ -459,6 +468,7 @@ module cpe_top
     .c_valid        (c_valid_q),
     .c_col          (c_col_q),
     .c_data         (c_data_q),
+    .c_excess       (c_excess_q),
     .c_user         (c_user_q),
     .c_group        (c_group_q),
     .p_valid        (p_valid),
@@ -477,6 +487,7 @@ module cpe_top
     .rotate_user    (rotate_user),
     .rotate_mu      (rotate_mu),
     .rotate_groups  (rotate_groups),
+    .rotate_mask    (rotate_mask),
     .rotation_hold  (rotation_hold),
     .rotation_busy  (rotation_busy),
     .rotation_user  (rotation_user)
