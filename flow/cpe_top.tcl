@@ -30,6 +30,11 @@ set history_master fakeram_256x128
 set history_channel 15.0
 set tap_master fakeram7_256x32
 set tap_channel 10.0
+# A bay as wide as the spine opens the row west of the tap channel, above the
+# spine. The AR unit and the history rotation place there, between the
+# SRAMs that they read; with the row closed they crowded the spine's top and
+# the row's two ends, and global routing overflowed.
+set ar_bay_width 78.0
 
 # pins: SRS west and prediction east, both at the channel between the slice
 # rows; ring, clocks, resets and test south, at the foot of the spine

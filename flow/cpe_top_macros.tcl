@@ -20,7 +20,8 @@ foreach slice $slices quadrant $slice_quadrants {
 set spine_center [expr {($west_x + $slice_width + $east_x) / 2.0}]
 
 # SRAM row. History SRAM g is the g-th from the west; in each pair the even
-# one is mirrored so that both face the shared channel.
+# one is mirrored so that both face the shared channel. The AR bay stands
+# between the second pair and the tap SRAM's channel.
 set history [insts_of $history_master]
 set taps [insts_of $tap_master]
 if {[llength $history] != 8 || [llength $taps] != 1} { error "expected 8 $history_master and 1 $tap_master" }
@@ -30,12 +31,13 @@ set history_height [expr {[$history_db getHeight] / double($dbu)}]
 set tap_db [[ord::get_db] findMaster $tap_master]
 set tap_width [expr {[$tap_db getWidth] / double($dbu)}]
 set pair_width [expr {2 * $history_width + $history_channel}]
-set row_width [expr {4 * $pair_width + $tap_channel + $tap_width}]
+set row_width [expr {4 * $pair_width + $ar_bay_width + $tap_channel + $tap_width}]
 set row_y [snap_down [expr {$core_y1 - $history_height}] $macro_pitch]
 set x [snap_down [expr {$spine_center - $row_width / 2.0}] $macro_pitch]
 set channels {}
 for {set pair 0} {$pair < 4} {incr pair} {
     if {$pair == 2} {
+        set x [expr {$x + $ar_bay_width}]
         lappend channels [list $x $row_y [expr {$x + $tap_channel}] $core_y1]
         set x [expr {$x + $tap_channel}]
         place_macro -macro_name [lindex $taps 0] -location [list $x $row_y] -orientation R0
