@@ -47,11 +47,15 @@ check-clock-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
-# Flat timing: the finish stage's netlists and sign-off's parasitics by
-# default. For an earlier stage (FLAT_STAGE) the netlists are written from its
-# checkpoints, and its clocks are ideal until the tree is built.
+# Flat timing: the finish stage's netlists, with sign-off's parasitics and
+# the constraints that sign-off timed the top with, by default. For an earlier
+# stage (FLAT_STAGE) the netlists are written from its checkpoints, and its
+# clocks are ideal until the tree is built; FLAT_SDC=committed then reads the
+# project's constraints.
 FLAT_STAGE ?= final
 FLAT_PARASITICS ?= build/signoff
+FLAT_SDC ?= signoff
+flat_sdc = $(if $(filter committed,$(FLAT_SDC)),sdc/cpe_top_$(2).sdc,$(FLAT_PARASITICS)/cpe_top/timing/$(2)/$(3)/effective.sdc)
 flat_netlist = $(if $(filter final,$(FLAT_STAGE)),$(FLOW_BUILD)/$(1)/final.v,$(CHECKS_BUILD)/$(1)/$(FLAT_STAGE).v)
 flat_ideal = $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(FLAT_STAGE)),1,0)
 
@@ -66,6 +70,7 @@ flat-timing: flat-netlists
 	@mkdir -p $(CHECKS_BUILD)/cpe_top
 	@status=0; for corner in SS FF; do for mode in func shift; do \
 		FLOW_CORNER=$$corner FLAT_MODE=$$mode FLAT_IDEAL_CLOCKS=$(flat_ideal) \
+		FLAT_SDC=$(call flat_sdc,,$$mode,$$corner) \
 		FLAT_TOP_NETLIST=$(call flat_netlist,cpe_top) FLAT_SLICE_NETLIST=$(call flat_netlist,cpe_slice) \
 		FLAT_TOP_SPEF=$(FLAT_PARASITICS)/cpe_top/parasitics/$$corner.spef \
 		FLAT_SLICE_SPEF=$(FLAT_PARASITICS)/cpe_slice/parasitics/$$corner.spef \

@@ -7,7 +7,9 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set slice_spef $::env(FLAT_SLICE_SPEF)
 set report_file $::env(FLAT_REPORT)
 set propagated [expr {![info exists ::env(FLAT_IDEAL_CLOCKS)] || !$::env(FLAT_IDEAL_CLOCKS)}]
-set mode_sdc sdc/cpe_top_$mode.sdc
+# The constraints that sign-off timed the top with, as it wrote them back,
+# unless FLAT_SDC names the committed ones (for stages before sign-off)
+set mode_sdc $::env(FLAT_SDC)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [info script]]
 set_thread_count 3
@@ -67,13 +69,24 @@ foreach index {0 1 2 3} {
 verdict slices [expr {[llength $slices] == 4}] "cpe_slice netlist linked as: $slices"
 if {[llength $slices] == 0} { exit 1 }
 
-# Port budgets count from the clock tree's mean arrival, which the constraints
-# only look up once the tree is built.
-set ::clock_tree_built $propagated
-read_sdc $mode_sdc
+# Port budgets count from the register nearest the mean clock arrival of the
+# top's own registers, as sign-off takes it; with the slices' registers linked
+# in, the committed constraints would pick an earlier one. Sign-off writes its
+# constraints back in ns, with loads in fF.
+if {[string match *effective.sdc $mode_sdc]} {
+    set_cmd_units -time ns -capacitance fF
+    read_sdc $mode_sdc
+    set_cmd_units -time ps -capacitance fF
+} else {
+    set ::clock_tree_built $propagated
+    read_sdc $mode_sdc
+}
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
+set core_period [get_property [get_clocks clk] period]
+verdict period [expr {abs($core_period - [dict get {func 740.0 shift 10000.0} $mode]) < 0.01}] \
+    "clk at $core_period ps from $mode_sdc"
 
 # Parasitics go in after the constraints, because a load set later is timed
 # wrongly until the SPEF is read again.
@@ -115,6 +128,9 @@ foreach {check side} {setup max hold min} {
     puts [format "%-6s %10.1f %10.1f" $check $wns $tns]
     verdict $check [expr {$wns >= 0.0}] [format "worst %.1f ps, total %.1f ps" $wns $tns]
 }
+
+puts "worst setup paths"
+report_checks -path_delay max -sort_by_slack -format summary -group_path_count 5 -endpoint_path_count 1
 
 # paths through the slices' ports
 set ports {}

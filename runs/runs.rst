@@ -55,3 +55,5 @@ Sign-off runs are recorded in ``signoff_1.rst`` to ``signoff_5.rst``; the
 last holds the full runs of both levels on the current layouts, under the
 rail budget split 2.5% to the top and 0.5% to each slice. The trials of the
 top's grid, judged by sign-off's ``ir`` check alone, are in ``grid_1.rst``.
+Flat timing reads the constraints that sign-off timed the top with since
+``flat_1.rst``, which gives both readings on the layouts of commit 7b3fa12.
