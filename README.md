@@ -13,16 +13,15 @@ slices `cpe_slice` (16 antennas each) and 57 SRAMs.
 
 The design is **not signed off**. Both levels' full sign-off runs ended in
 `SIGNOFF PASS` under the current limits, timing at 1.35 GHz, IR drop, DRC
-and LVS among them, but two items stay open: flat timing across the
-hierarchy misses setup by 5.7 ps on three prediction outputs, and the AR
-history is not rotated at a commit (design review, finding 21). The RTL is
+and LVS among them, but the AR history is not rotated at a commit
+(design review, finding 21). The RTL is
 frozen (see *RTL freeze* in `doc/plan.rst`, with the one change since, to
 the prediction pin registers). The outlines are fixed: slice 243.32 x 163.08
 um, top 572.78 x 434.43 um.
 
 Figures come from commit 7b3fa12 and the runs in `runs/grid_1.rst` and
-`runs/signoff_5.rst` (commit e111a50 changes only records and the pending
-list), unless a row says otherwise; the slice's layout has
+`runs/signoff_5.rst` (later commits change only documents, records and
+the pending list), unless a row says otherwise; the slice's layout has
 not changed since commit 6c7a6ae. The SRAM views are typical only, so every
 slack and power figure is an estimate.
 
@@ -30,11 +29,11 @@ slack and power figure is an estimate.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, base revision | 1.35 GHz (0.740 ns) | slice sign-off +19.8 ps setup, +6.0 ps hold; top sign-off +12.5 ps setup at SS, +7.1 ps hold at FF; flat timing -5.7 ps setup at SS on three prediction outputs (open), +6.0 ps hold at FF | `runs/signoff_5.rst` |
-| core clock after the ECO | 1.41 GHz (0.709 ns) | not run | |
+| core clock, base revision | 1.35 GHz (0.740 ns) | slice sign-off +19.8 ps setup, +6.0 ps hold; top sign-off +12.5 ps setup at SS, +7.1 ps hold at FF; flat timing +6.3 ps setup at SS on sign-off's port budgets, +6.0 ps hold at FF | `runs/signoff_5.rst`, `runs/flat_1.rst` |
+| core clock after the ECO | 1.41 GHz (0.709 ns) | slice trial on the branch `eco`: setup +8.5 ps, hold +5.4 ps (slack, electrical, clocks, corners, frozen only); top not run | `runs/eco_1.rst` on that branch |
 | throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128 | bench run `test=workload` |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
-| size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 64,515 (85,850), 544,531 synthesized in all; cells and area by unit in *Size* | `doc/plan.rst`, `make unit-area` |
+| size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 64,515 (86,888), 544,531 synthesized in all; cells and area by unit in *Size* | `doc/plan.rst`, `make unit-area` |
 | SLVT share | at most 28% of cells at every level | routed: slice 24.8%, top 23.1% (`make check-vt`) | `runs/signoff_5.rst` |
 | outlines | top about 1.3:1, slices 1.5:1 at 62% starting utilization, channels at most 12 um | top 1.32:1, slice 1.49:1 at 61.9%, channel 12 um, fixed at RTL freeze | `doc/plan.rst` |
 | routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; both levels route with no router violation and pass sign-off's routing check | `runs/signoff_5.rst` |
@@ -63,17 +62,21 @@ Closed:
 - both levels' full sign-off runs: `SIGNOFF PASS` (`runs/signoff_5.rst`);
 - the project's own checks on these layouts: scan shift simulation,
   four-state reset simulation on the RTL and on the top's netlist, SLVT
-  share, clock tree record, floorplan and scan targets, and equivalence of
-  both routed netlists with eqcheck.
+  share, clock tree record, floorplan and scan targets, equivalence of
+  both routed netlists with eqcheck, and flat timing in both modes at both
+  corners, which now reads the constraints that sign-off timed the top with
+  (`runs/flat_1.rst`).
 
 Open (each with its figure in `signoff/pending`):
-- flat timing: -5.7 ps of setup at SS on three prediction outputs
-  (`pred_data[138]`, `pred_group[2]`, `pred_data[187]`); it met by 11.5 ps
-  on the layout before the new grid;
-- the AR history is not rotated at a commit (design review, finding 21);
+- the AR history is not rotated at a commit (design review, finding 21); a
+  rotation with its specification, model, bench case and review stands on
+  the branch `rotation`, where its first layout misses setup by 124 ps;
 - two users in rotation run at 34 cycles a snapshot against 32 (design
   review, finding 20);
-- the 1.41 GHz ECO.
+- the 1.41 GHz ECO: the slice's rounds, its count and macro checks and a
+  trial sign-off (setup +8.5 ps, hold +5.4 ps at 0.709 ns, 0.59% of the
+  instances touched) stand on the branch `eco`, not yet signed off in full;
+  the top's ECO waits for the history rotation.
 
 Eight lanes remain buildable (`cpe_pkg::LANES`), at 16 cycles a snapshot and
 about 168,000 cells a slice.
