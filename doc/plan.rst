@@ -423,7 +423,12 @@ each inner edge toward a central spine 78 um wide, with a plain 12 um channel
 between the slice rows. The spine holds the reduction, the reciprocal square
 root, the sequencer, the slice port registers and the pairing of expansion
 beats. The history SRAMs and the tap SRAM stand in one row along the north
-edge, centred on the spine. SRS pins are on the west edge and prediction pins
+edge, centred on the spine. The row opens a bay as wide as the spine (78 um)
+between the second history pair and the tap SRAM's channel, right above the
+spine, and the AR unit with the history rotation places there, between the
+SRAMs whose words it reads. Without the bay that logic crowded the spine's
+top and the two ends of the row, where each multiplier was split between
+the ends, and global routing overflowed. SRS pins are on the west edge and prediction pins
 on the east edge, both where the channel meets the edge; ring, clock, reset
 and test pins are on the south edge at the foot of the spine. Macros are
 never turned by 90 degrees. The top routes on M1 to M7 and builds its grid on

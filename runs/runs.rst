@@ -41,6 +41,8 @@ ECO at 709 ps, base    cpe_slice  finish           -14.4     -187.7      +6.0   
 ECO at 709 ps          cpe_slice  ECO round 4      +7.6      0.0         +6.6      2 edges   0      29,352          eco_1.rst
 rotation trial         cpe_top    synthesis        -125.4    n/a         n/a       n/a       n/a    23,570 (synth)  rotation_synth.rst
 rotation, one adder    cpe_top    synthesis        +1.7      n/a         n/a       n/a       n/a    23,531 (synth)  rotation_synth.rst
+rotation, first route  cpe_top    detailed route   -124.4    -87,497.2   +5.2      6% die    0      n/a             route_5.rst
+rotation, AR bay       cpe_top    detailed route   +10.4     0.0         +7.3      1 edge    0      n/a             route_5.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
