@@ -127,6 +127,154 @@ For a snapshot with coefficients ``c``::
 ``c`` is then written to slot ``ptr`` and ``ptr`` advances by one. After a core
 reset the history is zero and every pointer is 0.
 
+History rotation
+~~~~~~~~~~~~~~~~
+
+A history slot holds coefficients on the basis that was current when its
+snapshot was projected. When an update of a user commits, every slot of the
+user that can still be read (slots ``ptr-1``, ``ptr-2`` and ``ptr-3`` of each
+of the eight groups) is rotated onto the new basis, so that the AR filter never
+mixes bases. The exact rotation is ``x' = M x`` with ``M = Q_new^H Q_old``.
+The top never sees the basis, which lives in the slices, but it holds what
+``M`` is made of.
+
+We write ``u[k] = rnd(S[k], 18)`` for a snapshot's projection before it is
+saturated, so that ``c = sat16(u)``, and ``d = u - c`` for the part that the
+saturation cut off, which is zero unless ``c`` saturated. The epoch's
+accumulators are ``Y = 2^MU Q_old + sum of h c^H``, built with the saturated
+``c``, and ``Q_old^H h = 8 u`` up to the rounding of ``u``, so
+``Q_old^H Y = 8 C`` with::
+
+    C = 2^(MU+12) I + sum over the epoch's snapshots of u c^H
+
+MGS factors ``Y = Q_new R``, so ``M^H = Q_old^H Q_new = 8 C R^-1``. We get it
+by taking ``Z = 8 C`` through the same column steps as the working columns,
+with the coefficients that the reduction sends to the slices. ``Z`` behaves
+as a fifth, four-entry slice of ``Y`` that contributes nothing to the norms
+and projections. At the end its columns are ``M^H`` in Q1.15, and the history
+is projected onto them like a snapshot onto a basis.
+
+The excess ``d`` is kept in the history. Every AR job writes its snapshot's
+``d`` (16-bit I/Q) to slot ``ptr+1`` of its user and group, the slot that it
+has just read as ``x4``, before ``ptr`` advances. After the advance that slot
+is slot ``ptr``, which neither the AR filter nor the rotation reads, and the
+group's next job overwrites it with its ``c``. The slot stays unread after a
+dropped update (nothing is rotated), after a core reset (the sweep clears it
+with the rest of the history and sets every pointer to 0), in epochs of any
+length, and for groups left out of an epoch, whose slots the start does not
+read. A job writes
+``d`` on every snapshot, zero when nothing saturated, so that the slot never
+holds the excess of an older epoch, such as a dropped one. Each epoch also
+has a mask ``D``, the groups of the epoch whose ``c`` saturated in any
+component.
+
+The inputs are the epoch's ``MU``, the set ``S`` of groups in the epoch, its
+mask ``D``, and for each group ``g`` in ``S`` the coefficient vector ``c_g``
+in slot ``ptr-1`` and the excess ``d_g`` in slot ``ptr``. Both are the
+epoch's own, since no later snapshot of the user has been projected. The
+other inputs are the coefficients of the update: ``r1[k]`` and ``G[k]`` of
+the normalization of column ``k``, and ``rm[k][j]`` and ``ER[k][j]`` of the
+projection of column ``j`` on pivot ``k``. Indices ``k``, ``j`` and ``l`` run
+over 0 to 3.
+
+**Start.** For each column ``k``::
+
+    C[l][k] = sum over g in S of c_g[l] * conj(c_g[k])
+            + sum over g in D of d_g[l] * conj(c_g[k]),  plus 2^(MU+12) if l == k   (exact)
+    z[l]    = 8 * C[l][k]
+    e[k]    = norm_shift(z[0..3])
+    m[k][l] = sat16(rnd(z[l], e[k]))
+
+``d_g`` is zero for a group outside ``D``, so this is the ``C`` above. A basis
+column has unit norm and a snapshot is at most 32767 x sqrt(128) = 370,716
+long, so ``|u|`` stays below 46,400 (46,335 for a flat full-scale snapshot on
+a column of 2896+2896j). ``u`` therefore fits 17 bits and ``d``, below
+13,700 in I or Q, fits 16. Each product in ``C`` is below ``2^31.1`` and the
+``MU`` term adds at most ``2^34``, so ``|C| < 2^36`` (37 bits) and ``z`` fits
+40 bits. Saturation keeps the sign of each component, so
+``u_g[k] * conj(c_g[k])`` has a real part of 0 or more, the real part of
+the diagonal of ``C`` is at least ``2^(MU+12)``, and ``e[k]`` is 1 to 24.
+
+**Column steps**, in the order of the MGS::
+
+    for k = 0..3:
+        v[k][l] = sat16(rnd(m[k][l] * r1[k], G[k] - e[k]))
+        for j = k+1..3:
+            s  = max(e[j] - 14, ER[k][j] - 30)
+            a  = sat16(rnd(rm[k][j], s - ER[k][j] + 30))              (complex)
+            T[l] = m[j][l] * 2^(e[j] - s) - a * v[k][l]               (complex, exact)
+            f  = norm_shift(T[0..3])
+            m[j][l] = sat16(rnd(T[l], f))
+            e[j] = s + f
+
+``m`` is complex with exponent ``e``, and ``v[k]`` is Q1.15. ``e[j] - s``
+is 0 to 14 and ``s - ER + 30`` is at least 0. ``G[k] - e[k]`` is 13 or more in
+practice, because the column's norm bounds its entries, but ``rnd`` is
+defined for a shift of either sign. ``|T| < 2^32``.
+
+**Rotation.** Each of the 24 readable slots ``x`` of the user is replaced by::
+
+    x'[k] = sat16(rnd(sum over l of conj(v[k][l]) * x[l], 15))
+
+Slots are rotated in place, and ``ptr`` does not move. A dropped update
+rotates nothing, since the basis stays.
+
+**Accuracy.** The rounding of ``u`` sets the error, not the arithmetic.
+Against the exact rotation, taken in floating point from the two committed
+bases (``Q_int / 2^15``) and clamped to 32767 in I and Q like the slot
+itself, every I and Q component of ``x'`` is within::
+
+    1.5 + |x| * (|c_S| / 2^(MU+10) + 2^-12)
+
+where ``|x|`` is the Euclidean norm of the slot's four coefficients and
+``|c_S|`` that of all the epoch's ``c_g`` together, as saturated. The second
+term follows from ``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is
+the rounding of ``u`` (at most 0.5 a component), and from the ``mu`` term,
+which keeps the smallest singular value of ``Y`` near ``2^(MU+15)`` or
+above. The last term covers the two bases themselves, which are orthonormal
+only as far as their Q1.15 entries and the MGS that built them allow. It
+matters for strong channels at a large ``MU``, where the second term is
+small: a flat channel at 23,000 with ``MU`` 22 erred by 5.95, against 1.75
+without it. In a model run of 24 users of rank 1 to 4, amplitudes of ``2^9``
+to ``2^14.5`` and 95 commits, the largest error was 0.31 of the bound without
+the last term (125 on a slot whose largest component was 16,806, for a user
+near full scale), and with amplitudes of ``2^11`` to ``2^13`` it stayed below
+6.
+
+The bound holds whether or not a ``c_g`` saturated. For the flat full-scale
+snapshot on a converged column of 2896+2896j (``u[0]`` = 46,335 against
+``c[0]`` = 32,767) a rotated slot errs by 3 against a bound of 4,105 at
+``MU`` 8, and by 6 against 9.75 at ``MU`` 22. A start from ``c c^H`` alone
+erred by 9,585 and 771 there (*Design review*, section *Review of the history
+rotation*). A channel along that column at a modulus of 36,000, with a random
+phase in each group so that some groups saturate and others do not, stays
+within 0.01 of the bound at ``MU`` 12, where the start from ``c c^H`` reached
+2.9 times the bound (2,142 against 745). In a model run of 16
+users of rank 1 to 4 at ``2^14.6`` to ``2^15.6``, which clip at ingest, with
+``MU`` from 0 to 22 and 476 commits, 20 of them with saturated coefficients,
+the largest error was 0.42 of the bound in a saturated epoch. Unsaturated
+epochs of that run came closer, at 0.90, in updates of ``MU`` 9 and 10 that
+passed the norm floor with little to spare.
+
+For a static channel that lies in the span of the user's basis, for example
+samples on antennas 0 to 3 only after a reset (the span of the canonical
+basis), taps ``(2, -1, 0, 0)`` (16384 and -8192) predict the channel itself:
+``2c - x2`` is the channel's coefficient vector on the new basis, up to the
+rounding of both coefficient vectors and of the rotation. The rule holds for
+each user and group separately: from the second snapshot of a user and group
+after a reset on, every prediction of that user and group must be within 64
+of the sample, in I and in Q on every antenna. The first snapshot of a user
+and group after a reset finds ``x2 = 0`` and predicts ``2c``, twice the
+channel, even when it comes in a later epoch of the user. The rule assumes
+that ``c`` does not saturate, since a saturated ``c`` predicts less than the
+channel whatever the rotation does. The reference model meets the rule for
+channels of rank 1 to 4 at amplitudes of ``2^11`` and ``2^13`` a sample, but
+misses it by 86 to 486 at ``2^14`` (ranks 1, 2 and 4) and ``2^14.5`` (every
+rank), which is still open. Without the rotation the same runs err by
+hundreds to thousands for the first few epochs.
+
+Status: specified
+
 Expansion
 ~~~~~~~~~
 
@@ -224,9 +372,11 @@ Exponents are signed and fit eight bits.
 Dropped updates
 ~~~~~~~~~~~~~~~
 
-On a drop the user's basis stays as it was, the drop counter increments and
-``mu_boost[u]`` rises by 2 (at most 8). On a commit, the four new columns
-replace the basis together, the commit counter increments and ``mu_boost[u]``
+On a drop the user's basis stays as it was, and so does its history, which
+is not rotated. The drop counter increments and ``mu_boost[u]`` rises by 2
+(at most 8). On a commit, the four new columns
+replace the basis together, the user's history is rotated onto them
+(*History rotation*), the commit counter increments and ``mu_boost[u]``
 falls by 1 (not below 0). A larger ``mu`` keeps the columns of a rank-deficient
 channel apart, so that after a few dropped epochs the floor passes and the
 basis moves toward the channel.
@@ -273,7 +423,12 @@ each inner edge toward a central spine 78 um wide, with a plain 12 um channel
 between the slice rows. The spine holds the reduction, the reciprocal square
 root, the sequencer, the slice port registers and the pairing of expansion
 beats. The history SRAMs and the tap SRAM stand in one row along the north
-edge, centred on the spine. SRS pins are on the west edge and prediction pins
+edge, centred on the spine. The row opens a bay as wide as the spine (78 um)
+between the second history pair and the tap SRAM's channel, right above the
+spine, and the AR unit with the history rotation places there, between the
+SRAMs whose words it reads. Without the bay that logic crowded the spine's
+top and the two ends of the row, where each multiplier was split between
+the ends, and global routing overflowed. SRS pins are on the west edge and prediction pins
 on the east edge, both where the channel meets the edge; ring, clock, reset
 and test pins are on the south edge at the foot of the spine. Macros are
 never turned by 90 degrees. The top routes on M1 to M7 and builds its grid on
@@ -801,7 +956,7 @@ RTL leaves open (the AR history rotation and the two-user rate) is listed
 with the sign-off figures in the README; its size stands corrected under
 *Size*.
 
-One change followed the freeze. The top's first full sign-off run missed
+Two changes followed the freeze. The top's first full sign-off run missed
 setup by 33.6 ps at SS on 287 paths, most of them from ``pred_ready`` to the
 prediction pin registers: synthesis had folded the registers' select into an
 enable with ``pred_valid``, which put an OR gate and a three-level select
@@ -809,6 +964,16 @@ ahead of the whole fanout, and hold at FF then asked for buffers on the same
 paths. The pin registers now sit behind a clock gate that ``pred_ready``
 enables, and the skid's valid bit no longer takes ``pred_ready`` at its
 input (*Clocks, ports and budgets*).
+
+The second is the history rotation (*History rotation* and *History
+rotation unit*), for review finding 21 and the ``history_rotation`` bench
+run, where the AR filter mixed coefficients of two bases after every
+commit. It changes the top alone: the AR unit gains the rotation unit, the
+spill queue and the MGS contexts carry each epoch's ``MU``, groups and mask
+of saturated groups, the scheduler holds a context while its coefficients
+are in use, and the reduction marks its reciprocal square roots and sends
+the excess ``d`` of every projection with its ``c``. The slice's RTL,
+netlist and layout are unchanged.
 
 Clocks, ports and budgets
 -------------------------
@@ -1712,13 +1877,18 @@ A snapshot is projected in a frame when fewer than 6 snapshots lie between
 projection and the end of expansion, and, if it opens an epoch, when two
 conditions hold. No earlier epoch of its user may be unfinished: the
 sequencer compares the user with the epoch in the accumulators, the
-snapshot accumulated in the same frame, the spill queue and both MGS
-contexts. And the accumulators must be empty by its accumulation, that is,
-the epoch in them is spilled in this frame (by a last ``ACC`` or by
-``SPILL``) or before. A snapshot that continues an epoch is never held back by
-the scoreboard. The next epoch of a user is therefore projected only after
-the MGS of the previous one has committed or dropped, and ``mu_boost`` is
-up to date when its first accumulation reads it.
+snapshot accumulated in the same frame, the spill queue, both MGS
+contexts and the history rotation unit, both the rotation it runs and the
+requests queued for it (*History rotation unit*). And the
+accumulators must be empty by its accumulation, that is, the epoch in them
+is spilled in this frame (by a last ``ACC`` or by ``SPILL``) or before. A
+snapshot that continues an epoch is never held back by the scoreboard. The
+next epoch of a user is therefore projected only after the MGS of the
+previous one has dropped, or has committed and its history rotation has
+written its last slot, and ``mu_boost`` is up to date when its first
+accumulation reads it. An assertion in the sequencer fails any projection,
+of an opening or a continuing snapshot, whose user has a rotation queued or
+running.
 
 Expansion
 ~~~~~~~~~
@@ -1765,7 +1935,9 @@ at least ``LAT_UPDATE`` + 1 cycles (8, or 9 at four lanes) after its
 ``NORM_S``, as soon as no snapshot of the user
 lies between projection and the end of its expansion frame. After the fourth
 commit ``COMMITS`` counts one, ``mu_boost[u]`` falls by 1 (not below 0), and
-the user's next epoch may be projected. At eight lanes a user's MGS takes about 200 cycles
+the user's next epoch may be projected once the history rotation of the
+update has finished. The rotation is requested when the floor test of
+column 3 passes, so it runs while the commits wait. At eight lanes a user's MGS takes about 200 cycles
 from its last accumulation to its last commit. The chain of four
 normalization and three projection steps alone is at least 172 cycles, and
 176 when a ``PROJ_U`` takes the slot in which a column would first be
@@ -1774,18 +1946,225 @@ that becomes ready between MGS slots waits for the next one more often, and
 in the workload run a context takes 256 cycles (eight frames) from its first
 ``NORM_R`` to its last commit, against 176 to 188 cycles at eight lanes.
 
+History rotation unit
+~~~~~~~~~~~~~~~~~~~~~
+
+The rotation of *History rotation* runs in the AR unit, beside the history
+SRAMs, on the AR unit's four complex multipliers. An AR job uses them for
+four cycles a snapshot, so at four lanes they are free in 28 cycles of 32.
+The unit owns four more complex accumulators, a set of column registers
+(``m`` or ``v`` with ``e``, 16 complex entries and four exponents) and, for
+each MGS context, the coefficients of its update. Its accumulators share the
+AR filters' adders, because an AR job and the rotation never accumulate in
+the same cycle. The shared accumulators are 37 bits wide, because the sums
+of the start can pass ``2^35``.
+
+**Coefficients.** Every MGS coefficient that the reduction sends to the
+slices is also captured for its context: ``r1`` and ``G`` of each
+normalization, and ``rm`` and ``ER`` of each projection, whose pivot is the
+column that the context normalized last. That is 332 bits a context. A
+context that has committed keeps its coefficients until the column steps of
+its rotation have read them, and takes no new spill entry before.
+
+**Excess and mask.** The reduction rounds each projection to ``u`` in 17
+bits, in the stage that forms ``c``. It sends ``c = sat16(u)`` to the slices
+as before, and ``d = u - c`` (16-bit I/Q) to the AR unit together with ``c``,
+through one more 32-bit register at the top. ``d`` is taken from the
+rounding's half-step value ``h = floor(S / 2^17)`` as ``(h - 65533) >> 1``
+above the clamp and ``(h + 65535) >> 1`` below it, so that it needs one adder
+beside the clamp rather than one after the rounding.
+
+An AR job therefore makes five history accesses instead of four. It writes
+``c`` to slot ``ptr`` in the cycle in which it starts, reads ``x2``, ``x3``
+and ``x4`` in steps 2 to 4 as before, and writes ``d`` to slot ``ptr+1`` in
+step 5. The write of ``d`` must not come before the read of ``x4``, because
+both use the same slot. The write of ``c`` can go first because the job
+reads no slot ``ptr``, and the job looks ``ptr`` up when its coefficients
+arrive so that its first cycle can write. Both writes fall in cycles in which
+the rotation may not read anyway (see below), so the fifth access costs the
+rotation no cycle and the unit's cycle counts below are those of four
+accesses. Other placements of the two writes made the workload's rotations
+longer than an eight-snapshot epoch (*Trial synthesis of the history
+rotation*, section *Saturated coefficients*).
+
+A snapshot whose ``d`` is not zero sets its group's bit in the mask ``D`` of
+its epoch. The reduction flags every ``c`` that it clamped, and the sequencer
+knows a snapshot's flag when its column 3 returns, in cycle 8 of the
+snapshot's accumulation frame at four lanes. The bit goes to the epoch in the
+accumulators, or, when that accumulation carries ``last``, to the spill
+queue entry that the frame decision has already given the epoch. A context
+can take that entry only once column 0 is spilled, from cycle 16, so the mask
+is complete when a context copies it. It travels with the epoch's ``MU`` and
+groups through the spill queue, the MGS context and the rotation request (8
+bits each). Assertions fail a flag that arrives outside its accumulation
+frame, or after a context could have taken the entry.
+
+**Request.** When the floor test of column 3 passes, the context hands its
+user, the epoch's ``MU``, its set of groups and its mask to the unit, which
+starts once ``r1`` of column 3 has arrived, five cycles later. A second
+request waits for the first to finish. A dropped update makes no request.
+
+**Operations.** The unit issues at most one operation a cycle, each one cycle
+of the four multipliers. Multiplier ``i`` forms entry ``i`` of the result:
+``C[i][k]`` of a start, entry ``i`` of a column in a column step, and
+``x'[i]`` of a rotated slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Operations
+     - Operand of all four multipliers
+     - Operand of multiplier ``i``
+   * - start, column ``k``
+     - one per group in ``S``
+     - ``conj(c_g[k])`` read from the history
+     - ``c_g[i]``
+   * - start, column ``k``, excess
+     - one per group in ``D``
+     - ``conj(c_g[k])`` of the operation before
+     - ``d_g[i]`` read from the history
+   * - column step ``v[k]``
+     - 1
+     - ``r1[k]``
+     - ``m[k][i]``
+   * - column step on ``m[j]``
+     - 2
+     - ``2^(e[j] - s)``, then ``-a``
+     - ``m[j][i]``, then ``v[k][i]``
+   * - rotation of a slot
+     - 4, one for each ``l``
+     - ``x[l]`` read from the history
+     - ``conj(v[i][l])``
+
+For example, the rotation's operation for ``l = 2`` multiplies ``x[2]`` by
+``conj(v[0][2])`` in multiplier 0 and by ``conj(v[3][2])`` in multiplier 3,
+so that after the four operations multiplier ``i`` holds
+``sum over l of conj(v[i][l]) * x[l]``, as *History rotation* requires.
+
+In each column of the start, the operation on ``d_g`` of a group in ``D``
+follows the operation on ``c_g`` and reads ``d_g`` from slot ``ptr``. Its
+operand for all four multipliers is ``conj(c_g[k])``, which stays in the
+unit's operand register from the operation before, because the operation on
+``d_g`` loads only the four multiplier operands. ``d_g`` is read again in
+every column, so a group in ``D`` costs four reads and four operations.
+Reading it once would mean holding up to eight words (1,024 flops) through
+the whole start, because the accumulators hold one column at a time.
+
+An operation issued in cycle ``t`` reads the history SRAM in ``t`` (if it
+reads), chooses its operands in ``t+3`` and loads the multipliers' operand
+registers in ``t+4``. The accumulators are final in ``t+8``. There the last
+operation of a rotated slot is rounded into the history write register, and
+the slot is written to its SRAM in ``t+9``, in a cycle that the unit keeps
+free of its own reads. Any other result chooses its shift in ``t+8``, is
+shifted in ``t+9`` and rounded into the column registers in ``t+10``. A
+result that ends in the column registers is followed by one idle cycle, so
+that the next accumulation starts after the shift has read the
+accumulators. A slot's word is kept in a register of the unit from its read
+on, because an AR job's reads replace the SRAM's output register before the
+slot's other three operations.
+
+An AR job has priority. The unit issues nothing in the cycle in which a job
+starts or while its step counter is 1 to 3, because the job loads its
+operands in steps 4 to 7, and nothing that reads the history while the
+counter is 4 or 5, the last being the write of ``d``. The operation that
+ends a slot is not issued while a job is pending, and a job is not started
+while a rotated slot's write would meet its history accesses (its first
+cycle and steps 2 to 5), so that the writes drain. That delays a job by at
+most six cycles in the bench runs, within the nine cycles by which its
+prediction precedes the frame decision at four lanes.
+
+**Cycles.** The column steps depend on each other's results, eleven cycles
+apart, in a chain of seven (``v[0]``, ``m[1]``, ``v[1]``, ``m[2]``,
+``v[2]``, ``m[3]``, ``v[3]``). The rotation starts seven cycles after the
+floor test. The table gives the cycles measured in the testbench for
+eight-group epochs at four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Operations
+     - Cycles, no snapshot in flight (``one_user``)
+     - Cycles, one snapshot every 32 cycles (``workload``)
+   * - start
+     - 32
+     - 16 to 36
+     - 36 to 48
+   * - column steps
+     - 16
+     - 71
+     - 71 to 75
+   * - rotation, to the last write
+     - 96
+     - 115
+     - 115 to 147
+   * - total
+     - 144
+     - 202 to 222
+     - 222 to 264 (260 on average)
+
+An epoch with saturated coefficients adds four operations to the start for
+each group in ``D``, up to 32 for eight groups, or 176 operations a commit
+in all. In the ``history_rotation`` run six commits rotate such an epoch,
+with two of its three groups in ``D`` or with its one group in ``D``. Their
+starts took 12 to 30 cycles in traffic and the whole rotation 198 to 252
+cycles, inside the range of the other commits. Eight saturated groups have
+not been run. By the operation count they add about four cycles a group with
+no snapshot in flight, up to about 234 to 254 cycles a commit, and in
+traffic the reads of ``d_g`` wait for the AR jobs like the other reads. A
+coefficient saturates only for a channel near full scale that lies along one
+basis column, so ordinary traffic, the workload included, adds nothing.
+
+In the workload the unit is busy nearly all the time, because an
+eight-snapshot epoch lasts 256 cycles at four lanes, and a request waits up
+to 156 cycles for the previous rotation to end. The waits do not grow
+without bound, because a context whose request waits takes no new epoch,
+which paces the MGS. The workload still runs at 32 cycles a snapshot, but
+the unit has no margin there, and shorter epochs or eight lanes outrun it
+(*Rate*).
+
+**What waits.** The user's next epoch is not projected until the last
+rotated slot has been written (*Scoreboard and projection*), so its first AR
+job reads rotated history. Its predictions wait only through that
+projection. Other users are not held, and their AR jobs start on time apart
+from the delay above. A core reset abandons a rotation in progress together
+with the history, which the initialization sweep clears.
+
 Rate
 ~~~~
 
-One snapshot a frame is absorbed when the traffic keeps a user's epochs
-about 13 frames apart or more, for instance three or more users in rotation
-with epochs of eight snapshots, and when the prediction output takes one
-prediction a frame. Two users with eight-snapshot epochs take about 21
-cycles a snapshot even then (34 at four lanes), because each user's next
-epoch waits for its MGS. Shorter
-epochs and a single user are slower still, and back-pressure absorbs the
-difference: the projection waits, ``H_next`` and the ring fill, the ingest
-buffers are not released, and ``srs_ready`` falls.
+The rates below are for four lanes, the only width built. One snapshot
+every 32 cycles is absorbed when three things hold: the prediction output
+takes one prediction a frame, epochs hold eight snapshots on average, and a
+user's epochs start at least about 24 frames apart. The workload run (64
+users, eight-snapshot epochs) measures 32 cycles a snapshot.
+
+The epoch length matters because the history rotation unit takes 222 to 264
+cycles a commit in sustained traffic (*History rotation unit*), about as
+long as an eight-snapshot epoch (256 cycles). Epochs of six and seven
+snapshots last 192 and 224 cycles, so the unit sets the pace and the block
+takes about 40 and 35 cycles a snapshot. These two figures are estimates
+from the unit's cycle counts and have not been run.
+
+The spacing matters because a user's next epoch waits for the MGS of its
+previous one and then for that update's history rotation. Two users with
+eight-snapshot epochs take 48 cycles a snapshot (``two_users`` run, 34
+before the history rotation), so a user's epochs then start 16 x 48 = 768
+cycles, or 24 frames, apart. Four or more users in rotation keep at least
+that spacing at the full rate. Three users with eight-snapshot epochs start
+a user's epochs 24 frames apart, right at the limit, and lose a frame
+decision now and then (about one in 25, by the count of the design review).
+
+At eight lanes the frame is 16 cycles, but the unit still needs over 200
+cycles a commit (202 to 222 with no snapshot in flight), so eight-snapshot
+epochs would take at least about 27 cycles a snapshot instead of 16, by the
+estimate of the design review. The history rotation therefore limits the
+block to four lanes unless the unit gets a second set of multipliers.
+
+Shorter epochs and a single user are slower still, and back-pressure absorbs
+the difference: the projection waits, ``H_next`` and the ring fill, the
+ingest buffers are not released, and ``srs_ready`` falls.
 
 Initialization
 ~~~~~~~~~~~~~~

@@ -207,15 +207,19 @@ def remove_projection(q, column):
         e_new = w + f_new
         claim(-128 <= e_new <= 127, "working exponent outside eight bits")
         updated.append(([cround(v, f_new) for v in t], e_new))
-    return updated
+    return updated, (rm, er)
 
 
-def orthonormalize(columns, floor):
+def orthonormalize(columns, floor, coefficients=None):
     """MGS in right-looking order.
 
     Returns (basis, failed, norms): basis is None when column `failed` falls
-    below the floor, and norms holds the (after, before) norm pairs."""
+    below the floor, and norms holds the (after, before) norm pairs. A dict
+    passed as coefficients receives what the reduction sends: ("norm", k)
+    gives (r1, G) and ("projection", k, j) gives (rm, ER)."""
     columns = list(columns)
+    if coefficients is None:
+        coefficients = {}
     before = [None] + [column_norm(columns[k]) for k in range(1, COLUMNS)]
     basis = []
     norms = []
@@ -226,11 +230,81 @@ def orthonormalize(columns, floor):
             return None, k, norms
         r1, j = rsqrt(after[0])
         g = j + after[1] // 2
+        coefficients[("norm", k)] = (r1, g)
         q = scale_column(columns[k], r1, g)
         basis.append(q)
         for later in range(k + 1, COLUMNS):
-            columns[later] = remove_projection(q, columns[later])
+            columns[later], coefficients[("projection", k, later)] = remove_projection(q, columns[later])
     return basis, None, norms
+
+
+# History rotation
+#
+# The epoch's C = 2^(MU+12) I + sum of u c^H, scaled by 8, goes through the
+# MGS column steps with the update's own coefficients. Its columns end as
+# M^H in Q1.15, M = Q_new^H Q_old.
+
+def rotation_columns(groups, mu, coefficients):
+    """groups holds (c, d) of each group of the epoch, d being the excess
+    u - c kept for a saturated group and None for the others."""
+    m = []
+    e = []
+    for k in range(COLUMNS):
+        z = []
+        for l in range(COLUMNS):
+            re = im = 0
+            for c, d in groups:
+                for operand in (c, d) if d is not None else (c,):
+                    p = cmulc(c[k], operand[l])
+                    re += p[0]
+                    im += p[1]
+            if l == k:
+                re += 1 << (mu + 12)
+            claim(fits(re, 37) and fits(im, 37), "rotation: C outside 37 bits")
+            z.append((8 * re, 8 * im))
+        shift = norm_shift(z)
+        claim(1 <= shift <= 24, "rotation: start exponent outside 1..24")
+        m.append([cround(v, shift) for v in z])
+        e.append(shift)
+
+    v = [None] * COLUMNS
+    for k in range(COLUMNS):
+        r1, g = coefficients[("norm", k)]
+        v[k] = [cround((x[0] * r1, x[1] * r1), g - e[k]) for x in m[k]]
+        for j in range(k + 1, COLUMNS):
+            rm, er = coefficients[("projection", k, j)]
+            s = max(e[j] - 14, er - 30)
+            claim(e[j] >= s, "rotation: column shift negative")
+            a = cround(rm, s - er + 30)
+            t = []
+            for l in range(COLUMNS):
+                p = cmul(a, v[k][l])
+                t.append(((m[j][l][0] << (e[j] - s)) - p[0], (m[j][l][1] << (e[j] - s)) - p[1]))
+                claim(abs(t[-1][0]) < 1 << 32 and abs(t[-1][1]) < 1 << 32, "rotation: T outside 32 bits")
+            f = norm_shift(t)
+            m[j] = [cround(x, f) for x in t]
+            e[j] = s + f
+    return v
+
+
+def rotate_slot(columns, x):
+    out = []
+    for k in range(COLUMNS):
+        re = im = 0
+        for l in range(COLUMNS):
+            p = cmulc(columns[k][l], x[l])
+            re += p[0]
+            im += p[1]
+        out.append(cround((re, im), 15))
+    return out
+
+
+def rotate_history(slots, pointer, columns):
+    """Rotate the readable slots (ptr-1 to ptr-3) of every group in place."""
+    for g in range(GROUPS):
+        for back in range(1, 4):
+            index = (pointer[g] - back) % 4
+            slots[g][index] = rotate_slot(columns, slots[g][index])
 
 
 def canonical_basis():
@@ -318,6 +392,7 @@ class Epoch:
         self.mu = mu
         self.floor = floor
         self.groups = set()
+        self.saturated = set()
         self.y = None
         self.size = 0
 
@@ -369,7 +444,7 @@ class Engine:
         q = self.basis[user]
 
         # projection
-        c = []
+        u = []
         for k in range(COLUMNS):
             s_re = s_im = 0
             for n in range(ANTENNAS):
@@ -377,7 +452,11 @@ class Engine:
                 s_re += p[0]
                 s_im += p[1]
             claim(fits(s_re, 40) and fits(s_im, 40), "projection outside 40 bits")
-            c.append(cround((s_re, s_im), 18))
+            u.append((rnd(s_re, 18), rnd(s_im, 18)))
+            claim(fits(u[-1][0], 17) and fits(u[-1][1], 17), "unsaturated projection outside 17 bits")
+        c = [(sat16(re), sat16(im)) for re, im in u]
+        excess = [(a[0] - b[0], a[1] - b[1]) for a, b in zip(u, c)]
+        claim(all(fits(v[0], 16) and fits(v[1], 16) for v in excess), "projection excess outside 16 bits")
 
         # accumulation
         if epoch.y is None:
@@ -390,6 +469,8 @@ class Engine:
                 claim(fits(v[0], 40) and fits(v[1], 40), "accumulator outside 40 bits")
                 row[n] = v
         epoch.groups.add(group)
+        if excess != [(0, 0)] * COLUMNS:
+            epoch.saturated.add(group)
         epoch.size += 1
 
         # AR prediction
@@ -405,7 +486,9 @@ class Engine:
             if window[1] == 0:
                 self.taps[user] = window[0]
                 del self.pending_taps[user]
+        # the excess goes to the slot that x4 came from, which no job reads again
         slots[ptr] = c
+        slots[(ptr + 1) % 4] = excess
         self.pointer[user][group] = (ptr + 1) % 4
 
         # expansion
@@ -444,12 +527,21 @@ class Engine:
         epoch = self.epoch
         self.epoch = None
         columns = [spill(epoch.y[k]) for k in range(COLUMNS)]
-        basis, failed, norms = orthonormalize(columns, epoch.floor)
+        coefficients = {}
+        basis, failed, norms = orthonormalize(columns, epoch.floor, coefficients)
         user = epoch.user
         if basis is None:
             self.drops = (self.drops + 1) & 0xFFFFFFFF
             self.mu_boost[user] = min(self.mu_boost[user] + BOOST_RISE, BOOST_LIMIT)
         else:
+            # the epoch's own coefficients, since no later snapshot of the user has been projected
+            groups = []
+            for g in sorted(epoch.groups):
+                slots = self.history[user][g]
+                ptr = self.pointer[user][g]
+                groups.append((slots[(ptr - 1) % 4], slots[ptr] if g in epoch.saturated else None))
+            rotation = rotation_columns(groups, epoch.mu, coefficients)
+            rotate_history(self.history[user], self.pointer[user], rotation)
             self.basis[user] = basis
             self.commits = (self.commits + 1) & 0xFFFFFFFF
             self.mu_boost[user] = max(self.mu_boost[user] - 1, 0)

@@ -55,9 +55,21 @@ module cpe_sequencer
   input  logic [3:0]              reduce_coef_sel,
   input  logic [31:0]             reduce_coef_data,
   input  logic [7:0]              reduce_coef_exp,
+  input  logic                    reduce_c_saturated,
   input  logic                    drop_valid,
   input  logic                    drop_ctx,
   input  logic                    drop,
+
+  // history rotation: requests with their epoch, contexts still held, and
+  // the users whose rotation is pending or running
+  output logic [1:0]              rotate_request,
+  output logic [1:0][5:0]         rotate_user,
+  output logic [1:0][4:0]         rotate_mu,
+  output logic [1:0][GROUPS-1:0]  rotate_groups,
+  output logic [1:0][GROUPS-1:0]  rotate_mask,
+  input  logic [1:0]              rotation_hold,
+  input  logic [2:0]              rotation_busy,
+  input  logic [2:0][5:0]         rotation_user,
 
   // next command and coefficient, for the slice boundary registers
   output logic                    cmd_valid,
@@ -219,10 +231,13 @@ module cpe_sequencer
   logic [4:0] read_seq;
 
   // Epoch held in the lane accumulators
-  logic       held_valid;
-  logic [5:0] held_user;
-  logic [3:0] held_floor;
-  logic [4:0] held_tail;
+  logic              held_valid;
+  logic [5:0]        held_user;
+  logic [3:0]        held_floor;
+  logic [4:0]        held_mu;
+  logic [GROUPS-1:0] held_groups;
+  logic [GROUPS-1:0] held_mask;
+  logic [4:0]        held_tail;
 
   // Snapshots between projection and the end of expansion
   logic [7:0]      window_valid;
@@ -237,6 +252,7 @@ module cpe_sequencer
   logic [2:0] plan_proj_group;
   logic       plan_acc;
   logic [5:0] plan_acc_user;
+  logic [2:0] plan_acc_group;
   logic       plan_acc_first;
   logic       plan_acc_last;
   logic [4:0] plan_acc_mu;
@@ -255,6 +271,9 @@ module cpe_sequencer
   logic                          queue_push;
   logic [5:0]                    queue_push_user;
   logic [3:0]                    queue_push_floor;
+  logic [4:0]                    queue_push_mu;
+  logic [GROUPS-1:0]             queue_push_groups;
+  logic [GROUPS-1:0]             queue_push_mask;
   logic [2:0]                    queue_push_index;
   logic                          queue_room;
   logic                          queue_mark;
@@ -265,6 +284,10 @@ module cpe_sequencer
   logic [2:0]                    queue_head_index;
   logic [5:0]                    queue_head_user;
   logic [3:0]                    queue_head_floor;
+  logic [4:0]                    queue_head_mu;
+  logic [GROUPS-1:0]             queue_head_groups;
+  logic [GROUPS-1:0]             queue_head_mask;
+  logic                          queue_saturated;
   logic                          queue_pop;
   logic [SPILL_ENTRIES-1:0]      queue_valid;
   logic [SPILL_ENTRIES-1:0][5:0] queue_user;
@@ -275,6 +298,9 @@ module cpe_sequencer
     .push        (queue_push),
     .push_user   (queue_push_user),
     .push_floor  (queue_push_floor),
+    .push_mu     (queue_push_mu),
+    .push_groups (queue_push_groups),
+    .push_mask   (queue_push_mask),
     .push_index  (queue_push_index),
     .room        (queue_room),
     .mark_ready  (queue_mark),
@@ -285,6 +311,12 @@ module cpe_sequencer
     .head_index  (queue_head_index),
     .head_user   (queue_head_user),
     .head_floor  (queue_head_floor),
+    .head_mu     (queue_head_mu),
+    .head_groups (queue_head_groups),
+    .head_mask   (queue_head_mask),
+    .saturated       (queue_saturated),
+    .saturated_index (plan_spill_entry),
+    .saturated_group (plan_acc_group),
     .pop         (queue_pop),
     .entry_valid (queue_valid),
     .entry_user  (queue_user)
@@ -307,6 +339,9 @@ module cpe_sequencer
   logic [6:0]      load_addr;
   logic [1:0]      ctx_busy;
   logic [1:0][5:0] ctx_user;
+  logic [1:0][4:0] ctx_mu;
+  logic [1:0][GROUPS-1:0] ctx_groups;
+  logic [1:0][GROUPS-1:0] ctx_mask;
   logic            finish_commit;
   logic            finish_drop;
   logic [5:0]      finish_user;
@@ -322,6 +357,9 @@ module cpe_sequencer
     .head_index    (queue_head_index),
     .head_user     (queue_head_user),
     .head_floor    (queue_head_floor),
+    .head_mu       (queue_head_mu),
+    .head_groups   (queue_head_groups),
+    .head_mask     (queue_head_mask),
     .head_pop      (queue_pop),
     .drop_valid    (drop_valid),
     .drop_ctx      (drop_ctx),
@@ -346,10 +384,50 @@ module cpe_sequencer
     .ctx_busy      (ctx_busy),
     .ctx_user      (ctx_user),
     .ctx_floor     (ctx_floor),
+    .ctx_mu        (ctx_mu),
+    .ctx_groups    (ctx_groups),
+    .ctx_mask      (ctx_mask),
+    .rotate_request (rotate_request),
+    .rotation_hold (rotation_hold),
     .finish_commit (finish_commit),
     .finish_drop   (finish_drop),
     .finish_user   (finish_user)
   );
+
+  // History rotation requests, with the epoch of the requesting context
+  assign rotate_user = ctx_user;
+  assign rotate_mu = ctx_mu;
+  assign rotate_groups = ctx_groups;
+  assign rotate_mask = ctx_mask;
+
+  // Saturated projections
+  // A snapshot's four c return in column order before the end of its
+  // accumulation frame, which plan_acc describes. Its group joins the epoch's
+  // mask there, in the accumulators' epoch or, for a last ACC, in the spill
+  // queue entry already taken for it.
+  logic c_return;
+  logic snapshot_saturated;
+  logic saturation_known;
+  logic saturated_mark;
+
+  assign c_return = reduce_coef_valid & (reduce_coef_sel[3:2] == 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturation_known <= 1'b0;
+    end else begin
+      saturation_known <= c_return & (reduce_coef_sel[1:0] == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_return) begin
+      snapshot_saturated <= reduce_c_saturated | ((reduce_coef_sel[1:0] != 2'd0) & snapshot_saturated);
+    end
+  end
+
+  assign saturated_mark = saturation_known & snapshot_saturated;
+  assign queue_saturated = saturated_mark & plan_acc_last;
 
   // Boost of mu per user, one cycle after the result
   logic [USERS-1:0][3:0] boost;
@@ -436,6 +514,7 @@ module cpe_sequencer
   assign candidate_valid = shift ? hnext_valid : (hproj_valid & ~hproj_projected);
 
   logic [5:0] look_acc_user;
+  logic [2:0] look_acc_group;
   logic       look_acc_first;
   logic [3:0] look_acc_floor;
   logic [4:0] look_acc_mu;
@@ -477,13 +556,21 @@ module cpe_sequencer
   end
 
   // The user has an earlier epoch in the accumulators, the queue or a context
+  logic [2:0] rotation_match;
+
+  for (genvar r = 0; r < 3; r++) begin : g_rotation_match
+    assign rotation_match[r] = rotation_busy[r] & (rotation_user[r] == candidate_user);
+  end
+
   assign candidate_busy = (held_valid & (held_user == candidate_user))
                         | (|queue_match)
                         | (ctx_busy[0] & (ctx_user[0] == candidate_user))
-                        | (ctx_busy[1] & (ctx_user[1] == candidate_user));
+                        | (ctx_busy[1] & (ctx_user[1] == candidate_user))
+                        | (|rotation_match);
 
   always_ff @(posedge clk) begin
     look_acc_user <= acc_user;
+    look_acc_group <= descriptors[hproj_seq].group;
     look_acc_first <= descriptors[hproj_seq].first;
     look_acc_floor <= descriptors[hproj_seq].floor_shift;
     look_acc_mu <= (acc_mu_sum > 6'(MU_MAX)) ? 5'(MU_MAX) : acc_mu_sum[4:0];
@@ -513,7 +600,10 @@ module cpe_sequencer
   logic [4:0] write_seq_after;
   logic [4:0] ring_fill;
 
+  logic [GROUPS-1:0] groups_before_acc;
+
   assign acc = hproj_valid & hproj_projected;
+  assign groups_before_acc = look_acc_first ? '0 : held_groups;
   assign acc_last = acc & look_acc_closed & queue_room;
   assign spill = ~acc & held_valid & look_held_closed & queue_room;
   assign held_after = acc ? ~acc_last : (held_valid & ~spill);
@@ -533,6 +623,9 @@ module cpe_sequencer
   assign queue_push = decide & (acc_last | spill);
   assign queue_push_user = acc_last ? look_acc_user : held_user;
   assign queue_push_floor = (acc_last & look_acc_first) ? look_acc_floor : held_floor;
+  assign queue_push_mu = (acc_last & look_acc_first) ? look_acc_mu : held_mu;
+  assign queue_push_groups = acc_last ? (groups_before_acc | (GROUPS'(1) << look_acc_group)) : held_groups;
+  assign queue_push_mask = (acc_last & look_acc_first) ? '0 : held_mask;
   assign p_pop = decide & window_pop;
 
   always_ff @(posedge clk) begin
@@ -547,6 +640,9 @@ module cpe_sequencer
       held_valid <= 1'b0;
       held_user <= '0;
       held_floor <= '0;
+      held_mu <= '0;
+      held_groups <= '0;
+      held_mask <= '0;
       held_tail <= '0;
       window_valid <= '0;
       window_head <= '0;
@@ -583,6 +679,11 @@ module cpe_sequencer
         if (look_acc_first) begin
           held_user <= look_acc_user;
           held_floor <= look_acc_floor;
+          held_mu <= look_acc_mu;
+        end
+        held_groups <= groups_before_acc | (GROUPS'(1) << look_acc_group);
+        if (look_acc_first) begin
+          held_mask <= '0;
         end
       end
       held_valid <= held_after;
@@ -607,6 +708,8 @@ module cpe_sequencer
       plan_expand <= expand;
       plan_write <= write_ring;
       plan_read <= read_ring;
+    end else if (saturated_mark && !plan_acc_last) begin
+      held_mask[plan_acc_group] <= 1'b1;
     end
   end
 
@@ -619,6 +722,7 @@ module cpe_sequencer
       plan_proj_group <= look_candidate_group;
       plan_acc_user <= look_acc_user;
       plan_acc_mu <= look_acc_mu;
+      plan_acc_group <= look_acc_group;
       plan_spill_entry <= queue_push_index;
       plan_expand_user <= look_expand_user;
       plan_expand_group <= look_expand_group;
@@ -918,6 +1022,14 @@ module cpe_sequencer
         else $error("expansion frame without its prediction");
       assert (!(decide && project && !look_candidate_first && !held_after))
         else $error("projection of a continuing epoch without its accumulators");
+      for (int r = 0; r < 2; r++) begin
+        assert (!(decide && project && rotation_busy[r] && rotation_user[r] == look_candidate_user))
+          else $error("projection for user %0d while a history rotation of that user is queued", look_candidate_user);
+      end
+      assert (!(decide && project && rotation_busy[2] && rotation_user[2] == look_candidate_user))
+        else $error("projection for user %0d while a history rotation of that user is running", look_candidate_user);
+      assert (!(saturation_known && (decide || !plan_acc)))
+        else $error("projection result outside the accumulation frame of its snapshot");
     end
   end
 

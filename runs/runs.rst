@@ -39,6 +39,10 @@ gate ICGx5 alone       cpe_top    detailed route   +5.7      0.0         +7.0   
 grid for slice load    cpe_top    detailed route   +5.4      0.0         +7.3      1 edge    0      n/a             grid_1.rst
 ECO at 709 ps, base    cpe_slice  finish           -14.4     -187.7      +6.0      none      0      29,346          eco_1.rst
 ECO at 709 ps          cpe_slice  ECO round 4      +7.6      0.0         +6.6      2 edges   0      29,352          eco_1.rst
+rotation trial         cpe_top    synthesis        -125.4    n/a         n/a       n/a       n/a    23,570 (synth)  rotation_synth.rst
+rotation, one adder    cpe_top    synthesis        +1.7      n/a         n/a       n/a       n/a    23,531 (synth)  rotation_synth.rst
+rotation, first route  cpe_top    detailed route   -124.4    -87,497.2   +5.2      6% die    0      n/a             route_5.rst
+rotation, AR bay       cpe_top    detailed route   +10.4     0.0         +7.3      1 edge    0      n/a             route_5.rst
 ECO at 709 ps, base    cpe_top    finish           -8.4      -226.5      +7.3      n/a       0      184,795         eco_2.rst
 ECO at 709 ps          cpe_top    ECO round 4      0.0       0.0         +7.3      none      0      184,796         eco_2.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
@@ -58,3 +62,5 @@ Sign-off runs are recorded in ``signoff_1.rst`` to ``signoff_5.rst``; the
 last holds the full runs of both levels on the current layouts, under the
 rail budget split 2.5% to the top and 0.5% to each slice. The trials of the
 top's grid, judged by sign-off's ``ir`` check alone, are in ``grid_1.rst``.
+Flat timing reads the constraints that sign-off timed the top with since
+``flat_1.rst``, which gives both readings on the layouts of commit 7b3fa12.

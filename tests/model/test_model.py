@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-test of the reference model: properties that the specification implies."""
 
+import cmath
 import filecmp
 import math
 import os
@@ -27,6 +28,12 @@ ORTHO_STEADY = 2.0 ** -10
 # Static channel with default taps, in sample units (c has a step of 8)
 STATIC_ERROR = 6.0
 IN_SPAN_ERROR = 6.0
+# Static channel inside the basis with taps (2, -1), from the second epoch
+# on, in I and in Q
+EXTRAPOLATION_ERROR = 64
+EXTRAPOLATION_TAPS = [(16384, 0), (-8192, 0), (0, 0), (0, 0)]
+# Rotation bound's term for the rounding of the two bases
+BASIS_ROUNDING = 2.0 ** -12
 
 
 def basis_matrix(q):
@@ -243,26 +250,256 @@ def test_extrapolation_taps_track_doppler():
 
 
 def test_history_per_group():
-    """With a[2] = 1 alone, a prediction expands the previous coefficients of the same group."""
-    engine = cm.Engine()
-    engine.taps[4] = [(0, 0), (8192, 0), (0, 0), (0, 0)]
-    channel = Channel(131, 2, 4096.0)
-    previous = {}
-    for i in range(12):
-        group = 3 if i % 2 == 0 else 5
-        h = channel.sample(i, group)
-        q = engine.basis[4]
-        _, _, h_pred, _ = engine.snapshot(4, group, h, epoch_end=True)
-        expected = cm.Engine._expand(q, previous.get(group, [(0, 0)] * cm.COLUMNS))
-        assert h_pred == expected, (i, group)
-        coefficients = []
-        for k in range(cm.COLUMNS):
-            s_re = sum(q[k][n][0] * h[n][0] + q[k][n][1] * h[n][1] for n in range(cm.ANTENNAS))
-            s_im = sum(q[k][n][0] * h[n][1] - q[k][n][1] * h[n][0] for n in range(cm.ANTENNAS))
-            coefficients.append(cm.cround((s_re, s_im), 18))
-        previous[group] = coefficients
+    """With a[2] = 1 alone, a prediction expands the previous coefficients of
+    the same group, turned by every commit since."""
+    rotations = []
+    rotate = cm.rotate_history
+
+    def recording(slots, pointer, columns):
+        rotations.append(columns)
+        rotate(slots, pointer, columns)
+
+    cm.rotate_history = recording
+    try:
+        engine = cm.Engine()
+        engine.taps[4] = [(0, 0), (8192, 0), (0, 0), (0, 0)]
+        channel = Channel(131, 2, 4096.0)
+        previous = {}
+        for i in range(12):
+            group = 3 if i % 2 == 0 else 5
+            h = channel.sample(i, group)
+            q = engine.basis[4]
+            seen = len(rotations)
+            _, _, h_pred, _ = engine.snapshot(4, group, h, epoch_end=True)
+            expected = cm.Engine._expand(q, previous.get(group, [(0, 0)] * cm.COLUMNS))
+            assert h_pred == expected, (i, group)
+            coefficients = []
+            for k in range(cm.COLUMNS):
+                s_re = sum(q[k][n][0] * h[n][0] + q[k][n][1] * h[n][1] for n in range(cm.ANTENNAS))
+                s_im = sum(q[k][n][0] * h[n][1] - q[k][n][1] * h[n][0] for n in range(cm.ANTENNAS))
+                coefficients.append(cm.cround((s_re, s_im), 18))
+            previous[group] = coefficients
+            for columns in rotations[seen:]:
+                previous = {g: cm.rotate_slot(columns, x) for g, x in previous.items()}
+    finally:
+        cm.rotate_history = rotate
     assert engine.pointer[4][3] == 2 and engine.pointer[4][5] == 2
-    assert engine.commits == 12
+    assert engine.commits == 12 and len(rotations) == 12
+
+
+# History rotation
+
+def rotation_engine(basis_term=0.0):
+    """Engine that holds every rotated slot to the specification's accuracy
+    against the exact M = Q_new^H Q_old, and every dropped update to an
+    unchanged history. basis_term is the bound's allowance for the rounding
+    of the two bases, left out unless asked for."""
+    engine = cm.Engine()
+    close = engine.close_epoch
+    engine.rotated = 0
+    engine.kept = 0
+    engine.worst = 0.0
+    engine.committed_epochs = []
+
+    def checked_close():
+        epoch = engine.epoch
+        user = epoch.user
+        old = basis_matrix(engine.basis[user])
+        before = [[list(slot) for slot in group] for group in engine.history[user]]
+        pointer = list(engine.pointer[user])
+        latest = [before[g][(pointer[g] - 1) % 4] for g in epoch.groups]
+        close()
+        if not engine.events[-1].committed:
+            assert engine.history[user] == before, "a dropped update changed the history"
+            engine.kept += 1
+            return
+        engine.committed_epochs.append(epoch)
+        rotation = basis_matrix(engine.basis[user]).conj().T @ old
+        c_norm = math.sqrt(sum(re * re + im * im for c in latest for re, im in c))
+        for g in range(cm.GROUPS):
+            for back in range(1, 4):
+                slot = (pointer[g] - back) % 4
+                x = samples_vector(before[g][slot])
+                # a slot holds 16 bits, so the bound applies to the exact value clamped there
+                exact = rotation @ x
+                exact = np.clip(exact.real, -32767, 32767) + 1j * np.clip(exact.imag, -32767, 32767)
+                got = engine.history[user][g][slot]
+                error = max(max(abs(v[0] - w.real), abs(v[1] - w.imag)) for v, w in zip(got, exact))
+                bound = 1.5 + np.linalg.norm(x) * (c_norm / 2.0 ** (epoch.mu + 10) + basis_term)
+                assert error <= bound, f"user {user} group {g} slot {slot}: rotation off by {error:.2f}, bound {bound:.2f}"
+                engine.worst = max(engine.worst, error / bound)
+                engine.rotated += 1
+            assert engine.history[user][g][pointer[g]] == before[g][pointer[g]], "the oldest slot was rotated"
+
+    engine.close_epoch = checked_close
+    return engine
+
+
+def rotation_traffic(engine):
+    """Users of rank 1 to 4 from 2^9 to near full scale, static and moving,
+    in random epochs, with a line of sight whose first updates drop."""
+    rng = random.Random(151)
+    channels = {}
+    for user in range(12):
+        amplitude = 2.0 ** rng.uniform(9, 14.5)
+        channels[user] = Channel(160 + user, 1 + user % 4, amplitude, noise_db=rng.choice([None, -30.0]),
+                                 doppler=rng.choice([0.0, 0.03]))
+    channels[12] = Channel(172, 1, 28000.0, noise_db=None, doppler=0.0)
+    for user in channels:
+        engine.taps[user] = EXTRAPOLATION_TAPS
+    clock = {user: 0 for user in channels}
+    for group in range(cm.GROUPS):
+        engine.snapshot(12, group, channels[12].sample(0, group), epoch_end=group == cm.GROUPS - 1)
+    for _ in range(500):
+        user = rng.choice(list(channels))
+        group = rng.randrange(cm.GROUPS)
+        engine.snapshot(user, group, channels[user].sample(clock[user], group), epoch_end=rng.random() < 0.2)
+        clock[user] += rng.random() < 0.3
+    return engine
+
+
+def test_rotation_follows_basis():
+    engine = rotation_traffic(rotation_engine())
+    assert engine.commits >= 60 and engine.rotated == 24 * engine.commits, (engine.commits, engine.rotated)
+    assert engine.drops >= 1 and engine.kept == engine.drops, (engine.drops, engine.kept)
+
+
+def test_rotation_check_rejects_wrong_rotations():
+    rotate = cm.rotate_history
+
+    def transposed(slots, pointer, columns):
+        # M^H in place of M
+        rotate(slots, pointer, [[(re, -im) for re, im in row] for row in zip(*columns)])
+
+    for name, wrong in (("none", lambda slots, pointer, columns: None), ("transposed", transposed)):
+        cm.rotate_history = wrong
+        try:
+            rotation_traffic(rotation_engine())
+        except AssertionError as error:
+            if "rotation off by" in str(error):
+                continue
+            raise
+        finally:
+            cm.rotate_history = rotate
+        raise AssertionError(f"rotation {name} passed the check")
+
+
+def flat_basis():
+    """Column 0 along a flat channel, 2896+2896j on every antenna, so that the
+    flat full-scale snapshot projects onto it as 46,335 in I, and columns 1
+    to 3 the same under the Walsh signs of antenna bits 0, 1 and 2."""
+    basis = []
+    for bits in (0, 1, 2, 4):
+        sign = [-1 if bin(n & bits).count("1") % 2 else 1 for n in range(cm.ANTENNAS)]
+        basis.append([(2896 * s, 2896 * s) for s in sign])
+    return basis
+
+
+def unsaturated_projection(q, h):
+    u = []
+    for column in q:
+        s = sum(complex(*cm.cmulc(a, b)) for a, b in zip(column, h))
+        u.append((cm.rnd(int(s.real), 18), cm.rnd(int(s.imag), 18)))
+    return u
+
+
+def saturation_driver(engine):
+    """send(user, group, h, epoch_end) for a rotation engine, which counts
+    in every epoch the snapshots with a coefficient past 32767 before
+    saturation, as found from the basis and the samples."""
+    marked = {}
+
+    def send(user, group, h, epoch_end):
+        epoch = engine.epoch
+        if epoch is not None and (epoch.user != user or group in epoch.groups):
+            engine.close_epoch()
+        u = unsaturated_projection(engine.basis[user], h)
+        engine.snapshot(user, group, h)
+        if max(max(abs(re), abs(im)) for re, im in u) > 32767:
+            entry = marked.setdefault(id(engine.epoch), [engine.epoch, 0])
+            entry[1] += 1
+        if epoch_end:
+            engine.close_epoch()
+
+    def saturated_commits():
+        return [(epoch, marked[id(epoch)][1]) for epoch in engine.committed_epochs if id(epoch) in marked]
+
+    return send, saturated_commits
+
+
+def test_rotation_with_saturated_coefficients():
+    """Coefficients past full scale: the flat full-scale snapshot of the
+    design review on a converged basis, at MU 8 and 22, and a channel along
+    that basis column at modulus 36,000 with a random phase in every group,
+    at MU 12, which saturates some groups and not others."""
+    engine = rotation_engine(BASIS_ROUNDING)
+    send, saturated_commits = saturation_driver(engine)
+
+    flat = [(32767, 32767)] * cm.ANTENNAS
+    for user, mu in ((0, 8), (1, 22)):
+        engine.mu_base = mu
+        engine.basis[user] = flat_basis()
+        for epoch in range(3):
+            send(user, epoch, flat, True)
+
+    engine.mu_base = 12
+    engine.basis[2] = flat_basis()
+    rng = random.Random(181)
+    for epoch in range(4):
+        for group in range(cm.GROUPS):
+            h = cmath.exp(1j * rng.uniform(0.0, 2.0 * math.pi)) * 36000.0 * (1 + 1j) / math.sqrt(2.0)
+            sample = (max(-32767, min(32767, round(h.real))), max(-32767, min(32767, round(h.imag))))
+            send(2, group, [sample] * cm.ANTENNAS, group == cm.GROUPS - 1)
+
+    assert engine.commits == 10 and engine.rotated == 240, (engine.commits, engine.rotated)
+    counts = [(epoch.user, count) for epoch, count in saturated_commits()]
+    assert counts[:6] == [(0, 1)] * 3 + [(1, 1)] * 3, counts
+    assert len(counts) == 10 and all(0 < count < cm.GROUPS for _, count in counts[6:]), counts
+
+
+def test_rotation_in_clipping_traffic():
+    """Users of rank 1 to 4 from 2^14.6 to 2^15.6, which clip at ingest and
+    saturate their coefficients once the basis has found them, at MU 0 to 22."""
+    engine = rotation_engine(BASIS_ROUNDING)
+    send, saturated_commits = saturation_driver(engine)
+    rng = random.Random(191)
+    channels = {}
+    mu = {}
+    for user in range(16):
+        channels[user] = Channel(200 + user, 1 + user % 4, 2.0 ** rng.uniform(14.6, 15.6),
+                                 noise_db=rng.choice([None, -30.0, -20.0]), doppler=rng.choice([0.0, 0.02]))
+        mu[user] = rng.choice([0, 4, 8, 12, 16, 20, 22])
+    clock = {user: 0 for user in channels}
+    for _ in range(600):
+        user = rng.randrange(16)
+        group = rng.randrange(cm.GROUPS)
+        engine.mu_base = mu[user]
+        send(user, group, channels[user].sample(clock[user], group), rng.random() < 0.2)
+        clock[user] += rng.random() < 0.3
+    assert engine.commits >= 300 and engine.rotated == 24 * engine.commits, (engine.commits, engine.rotated)
+    assert len(saturated_commits()) >= 15, len(saturated_commits())
+
+
+def test_static_channel_extrapolation_taps():
+    """A static channel on antennas 0 to 3 stays inside the basis from the
+    reset on, so taps (2, -1) predict it from the second epoch on."""
+    corner = [1.0] * 4 + [0.0] * (cm.ANTENNAS - 4)
+    misses = []
+    for rank in range(1, 5):
+        for amplitude in (2.0 ** 11, 2.0 ** 13, 2.0 ** 14, 2.0 ** 14.5):
+            engine = cm.Engine()
+            engine.taps[5] = EXTRAPOLATION_TAPS
+            channel = Channel(140 + rank, rank, amplitude, noise_db=None, doppler=0.0, taper=corner)
+            worst = 0
+            for epoch in range(6):
+                for group in range(8):
+                    h = channel.sample(0, group)
+                    _, _, h_pred, _ = engine.snapshot(5, group, h, epoch_end=group == 7)
+                    if epoch >= 1:
+                        worst = max(worst, max(max(abs(a[0] - b[0]), abs(a[1] - b[1])) for a, b in zip(h_pred, h)))
+            if worst > EXTRAPOLATION_ERROR:
+                misses.append(f"rank {rank} at 2^{math.log2(amplitude):g}: {worst}")
+    assert not misses, "; ".join(misses)
 
 
 # Framing and counters
