@@ -17,6 +17,10 @@ reason = "timing ECO of the routed base layout: the netlist function, pins, outl
 figure = "period_ns"
 max = 0.709                     # 1.41 GHz
 
+# Power and IR drop come from the workload run at the revision's own period.
+[power]
+workload = "test=workload +period_ns=0.709"
+
 # Port budgets as in the base revision: the top takes 60% of the period and
 # the slice keeps 40%, now 283.6 ps.
 [[timing.port]]
