@@ -138,7 +138,7 @@ changed to buffer the ends alone.
 Open points
 -----------
 
-- Only the five checks above ran. DRC, LVS, routing, antennas, IR drop and
+- In the trial only the five checks above ran (the full runs follow). DRC, LVS, routing, antennas, IR drop and
   power at 709 ps, the bench on the netlist, the ``sdc`` and ``exceptions``
   audits of the ECO constraints and the ``goals`` check of ``period_ns`` have
   not run on this layout.
@@ -149,3 +149,29 @@ Open points
   every net whose cell changes master, threshold swaps included.
 - The scan shift simulation and the four-state reset run have not run on the
   ECO netlist.
+
+Full sign-off
+-------------
+
+The first full run of ``signoff/cpe_slice_eco.toml`` (commit ac889ec, ``-j
+4``) passed 29 checks and failed ``power`` and ``ir``: the workload ran at the
+bench's 0.740 ns, and sign-off wants the period that the mode signs off. The
+configuration now passes ``+period_ns=0.709`` to the workload run (commit
+440929f). The second full run, with ``--record`` and ``-j 3`` from a checkout
+of 440929f on the same layout, passed 28 checks and ended in ``SIGNOFF
+FAIL`` on ``mutants`` alone, which stopped with ``No space left on device``
+when the machine's disk filled up. ``--only mutants`` then ran alone on the
+same checkout and passed::
+
+    PASS  slack        36 of 36 items passed     setup +8.5 ps, hold +5.4 ps
+    PASS  power        126.4 mW at 0.709 ns (clock 8.7, registers 15.3,
+                       combinational 34.3, SRAMs 68.2, leakage 2.1)
+    PASS  ir           0.34% (at most 0.5%)
+    PASS  drc, lvs, routing, gatesim, frozen, equiv, rtl, sdc, exceptions,
+          clocks, constrained, electrical, corners, macros, goals and others
+    ERROR mutants      No space left on device
+    SIGNOFF FAIL cpe_slice_eco (not signed off): 28 passed; failed: mutants
+    PASS  mutants      (alone, --only mutants)
+
+So every check has passed on this layout, but not in one run; a full run
+without a fault is still to do.
