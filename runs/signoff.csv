@@ -16,18 +16,18 @@ cpe_slice,timed_endpoints,102852
 cpe_slice,wire_length_um,1.13727e+06
 cpe_top,bench_lanes,4
 cpe_top,bench_snapshot_cycles,32
-cpe_top,bench_two_user_cycles,34
-cpe_top,cell_area_um2,14017.1
+cpe_top,bench_two_user_cycles,48
+cpe_top,cell_area_um2,16473.5
 cpe_top,core_area_um2,246661
 cpe_top,die_area_um2,248832
 cpe_top,excepted_endpoints,948
 cpe_top,exceptions,20
-cpe_top,hold_slack_ns,0.007099
+cpe_top,hold_slack_ns,0.007286
 cpe_top,max_delays_ns,0.74
 cpe_top,period_ns,0.74
-cpe_top,power_mw,580.454
-cpe_top,setup_slack_ns,0.012495
+cpe_top,power_mw,591.672
+cpe_top,setup_slack_ns,0.020437
 cpe_top,snapshot_lane_cycles,128
-cpe_top,synth_cells,64515
-cpe_top,timed_endpoints,79862
-cpe_top,wire_length_um,871840
+cpe_top,synth_cells,78893
+cpe_top,timed_endpoints,92050
+cpe_top,wire_length_um,968857

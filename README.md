@@ -11,26 +11,28 @@ slices `cpe_slice` (16 antennas each) and 57 SRAMs.
 
 <img src="runs/cpe_top_routed.png" width="600" alt="Routed top level: four slices round the spine, SRAM row on the north edge">
 
-The design is **not signed off**. Both levels' full sign-off runs ended in
-`SIGNOFF PASS` under the current limits, timing at 1.35 GHz, IR drop, DRC
-and LVS among them, but the AR history is not rotated at a commit
-(design review, finding 21). The RTL is
-frozen (see *RTL freeze* in `doc/plan.rst`, with the one change since, to
-the prediction pin registers). The outlines are fixed: slice 243.32 x 163.08
-um, top 572.78 x 434.43 um.
+The design is **not signed off**. The AR history rotation (design review,
+finding 21) is now in the RTL and the layout, with a bay in the SRAM row for
+the AR unit, and both netlists are frozen for the ECO at commit 3017386 (see
+*RTL freeze* in `doc/plan.rst`). The top's full sign-off run of 3017386
+passed 28 checks, timing at 1.35 GHz (+20.4 ps setup at SS, +7.3 ps hold at
+FF), power (591.7 mW), IR drop, DRC, LVS and mutants among them, and failed
+`levels` alone, because the slice's full run predates the top's RTL change
+(listed in `signoff/pending`; the slice's RTL and layout are unchanged). The
+outlines are fixed: slice 243.32 x 163.08 um, top 572.78 x 434.43 um.
 
-Figures come from commit 7b3fa12 and the runs in `runs/grid_1.rst` and
-`runs/signoff_5.rst` (later commits change only documents, records and
-the pending list), unless a row says otherwise; the slice's layout has
-not changed since commit 6c7a6ae. The SRAM views are typical only, so every
-slack and power figure is an estimate.
+Figures of the top come from commit 3017386 (`runs/route_5.rst`, sign-off
+logs of that run; its record rows are in `runs/signoff.csv`), the slice's
+from commit 7b3fa12 (`runs/signoff_5.rst`), and the 1.41 GHz revision's
+from `runs/eco_1.rst` and `runs/eco_2.rst`. The SRAM views are typical only,
+so every slack and power figure is an estimate.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, base revision | 1.35 GHz (0.740 ns) | slice sign-off +19.8 ps setup, +6.0 ps hold; top sign-off +12.5 ps setup at SS, +7.1 ps hold at FF; flat timing +6.3 ps setup at SS on sign-off's port budgets, +6.0 ps hold at FF | `runs/signoff_5.rst`, `runs/flat_1.rst` |
-| core clock after the ECO | 1.41 GHz (0.709 ns) | slice trial on the branch `eco`: setup +8.5 ps, hold +5.4 ps (slack, electrical, clocks, corners, frozen only); top not run | `runs/eco_1.rst` on that branch |
+| core clock, base revision | 1.35 GHz (0.740 ns) | slice sign-off +19.8 ps setup, +6.0 ps hold (7b3fa12); top sign-off +20.4 ps setup at SS, +7.3 ps hold at FF (3017386, with the history rotation); flat timing on 7b3fa12 +6.3 ps setup, +6.0 ps hold, not yet run on 3017386 | `runs/signoff_5.rst`, `runs/flat_1.rst`, `runs/route_5.rst` |
+| core clock after the ECO | 1.41 GHz (0.709 ns) | slice: full runs passed every check, but not in one run (mutants stopped on a full disk and passed alone): setup +8.5 ps, hold +5.4 ps, 126.4 mW, IR 0.34%; top on the 3017386 base: rounds touch 323 instances (0.27%), trial of frozen, slack, electrical, clocks, corners passes at +12.2 ps setup, +7.3 ps hold; its full run not done | `runs/eco_1.rst`, `runs/eco_2.rst` |
 | throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128 | bench run `test=workload` |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
 | size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 64,515 (86,888), 544,531 synthesized in all; cells and area by unit in *Size* | `doc/plan.rst`, `make unit-area` |
@@ -67,16 +69,17 @@ Closed:
   corners, which now reads the constraints that sign-off timed the top with
   (`runs/flat_1.rst`).
 
-Open (each with its figure in `signoff/pending`):
-- the AR history is not rotated at a commit (design review, finding 21); a
-  rotation with its specification, model, bench case and review stands on
-  the branch `rotation`, where its first layout misses setup by 124 ps;
-- two users in rotation run at 34 cycles a snapshot against 32 (design
-  review, finding 20);
-- the 1.41 GHz ECO: the slice's rounds, its count and macro checks and a
-  trial sign-off (setup +8.5 ps, hold +5.4 ps at 0.709 ns, 0.59% of the
-  instances touched) stand on the branch `eco`, not yet signed off in full;
-  the top's ECO waits for the history rotation.
+Open (each with its figure in `signoff/pending` where sign-off has a check for it):
+- `levels` of the top's run: the slice's full run must be repeated from the
+  same commit as the top's, since the RTL list changed with the rotation;
+- two users in rotation run at 48 cycles a snapshot against 32 (design
+  review, findings 20 and 39);
+- the 1.41 GHz revision: a full sign-off run of `cpe_slice_eco` without a
+  fault, and of `cpe_top_eco`; flat timing and the project's own checks on
+  the 3017386 layouts; `make handoff` for both revisions, the integration
+  notes and release 1.0;
+- CI's time on an idle machine: the landing check of commit 1d35251 took
+  6,530 s; the load on that machine is not known.
 
 Eight lanes remain buildable (`cpe_pkg::LANES`), at 16 cycles a snapshot and
 about 168,000 cells a slice.
