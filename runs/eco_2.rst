@@ -255,3 +255,15 @@ Open points
   would not be repaired. Here the outputs kept +22.4 ps of hold at FF.
 - Flat timing reads the slices' parasitics from the slice ECO's sign-off
   run, which was still going on beside this one.
+
+On the frozen base of commit 3017386
+------------------------------------
+
+The same make targets ran unchanged on the top of commit 3017386 (history
+rotation, AR bay). The rounds swapped 9, 307 and 1 cells to another
+threshold voltage, resized 6 and moved 1, and the hold round had nothing to
+do: 323 of the base's instances (0.27%). Our own extraction read +8.0 ps of
+setup at SS and +7.3 ps of hold at FF. The trial of frozen, electrical,
+slack, corners and clocks passed at +12.2 ps setup and +7.3 ps hold. The
+floorplan check with the macro comparison passed. Flat timing, scan, reset,
+check-vt and the full sign-off have not run on this layout.
