@@ -78,6 +78,7 @@ flat-timing: flat-netlists
 	@status=0; for corner in SS FF; do for mode in func shift; do \
 		FLOW_CORNER=$$corner FLAT_MODE=$$mode FLAT_IDEAL_CLOCKS=$(flat_ideal) \
 		FLAT_SDC=$(call flat_sdc,$$mode,$$corner) \
+		FLAT_PERIOD=$$(sed -n 's/^set [a-z]*_period \([0-9.]*\).*/\1/p' sdc/cpe_top_$${mode}$(FLAT_REVISION).sdc | head -1) \
 		FLAT_TOP_NETLIST=$(call flat_netlist,$(flat_top)) FLAT_SLICE_NETLIST=$(call flat_netlist,$(flat_slice)) \
 		FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef \
 		FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$corner.spef \

@@ -8,7 +8,9 @@ set slice_spef $::env(FLAT_SLICE_SPEF)
 set report_file $::env(FLAT_REPORT)
 set propagated [expr {![info exists ::env(FLAT_IDEAL_CLOCKS)] || !$::env(FLAT_IDEAL_CLOCKS)}]
 # The constraints that sign-off timed the top with, as it wrote them back,
-# unless FLAT_SDC names the committed ones (for stages before sign-off)
+# unless FLAT_SDC names the committed ones (for stages before sign-off).
+# FLAT_PERIOD is the clock period that the revision's committed constraints
+# set for the mode, against which the period read is checked.
 set mode_sdc $::env(FLAT_SDC)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [info script]]
@@ -84,9 +86,11 @@ if {[string match *effective.sdc $mode_sdc]} {
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
+# The period that the revision's committed constraints set for this mode
 set core_period [get_property [get_clocks clk] period]
-verdict period [expr {abs($core_period - [dict get {func 740.0 shift 10000.0} $mode]) < 0.01}] \
-    "clk at $core_period ps from $mode_sdc"
+set expected_period [expr {[info exists ::env(FLAT_PERIOD)] ? $::env(FLAT_PERIOD) : ""}]
+verdict period [expr {[string is double -strict $expected_period] && abs($core_period - $expected_period) < 0.01}] \
+    "clk at $core_period ps from $mode_sdc, expected '$expected_period' ps"
 
 # Parasitics go in after the constraints, because a load set later is timed
 # wrongly until the SPEF is read again.
