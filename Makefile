@@ -146,25 +146,55 @@ $(foreach role,slow typical fast,$(FLOW_BUILD)/$(1)/$(1)_$(role).lib): $(FLOW_BU
 endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
-# Hand-off views of the top: GDS, LEF, Liberty at three corners, netlist,
-# SPEF (the kit has one set of extraction rules) and the functional constraints
+# Hand-off views of both revisions: the 1.35 GHz base under build/handoff/base
+# and the 1.41 GHz ECO under build/handoff/eco. For the top: GDS (with the
+# slices' GDS in it), abstract, Liberty at SS, TT and FF, netlist, SPEF for
+# each corner and constraints for each mode. The kit has one set of
+# extraction rules, so the three SPEF files hold one extraction. For the
+# slice: GDS, abstract, Liberty and netlist. Files keep the level's name in
+# both revisions.
 HANDOFF := build/handoff
-HANDOFF_VIEWS := cpe_top.gds cpe_top.lef $(foreach role,slow typical fast,cpe_top_$(role).lib) cpe_top.v \
-	cpe_top.spef cpe_top.sdc
-$(FLOW_BUILD)/cpe_top/cpe_top.spef: $(FLOW_BUILD)/cpe_top/final.odb flow/handoff.tcl
-	$(call run_stage,cpe_top,flow/handoff.tcl,$(FLOW_BUILD)/cpe_top/handoff.log)
-$(FLOW_BUILD)/cpe_top/cpe_top.sdc: $(FLOW_BUILD)/cpe_top/cpe_top.spef ;
-$(FLOW_BUILD)/cpe_top/cpe_top.gds: $(FLOW_BUILD)/cpe_top/final.gds
-	cp $< $@
-$(FLOW_BUILD)/cpe_top/cpe_top.v: $(FLOW_BUILD)/cpe_top/final.odb
-	cp $(FLOW_BUILD)/cpe_top/final.v $@
-$(HANDOFF)/%: $(FLOW_BUILD)/cpe_top/%
-	@mkdir -p $(@D)
-	cp $< $@
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+HANDOFF_REVISIONS := base eco
+handoff_suffix_base :=
+handoff_suffix_eco := _eco
 
-.PHONY: handoff synth place flow images check-floorplan early signoff-design signoff-mutants signoff-coverage signoff \
-	signoff-checks ci ci-bench ci-flow FORCE
+# $(call handoff_copy,REVISION,NAME,SOURCE)
+define handoff_copy
+$(HANDOFF)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+handoff-$(1): $(HANDOFF)/$(1)/$(2)
+endef
+
+# $(call handoff_rules,REVISION,SUFFIX)
+define handoff_rules
+$(call stamp,$(FLOW_BUILD)/cpe_top$(2)/handoff.inputs,flow/common.tcl flow/cpe_top.tcl flow/cpe_top$(2).tcl flow/handoff.tcl \
+	sdc/cpe_top_func$(2).sdc sdc/cpe_top_shift$(2).sdc $(FLOW_BUILD)/cpe_top$(2)/final.def)
+$(FLOW_BUILD)/cpe_top$(2)/handoff_func.sdc: $(FLOW_BUILD)/cpe_top$(2)/handoff.inputs $(FLOW_BUILD)/cpe_top$(2)/final.odb
+	$$(call run_stage,cpe_top$(2),flow/handoff.tcl,$(FLOW_BUILD)/cpe_top$(2)/handoff_func.log)
+	HANDOFF_MODE=shift $$(call run_stage,cpe_top$(2),flow/handoff.tcl,$(FLOW_BUILD)/cpe_top$(2)/handoff_shift.log)
+$(FLOW_BUILD)/cpe_top$(2)/handoff.spef $(FLOW_BUILD)/cpe_top$(2)/handoff_shift.sdc: $(FLOW_BUILD)/cpe_top$(2)/handoff_func.sdc ;
+
+$(call handoff_copy,$(1),cpe_top.gds,$(FLOW_BUILD)/cpe_top$(2)/final.gds)
+$(call handoff_copy,$(1),cpe_top.lef,$(FLOW_BUILD)/cpe_top$(2)/cpe_top$(2).lef)
+$(call handoff_copy,$(1),cpe_top.v,$(FLOW_BUILD)/cpe_top$(2)/final.v)
+$(foreach role,slow typical fast,$(call handoff_copy,$(1),cpe_top_$(role).lib,$(FLOW_BUILD)/cpe_top$(2)/cpe_top$(2)_$(role).lib)
+)
+$(foreach corner,SS TT FF,$(call handoff_copy,$(1),cpe_top_$(corner).spef,$(FLOW_BUILD)/cpe_top$(2)/handoff.spef)
+)
+$(foreach mode,func shift,$(call handoff_copy,$(1),cpe_top_$(mode).sdc,$(FLOW_BUILD)/cpe_top$(2)/handoff_$(mode).sdc)
+)
+$(call handoff_copy,$(1),cpe_slice.gds,$(FLOW_BUILD)/cpe_slice$(2)/final.gds)
+$(call handoff_copy,$(1),cpe_slice.lef,$(FLOW_BUILD)/cpe_slice$(2)/cpe_slice$(2).lef)
+$(call handoff_copy,$(1),cpe_slice.v,$(FLOW_BUILD)/cpe_slice$(2)/final.v)
+$(foreach role,slow typical fast,$(call handoff_copy,$(1),cpe_slice_$(role).lib,$(FLOW_BUILD)/cpe_slice$(2)/cpe_slice$(2)_$(role).lib)
+)
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision),$(handoff_suffix_$(revision)))))
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+
+.PHONY: handoff $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision)) synth place flow images check-floorplan early signoff-design signoff-mutants signoff-coverage signoff \
+	signoff-checks signoff-checks-eco ci ci-bench ci-flow FORCE
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 flow: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds)
@@ -186,15 +216,35 @@ signoff-routed: $(foreach level,$(LEVELS),signoff-routed-$(level))
 $(foreach level,$(LEVELS),signoff-routed-$(level)): signoff-routed-%: $(FLOW_BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml --only macros,grid,routing,sdc,constrained,slack -j 4 --out build/signoff/$*.routed
 
-# Every sign-off check at each level, the slice first, since the top's run
-# needs the slice's, then the project's own scripts.
-signoff: $(FLOW_BUILD)/cpe_slice/final.gds
-	$(SIGNOFF) run signoff/cpe_slice.toml -j 2 --out build/signoff/cpe_slice
-	$(MAKE) $(FLOW_BUILD)/cpe_top/final.gds
-	$(SIGNOFF) run signoff/cpe_top.toml -j 2 --out build/signoff/cpe_top
-	$(MAKE) signoff-checks
+# Every sign-off check of both revisions: the four configurations in full,
+# each slice ahead of its top since the top's run needs the slice's, then the
+# project's own checks on the layouts of both revisions, then the release
+# bars on each configuration. Every step runs, and the target fails at the
+# end if one of them failed.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIGS := cpe_slice cpe_top cpe_slice_eco cpe_top_eco
+signoff: flow cpe_slice_eco-views cpe_top_eco-views
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$config || status=1; \
+	done; \
+	$(MAKE) -k signoff-checks || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$$config.release || status=1; \
+	done; \
+	exit $$status
 
-signoff-checks: scan-sim sim-xprop sim-xprop-netlist check-vt check-clock flat-timing check-floorplan
+# The project's own checks on both revisions' layouts. The ECO revision is
+# timed flat on its own sign-off runs, and its scan chains and reset are
+# simulated on its netlists.
+signoff-checks: scan-sim sim-xprop sim-xprop-netlist check-vt check-clock flat-timing check-floorplan \
+	eco-count equiv signoff-checks-eco
+signoff-checks-eco:
+	$(MAKE) flat-timing FLAT_REVISION=_eco
+	$(MAKE) scan-sim sim-xprop-netlist SCAN_DIR=build/scan_eco \
+		SCAN_NETLIST_cpe_slice=$(FLOW_BUILD)/cpe_slice_eco/final.v SCAN_NETLIST_cpe_top=$(FLOW_BUILD)/cpe_top_eco/final.v
+	$(MAKE) check-vt-cpe_slice_eco check-vt-cpe_top_eco check-clock-cpe_slice_eco check-clock-cpe_top_eco \
+		equiv-cpe_slice_eco equiv-cpe_top_eco
 
 # What every landing must pass. The bench checks run beside the flow, one at
 # a time, and the checks of the routed layouts then run three at a time.
