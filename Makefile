@@ -243,8 +243,8 @@ signoff-checks-eco:
 	$(MAKE) flat-timing FLAT_REVISION=_eco
 	$(MAKE) scan-sim sim-xprop-netlist SCAN_DIR=build/scan_eco \
 		SCAN_NETLIST_cpe_slice=$(FLOW_BUILD)/cpe_slice_eco/final.v SCAN_NETLIST_cpe_top=$(FLOW_BUILD)/cpe_top_eco/final.v
-	$(MAKE) check-vt-cpe_slice_eco check-vt-cpe_top_eco check-clock-cpe_slice_eco check-clock-cpe_top_eco \
-		equiv-cpe_slice_eco equiv-cpe_top_eco
+	$(MAKE) check-vt-cpe_slice_eco check-vt-cpe_top_eco equiv-cpe_slice_eco equiv-cpe_top_eco
+	$(MAKE) check-clock-cpe_slice_eco check-clock-cpe_top_eco CLOCK_STAGE=final CLOCK_PARASITICS=build/signoff
 
 # What every landing must pass. The bench checks run beside the flow, one at
 # a time, and the checks of the routed layouts then run three at a time.
