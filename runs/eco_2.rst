@@ -267,3 +267,25 @@ setup at SS and +7.3 ps of hold at FF. The trial of frozen, electrical,
 slack, corners and clocks passed at +12.2 ps setup and +7.3 ps hold. The
 floorplan check with the macro comparison passed. Flat timing, scan, reset,
 check-vt and the full sign-off have not run on this layout.
+
+Own checks on the 3017386 ECO layouts
+-------------------------------------
+
+Run on both ECO layouts of the 3017386 base, the slice's from commit
+440929f and the top's from the rounds above:
+
+==========================  ====================================================  =======
+Check                       Figure                                                Verdict
+==========================  ====================================================  =======
+``check-vt``                SLVT 25.0% in the slice, 17.3% in the top             pass
+``check-clock``, finish     skew at SS 27.5 ps in the slice, 44.9 ps in the top,  pass
+stage, sign-off parasitics  gating 94.5% and 68.6% of registers
+``scan-sim``                8 slice chains, 40 top chains traced and shifted      pass
+``sim-xprop-netlist``       reset run on the ECO top with the ECO slices          pass
+``equiv``                   slice equivalent in 59 s, top in 34 s                 pass
+``flat-timing``             func SS -7.7 ps on two prediction outputs             miss
+==========================  ====================================================  =======
+
+The flat miss and its cause are in *Flat timing of the 3017386 layouts,
+both revisions*. The top's numbers come from the parasitics of its trial
+run, and the top's full sign-off run has still not been made.
