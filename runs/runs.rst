@@ -45,6 +45,7 @@ rotation, first route  cpe_top    detailed route   -124.4    -87,497.2   +5.2   
 rotation, AR bay       cpe_top    detailed route   +10.4     0.0         +7.3      1 edge    0      n/a             route_5.rst
 ECO at 709 ps, base    cpe_top    finish           -8.4      -226.5      +7.3      n/a       0      184,795         eco_2.rst
 ECO at 709 ps          cpe_top    ECO round 4      0.0       0.0         +7.3      none      0      184,796         eco_2.rst
+ECO on 3017386         cpe_top    ECO round 4      +8.0      0.0         +7.3      1 edge    0      n/a             eco_2.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
@@ -58,9 +59,13 @@ Pictures of the placed levels: ``cpe_slice_placed.png`` and
 ``cpe_top_placed.png``; of the routed levels: ``cpe_slice_routed.png`` and
 ``cpe_top_routed.png``.
 
-Sign-off runs are recorded in ``signoff_1.rst`` to ``signoff_5.rst``; the
-last holds the full runs of both levels on the current layouts, under the
-rail budget split 2.5% to the top and 0.5% to each slice. The trials of the
+Sign-off runs are recorded in ``signoff_1.rst`` to ``signoff_6.rst``;
+``signoff_5.rst`` holds the full runs of both levels before the history
+rotation, under the rail budget split 2.5% to the top and 0.5% to each
+slice. The trials of the
 top's grid, judged by sign-off's ``ir`` check alone, are in ``grid_1.rst``.
 Flat timing reads the constraints that sign-off timed the top with since
-``flat_1.rst``, which gives both readings on the layouts of commit 7b3fa12.
+``flat_1.rst``, which gives both readings on the layouts of commit 7b3fa12;
+``flat_2.rst`` times both revisions of the 3017386 layouts. The full runs
+of both levels on the layouts of the netlist freeze (3017386), run from
+commit 08a7fb4, are in ``signoff_6.rst``, with the CI time of that commit.
