@@ -1,0 +1,453 @@
+Siliguri-CPE integration
+========================
+
+``cpe_top`` is the channel prediction engine as the SoC places it: one hard
+block of 572.78 x 434.43 um in ASAP7. It holds four hardened antenna slices
+``cpe_slice`` of 243.32 x 163.08 um, standing 2x2 round a central spine, and
+57 SRAMs, twelve in each slice and nine in the top (eight history SRAMs and
+the tap SRAM in a row along the north edge). The floorplan is in
+*Siliguri-CPE implementation plan*, section *Floorplan*, and the ports and
+their protocol in *Siliguri-CPE interface*.
+
+The block is delivered in two revisions. The base revision runs ``clk`` at
+0.740 ns (1.35 GHz). The ECO revision is the same layout after a timing ECO
+that only swaps threshold voltages, resizes, buffers or moves cells, and runs
+``clk`` at 0.709 ns (1.41 GHz). Both netlists were frozen for the ECO at
+commit 3017386 (*implementation plan*, section *RTL freeze*), so the two
+revisions have the same function, pins, outline, macros and clock tree. We
+deliver both because the SoC's clock plan at 1.41 GHz is not approved yet.
+The sign-off state of each revision is given at the end (*Sign-off state*).
+
+Pins
+----
+
+Signal pins are on the west, east and south edges, and the north edge has
+none. West and east pins are on M4 and M6, south pins on M5, at least two
+tracks apart. Each group may take a stretch of its edge that is set from two
+anchors: the centre of the channel between the slice rows (y = 173.13 um,
+that is the 4.05 um slice margin, one slice height and half the 12 um
+channel) and the spine's centre line (x = 286.39 um). SRS and prediction pins
+therefore meet the block where the channel runs out to the edge, and the rest
+sit at the foot of the spine.
+
+.. list-table:: Pins (stretch from the floorplan settings, placed range from the routed abstract)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Stretch (um)
+     - Placed (um)
+   * - west
+     - ``srs_*``
+     - 141
+     - M4, M6
+     - y 159.13 to 187.13
+     - y 169.1 to 187.1
+   * - east
+     - ``pred_*``
+     - 268
+     - M4, M6
+     - y 153.13 to 193.13
+     - y 153.2 to 193.1
+   * - south
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
+     - 85
+     - M5
+     - x 251.39 to 285.39
+     - x 251.5 to 285.4
+   * - south
+     - ``ring_in_*``, ``ring_out_*``
+     - 68
+     - M5
+     - x 287.39 to 321.39
+     - x 306.9 to 316.8
+
+On the south edge ``clk`` is at x = 266.36 um, ``ring_clk`` at 283.74 um,
+``rst_n`` at 284.32 um and ``ring_rst_n`` at 284.41 um. The placed ranges are
+read from the routed abstract of the ECO revision on the 3017386 base. The
+ECO freezes pins, pin order and outline, and sign-off's ``frozen`` check of
+that revision passed, so the base abstract has the same pins.
+
+``VDD`` and ``VSS`` are pins on M9 only: 106 vertical straps of each net,
+1.6 um wide at 5.4 um, over the full height (y = 1.07 to 433.36 um). The
+bumps land on them (see *Power*). The abstract obstructs M1 to M9 over the
+whole outline, so no SoC wire may cross the block. The top routes signals on
+M1 to M7 and carries its grid on M8 and M9.
+
+Clocks
+------
+
+Clocks of the committed constraints of each revision:
+
+=====================  ========  ========  =====================  ==============================
+Clock                  Base      ECO       Setup, hold            Drives
+                                           uncertainty
+=====================  ========  ========  =====================  ==============================
+``clk``                0.740 ns  0.709 ns  22.2 ps, 8 ps          core and slices
+``ring_clk``           5.0 ns    5.0 ns    150 ps, 8 ps           register ring, asynchronous
+shift, both pins       10 ns     10 ns     300 ps, 8 ps           ``clk`` and ``ring_clk``,
+                                                                  each from its own tester pin
+=====================  ========  ========  =====================  ==============================
+
+``clk`` and ``ring_clk`` meet only in the block's two-flop synchronizers, so
+the SoC needs no timing relation between them. Every path is timed with 5%
+derates, early and late, and the SRAM cells with 10%.
+
+The insertion delay below is the mean clock arrival at the top's own
+registers, from the clock pin, in the sign-off run of commit 3017386 (base
+top). The slices' registers are left out of that mean, and the Liberty views
+carry their arcs. The ECO revision keeps the clock tree, and its sign-off
+trial on the same base read the same figures to the picosecond.
+
+=======  ===========  ================
+Corner   ``clk``      ``ring_clk``
+=======  ===========  ================
+SS       0.521 ns     0.233 ns
+TT       0.411 ns     0.181 ns
+FF       0.353 ns     0.154 ns
+=======  ===========  ================
+
+In the same run the registers on port paths stood within 33.7 ps of the
+``clk`` mean at SS (sign-off allows 5% of the period, 37 ps) and within 3.1 ps
+of the ``ring_clk`` mean. SS is the slow corner at 0.63 V and 100 C (*Runs*),
+TT is 0.70 V.
+
+Port budgets
+------------
+
+Each port group leaves a fixed share of its clock's period to the SoC. The
+SRS estimator sits next to the block and gets 40%. The beam-weight engine is
+across the die, so the prediction ports leave 65% outside (the top's sign-off
+limits). The shares are the same in both revisions, and the time inside
+follows the period.
+
+Port budgets in functional mode, in ps outside and inside the block:
+
+===================================  ============  =======  ================  ================
+Ports                                Clock         Outside  Base, 0.740 ns    ECO, 0.709 ns
+===================================  ============  =======  ================  ================
+``srs_*`` inputs, ``srs_ready``      ``clk``       40%      296.0 and 444.0   283.6 and 425.4
+``pred_*`` outputs, ``pred_ready``   ``clk``       65%      481.0 and 259.0   460.9 and 248.2
+``ring_in_*``, ``ring_out_*``        ``ring_clk``  40%      2,000 and 3,000   2,000 and 3,000
+``scan_in``, ``scan_out`` 0 to 38    ``clk``       40%      296.0 and 444.0   283.6 and 425.4
+``scan_in``, ``scan_out`` 39         ``ring_clk``  40%      2,000 and 3,000   2,000 and 3,000
+===================================  ============  =======  ================  ================
+
+In shift mode every port, the scan ports included, leaves 40% of the 10 ns
+shift period outside (4,000 ps). Hold is checked with 0 ps outside at every
+port. Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs with a
+4 fF load, so a heavier load on the SoC side comes out of the SoC's share.
+Every SRS and prediction port meets a register with no logic between
+(*implementation plan*, section *Clocks, ports and budgets*).
+
+Three exceptions matter to the SoC. The resets are bounded by one core period
+(740 ps, or 709 ps in the ECO revision) from the pin and have no hold check.
+In functional mode setup is false from ``scan_in[31:0]`` and to
+``scan_out[31:0]``, because these chains run straight into the slices, where
+``scan_en`` at 0 deselects them, and hold stays checked. The crossings
+between ``ring_clk`` and ``clk`` are inside the block and bounded there.
+
+**Reference.** The budgets count from the clock pin of one top register: the
+one whose arrival is nearest the mean clock arrival of the top's own
+registers at the corner timed. The constraints find it through sign-off's
+procedure ``at_mean_arrival`` when they are read after the clock tree is
+built.
+In the sign-off run of commit 3017386 the ``clk`` reference was
+``u_ar.u_rotation.g_coefficients[0].kept_projection[99]`` at SS,
+``u_pred_out.g_region[0].g_beat[3].entry[49]`` at TT and
+``u_ingest.fifo_entry[2][68]`` at FF, and the ``ring_clk`` reference was
+``u_ring_node.answer_data[0]``, ``[24]`` and ``[22]``. In SoC terms the
+outside share starts when the edge reaches the block's registers, one
+insertion delay after it reaches the ``clk`` pin. An SoC register whose clock
+is balanced to that arrival has the outside share for its path to or from
+the pin.
+
+A flat run that takes the mean over every sink, the slices' registers
+included, picks another reference register and moves every budget. On the
+layout of commit 7b3fa12 that register was about 46 ps earlier (*Flat timing
+against sign-off's port reference*). The hand-off constraints name their
+reference register, and an SoC run should keep it.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Assertion takes effect at once,
+and release is synchronized inside the block to the domain's own clock, so
+the SoC need not synchronize the release.
+
+.. list-table:: Resets (*Siliguri-CPE interface*, section *Clocks and resets*)
+   :header-rows: 1
+
+   * - Port
+     - Minimum length
+     - After release
+   * - ``rst_n``
+     - 32 cycles of ``clk`` and 4 of ``ring_clk`` (23.7 ns at 0.740 ns, 22.7 ns at 0.709 ns, with ``ring_clk`` at 5.0 ns)
+     - ``core_ready`` and ``srs_ready`` rise 256 to 288 ``clk`` cycles after the release, when the initialization sweep ends
+   * - ``ring_rst_n``
+     - 4 cycles of ``ring_clk`` (20 ns)
+     - ``ring_in_ready`` and ``ring_out_valid`` are low until the release
+
+Each reset may be applied alone. A core reset keeps the ring running, and
+core register accesses answer with an error until the sweep ends. A ring
+reset keeps the core running with its state and configuration. In shift mode
+``scan_en`` holds both synchronized resets inactive.
+
+Power
+-----
+
+The block has one supply, 0.70 V at the typical corner, where sign-off judges
+power and IR drop. Power is taken at the bench's workload run (64 users in
+rotation, one snapshot every 32 cycles), and the current is the power over
+0.70 V.
+
+=================  ========================  =========================  ==================================
+Revision           Power                     Current a rail             Source
+=================  ========================  =========================  ==================================
+base, 1.35 GHz     591.7 mW                  845 mA                     sign-off run of commit 3017386
+ECO, 1.41 GHz      about 605 mW (estimate)   about 864 mA (estimate)    *implementation plan*, section
+                                                                        *Current budget*
+=================  ========================  =========================  ==================================
+
+The base figure breaks down into 551.80 mW in macros, 12.73 mW clock network,
+17.35 mW sequential and 9.80 mW combinational, with 1.45 mW of leakage in the
+total. Of the macros, 488.7 mW are the four slices at the 122.2 mW of the
+slice's own sign-off run (*Fifth sign-off*, section *Slice*) and the rest are
+the top's SRAMs. The top's own cells and SRAMs thus take 102.9 mW.
+
+The ECO top has had no power run. The plan's estimate takes each slice at
+127.6 mW and the top's own cells and SRAMs at 95 mW. The slice's ECO run
+measured 126.4 mW a slice at 0.709 ns (*Slice ECO to 1.41 GHz*, section *Full
+sign-off*), but the top's own share measured 102.9 mW already at 1.35 GHz, so
+the measured parts add up to about 609 mW (870 mA a rail) before the top's
+own cells gain anything from the faster clock. We expect the ECO top a little
+above the estimate. The grid was judged at 601 mW in all (*Top grid for the
+slices' load*).
+
+**IR drop.** Static drop is held to 3% of the supply a rail, 2.5% for the top
+and 0.5% for each slice, because the drops of the two levels add.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Base
+     - ECO
+   * - top, bump to slice pin
+     - 1.65% VDD (11.5 mV), 1.63% VSS, sign-off run of commit 3017386
+     - not measured (1.72% VDD and 1.69% VSS on the adopted grid with each slice at 127.6 mW, *Top grid for the slices' load*, run g2)
+   * - slice
+     - 0.32% (*Fifth sign-off*)
+     - 0.34% (*Slice ECO to 1.41 GHz*, section *Full sign-off*)
+   * - both levels, sum of the worst drops
+     - about 1.97%
+     - about 2.06% (estimate)
+
+The plan states no share for the SoC. The block's figures run from ideal
+bumps to the cells and use about 2% of the 0.70 V supply in either revision.
+Everything ahead of the bumps (the package and the SoC's own supply network)
+is outside them and left to the SoC. The worst nodes are the slices' supply
+pins on their centre lines, and the top's own cells see at most 0.8% (*Top
+grid for the slices' load*).
+
+**Bumps.** The array is 11 rows by 13 columns of 16 um bumps at a pitch of
+40.169 um, VDD and VSS alternating like a checkerboard, 72 VDD and 71 VSS
+(``signoff/cpe_top.bumps.toml``, written by ``flow/bumps.py`` from the routed
+grid with ``make bumps``). Column centres are at x = 45.37 + 40.169 k um
+(k = 0 to 12) and row centres at y = 16.37 + 40.169 j um (j = 0 to 10), and
+the south-west bump is VDD. The pitch comes from the two slice columns, whose
+centre lines (x = 125.71 and 447.07 um) are eight pitches apart, so a bump
+column feeds each slice's supply along its centre line. Each pad feeds every
+M9 strap of its net under it at four points. At the base power a bump carries
+about 12 mA on average.
+
+Views
+-----
+
+``make handoff`` writes one folder for each revision, ``build/handoff/base/``
+(1.35 GHz) and ``build/handoff/eco/`` (1.41 GHz), with the same file names in
+both. Each folder holds the views of its own revision of both levels.
+
+=================================================  ==================================================
+File                                               Contents
+=================================================  ==================================================
+``cpe_top.gds``                                    the top's layout, the slices' GDS merged in
+``cpe_top.lef``                                    abstract: outline, pins, M9 supply straps,
+                                                   obstruction of M1 to M9
+``cpe_top_slow.lib``, ``_typical``, ``_fast``      timing models at SS, TT and FF
+``cpe_top.v``                                      routed netlist, ``cpe_slice`` and SRAMs as cells
+``cpe_top_SS.spef``, ``_TT``, ``_FF``              parasitics of the routed top
+``cpe_top_func.sdc``, ``cpe_top_shift.sdc``        constraints of functional and shift mode
+``cpe_slice.gds``, ``cpe_slice.lef``               the slice's layout and abstract
+``cpe_slice_slow.lib``, ``_typical``, ``_fast``    the slice's timing models at SS, TT and FF
+``cpe_slice.v``                                    the slice's routed netlist
+=================================================  ==================================================
+
+Points to note:
+
+- The Liberty views are written one corner a session from the functional
+  constraints, without the driving cell on the inputs, which would otherwise
+  be counted into every arc of the clock port. They model functional mode
+  (``scan_en`` at 0). Shift timing is given by the netlist, the SPEF and
+  ``cpe_top_shift.sdc``.
+- Library names keep the revision while the cells do not. In the ECO folder
+  the top's libraries are ``cpe_top_eco_slow`` and so on and the slice's
+  ``cpe_slice_eco_slow`` and so on, but the cells are still ``cpe_top`` and
+  ``cpe_slice``. The base libraries are ``cpe_top_slow`` and
+  ``cpe_slice_slow``.
+- The kit has one set of extraction rules, so the three SPEF files hold one
+  extraction under three names. It is the layout flow's extraction, not
+  sign-off's, and the two differ by a few ps. On the base layout of commit
+  7b3fa12 ours read SRS inputs up to 6.5 ps short where sign-off's
+  parasitics passed them (*Top ECO to 1.41 GHz*, section *Paths before*).
+- The constraints are written back by the timer from the committed ones
+  (``sdc/cpe_top_func.sdc`` and ``sdc/cpe_top_shift.sdc``, or their ``_eco``
+  twins), so ``at_mean_arrival`` has already become a named reference
+  register. They are written in a session at SS.
+- The SRAMs are the kit's ``fakeram`` macros, which have no layout. They are
+  empty cells in the GDS, and sign-off's DRC and LVS took them as their LEF
+  pins. The top's LVS traced the slices to their pins, and each slice is
+  checked inside by its own run. The kit has no LVS deck, so sign-off traced
+  metal and vias to the cells' pins and extracted no device.
+- Both folders were built from the layouts of the netlist freeze (3017386).
+  The hand-off constraints choose their port reference register in the
+  router's timer, on its own extraction. For the base at SS that is
+  ``snap_beat_q[10]``, where sign-off's run chose
+  ``u_ar.u_rotation.g_coefficients[0].kept_projection[99]``, so an SoC run
+  that reads them times the ports from another register than sign-off did.
+
+Scan
+----
+
+The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``,
+with one enable ``scan_en`` (0 in functional mode, 1 to shift). Chains are
+stitched by location after placement, and the flops of the two crossings'
+synchronizers stay plain.
+
+.. list-table:: Scan chains (lengths from the scan shift simulation of the 3017386 netlists)
+   :header-rows: 1
+
+   * - Ports
+     - Where
+     - Clock
+     - Flops
+     - Inverts
+   * - 0 to 31
+     - slice ``s`` holds chains ``8s`` to ``8s+7``
+     - ``clk``
+     - 3,130, or 3,131 on chains 3, 7, 11 and so on to 31
+     - the 3,131-flop chains
+   * - 32 to 38
+     - the top's seven core chains
+     - ``clk``
+     - 3,091
+     - yes
+   * - 39
+     - the top's ring chain
+     - ``ring_clk``
+     - 159
+     - yes
+
+The kit's SDFH scan flops have only a ``QN`` output, so every stage inverts
+the shifted bit and a chain of odd length inverts end to end. The test
+program must take each chain's polarity from the table above, or from the
+chain table that the scan simulation writes. The ECO adds only
+non-inverting buffers ahead of ``SI`` pins and keeps every flop, so the
+chains keep their lengths and polarity. The scan simulation passed on the ECO
+netlists of the earlier base (commit 7b3fa12) and has not run on those of
+3017386.
+
+Shift runs both clocks at 10 ns from separate tester pins, with 40% of the
+period outside at every port (``sdc/cpe_top_shift.sdc``). The longest chain
+takes 3,131 cycles, 31.3 us a load. In the sign-off run of commit 3017386
+shift mode met with +153.8 ps of setup at SS and +7.3 ps of hold at FF. The
+setup figure is small for a 10 ns period because the resets and the ring
+crossings keep their functional bound of one core period in shift mode.
+
+``make scan-sim`` traces every chain of the routed netlists, the slices'
+netlist linked into the top's, and checks each chain's length and polarity
+against the stitching. It then shifts all 40 chains at once from an unknown
+start, with a random stream as long as the chain followed by a walking one
+and a walking zero, and compares every bit at ``scan_out`` with the chain's
+polarity. The cell models run without delays, so the run proves order and
+polarity, and sign-off's shift mode covers the timing. It passed on the
+3017386 layouts of the base. The project has no capture patterns and no fault
+coverage figure.
+
+Estimates
+---------
+
+The SRAM views are the kit's ``fakeram`` views, typical only. Every slack and
+power figure in this document is therefore an estimate. The constraints
+derate the SRAM cells' delays by 10%, early and late, in place of slow and
+fast views. Sign-off takes SRAM power as the placeholder Liberty's with the
+specification's figure for each macro added (3.5 mW per 256x128 and 1.0 mW
+per 256x32 at the top, 20.8 mW in each slice, *Fifth sign-off*, section
+*Slice*). The plan's section *Power and IR drop* has the specification's
+figure in place of the placeholder's, so the SRAMs are probably counted
+high. The placeholders add 34.1 mW at the top (sign-off run of commit
+3017386, by instance) and 45.5 mW in each slice (*Fifth sign-off*). Activity comes from a run without cell delays, so glitch power is left
+out. Beyond these, the ECO top's power and IR drop and the traffic rates of
+six- and seven-snapshot epochs (below) are estimates.
+
+Power at SS and FF, dynamic IR drop and electromigration are not measured.
+
+Known limits
+------------
+
+**Two users.** Two users in rotation with eight-snapshot epochs run at 48
+cycles a snapshot at four lanes, against 32 (``two_users`` bench run, also
+in the sign-off run of commit 3017386). A user's next epoch waits for the MGS
+of its previous one and then for that update's history rotation. Three users
+sit at the limit and lose a frame decision about once in 25 frames
+(*Design review*, findings 20 and 39). The sign-off's pending list carries
+this item.
+
+**Short epochs.** Traffic of six- and seven-snapshot epochs runs at about 40
+and 35 cycles a snapshot, because the history rotation unit takes 222 to 264
+cycles a commit in sustained traffic. Both figures are estimates from the
+unit's cycle counts and have not been run (*implementation plan*, section
+*Rate*). ``srs_ready`` absorbs the difference in every case.
+
+**Static channels.** For a static channel in the span of the user's basis,
+taps ``(2, -1, 0, 0)`` should predict the channel within 64 in I and Q from
+the second snapshot of a user and group after a reset on. The reference model meets this at
+amplitudes of 2^11 and 2^13 a sample but misses it by 86 to 486 at 2^14
+(ranks 1, 2 and 4) and at 2^14.5 (every rank). It is open (*implementation
+plan*, section *History rotation*), and the model's self-test reports it as a
+listed miss.
+
+**Flat timing of the ECO revision.** Timed flat with the router's timer on
+sign-off's parasitics, the ECO revision misses at SS on two prediction
+outputs, ``pred_data[140]`` by 7.7 ps and ``pred_data[242]`` by 1.7 ps, while
+sign-off's timer reads +45.8 ps on the same path. The timers derate the
+reference register's clock path differently. The base passes flat at +3.2 ps.
+The ECO run used the top's sign-off trial, so it must be repeated after a
+full run (*Flat timing of the 3017386 layouts, both revisions*).
+
+Sign-off state
+--------------
+
+The README states that the design is not signed off as a delivery, since
+release 1.0 has not been made. Per revision and level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, level
+     - State
+     - Source
+   * - base, ``cpe_slice``
+     - ``SIGNOFF PASS`` from commit 08a7fb4: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
+     - *Sixth sign-off*, section *Slice*
+   * - base, ``cpe_top``
+     - Not signed off in one run. The full run of commit 08a7fb4 passed 28 checks (setup +20.4 ps at SS, hold +7.3 ps at FF, 591.7 mW, IR 1.65%, DRC, LVS and mutants among them) and failed ``levels`` only on a stale pending row. ``levels`` alone passed after the row was removed.
+     - *Sixth sign-off*, section *Top*
+   * - ECO, ``cpe_slice``
+     - Not signed off. Every check passed in earlier runs, but not in one run: setup +8.5 ps, hold +5.4 ps, 126.4 mW, IR 0.34%.
+     - *Slice ECO to 1.41 GHz*, section *Full sign-off*
+   * - ECO, ``cpe_top``
+     - Not signed off. A trial of ``frozen``, ``slack``, ``electrical``, ``clocks`` and ``corners`` on the 3017386 base passed at +12.2 ps setup and +7.3 ps hold, with 323 instances touched (0.27%). No full run has been made, and flat timing misses by 7.7 ps.
+     - *Top ECO to 1.41 GHz*, section *On the frozen base of commit 3017386*
