@@ -443,7 +443,7 @@ release 1.0 has not been made. Per revision and level:
      - ``SIGNOFF PASS`` from commit 08a7fb4: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
      - *Sixth sign-off*, section *Slice*
    * - base, ``cpe_top``
-     - Not signed off in one run. The full run of commit 08a7fb4 passed 28 checks (setup +20.4 ps at SS, hold +7.3 ps at FF, 591.7 mW, IR 1.65%, DRC, LVS and mutants among them) and failed ``levels`` only on a stale pending row. ``levels`` alone passed after the row was removed.
+     - ``SIGNOFF PASS`` from commit 587de25: setup +20.4 ps at SS, hold +7.3 ps at FF, 591.7 mW, IR 1.65%. The run of commit 08a7fb4 had failed ``levels`` only on a stale pending row.
      - *Sixth sign-off*, section *Top*
    * - ECO, ``cpe_slice``
      - Not signed off. Every check passed in earlier runs, but not in one run: setup +8.5 ps, hold +5.4 ps, 126.4 mW, IR 0.34%.

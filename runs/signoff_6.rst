@@ -96,7 +96,15 @@ enable in a slice (control).
 Top, second run
 ---------------
 
-A full run of the top from commit 587de25, alone on the machine, was started after the ``levels`` run; its result is not in this record.
+Commit 587de25 (the pending row removed; RTL, layouts, constraints and
+configurations as in 08a7fb4), ``signoff run signoff/cpe_top.toml -j 8
+--record``, 2 h 1 min, with a slice run beside it for its first 12 minutes
+(stopped by the memory limit)::
+
+    SIGNOFF PASS cpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its ``levels`` check read the slice's report of the run above (same GDS and
+RTL). Slack, power and IR drop equal those of the run of 08a7fb4.
 
 CI
 --

@@ -15,7 +15,7 @@ The design is **not signed off** as a delivery: release 1.0 has not been
 made. The 1.35 GHz base revision is at sign-off on the layouts of the
 netlist freeze at 3017386, with the AR history rotation (design review,
 finding 21) in the RTL and a bay for the AR unit in the SRAM row (see *RTL
-freeze* in `doc/plan.rst`). The slice's full run from commit 08a7fb4 ends in `SIGNOFF PASS`. The top's full run from the same commit passed 28 checks and failed `levels` only on a stale pending row, which was then removed (587de25); `levels` alone passes since (`runs/signoff_6.rst`). The 1.41 GHz ECO revision is built at
+freeze* in `doc/plan.rst`). The slice's full run from commit 08a7fb4 ends in `SIGNOFF PASS`. The top's full run from the same commit passed 28 checks and failed `levels` only on a stale pending row; with the row removed, the top's full run from commit 587de25 ends in `SIGNOFF PASS` (`runs/signoff_6.rst`). The two commits differ only in that row and in records. The 1.41 GHz ECO revision is built at
 both levels and passes the project's own checks but one: flat timing misses
 by 7.7 ps on two prediction outputs (`runs/flat_2.rst`). Its slice has passed every sign-off check, but not yet in one run, and its top has only a trial of five checks (`runs/eco_2.rst`). The
 outlines are fixed: slice 243.32 x 163.08 um, top 572.78 x 434.43 um.
@@ -33,7 +33,7 @@ block is placed in an SoC, and which views go with which revision, is in
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, base revision | 1.35 GHz (0.740 ns) | slice `SIGNOFF PASS` (08a7fb4); top 28 checks PASS, `levels` failed on a stale pending row and passes alone since its removal: slice +19.8 ps setup at SS, +6.0 ps hold at FF; top +20.4 ps setup at SS, +7.3 ps hold at FF; flat timing of the four slices in the top +3.2 ps setup at SS, +6.0 ps hold at FF | `runs/signoff_6.rst`, `runs/flat_2.rst` |
+| core clock, base revision | 1.35 GHz (0.740 ns) | slice `SIGNOFF PASS` (08a7fb4); top `SIGNOFF PASS` (587de25, the same RTL and layout): slice +19.8 ps setup at SS, +6.0 ps hold at FF; top +20.4 ps setup at SS, +7.3 ps hold at FF; flat timing of the four slices in the top +3.2 ps setup at SS, +6.0 ps hold at FF | `runs/signoff_6.rst`, `runs/flat_2.rst` |
 | core clock after the ECO | 1.41 GHz (0.709 ns) | slice: earlier full runs passed every check, but not in one run, setup +8.5 ps, hold +5.4 ps, 126.4 mW, IR 0.34%; top on the 3017386 base: rounds touch 323 instances (0.27%), trial of frozen, slack, electrical, clocks and corners passes at +12.2 ps setup, +7.3 ps hold, its full run not made; flat timing misses by 7.7 ps on two prediction outputs at SS | `runs/eco_1.rst`, `runs/eco_2.rst`, `runs/flat_2.rst`, `runs/signoff_6.rst` |
 | throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128 | bench run `test=workload` |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
@@ -66,8 +66,9 @@ Closed:
   drop* in `doc/plan.rst`), and its bump array (`make bumps`);
 - the size: the planned size is corrected to the measured one, with cells
   and area by unit for both levels (*Size* in `doc/plan.rst`);
-- the base slice's full sign-off run: `SIGNOFF PASS` from commit 08a7fb4,
-  with the top's current RTL list (`runs/signoff_6.rst`);
+- the base revision's full sign-off runs: `SIGNOFF PASS` of the slice from
+  commit 08a7fb4 and of the top from commit 587de25, which differ only in a
+  pending row and records (`runs/signoff_6.rst`);
 - the project's own checks on the base layouts: scan shift simulation,
   four-state reset simulation on the RTL and on the top's netlist, SLVT
   share, clock tree record, floorplan and scan targets, equivalence of both
@@ -78,10 +79,6 @@ Closed:
   netlist and equivalence (`runs/eco_2.rst`).
 
 Open (each with its figure in `signoff/pending` where sign-off has a check for it):
-- the base top's `SIGNOFF PASS` in one run: its full run of 08a7fb4 passed
-  every check but `levels`, which failed on a pending row that no longer
-  applied; with the row removed `levels` passes alone, and a full run of the
-  top from that commit has still to end in `SIGNOFF PASS`;
 - the 1.41 GHz revision: flat timing misses by 7.7 ps on `pred_data[140]`
   and by 1.7 ps on `pred_data[242]` at SS, where the router's timer derates
   the port reference's clock path early and sign-off's late (+45.8 ps on the
