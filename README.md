@@ -15,7 +15,7 @@ The design is **not signed off** as a delivery: release 1.0 has not been
 made. The 1.35 GHz base revision is at sign-off on the layouts of the
 netlist freeze at 3017386, with the AR history rotation (design review,
 finding 21) in the RTL and a bay for the AR unit in the SRAM row (see *RTL
-freeze* in `doc/plan.rst`). The slice's full run from commit 08a7fb4 ends in `SIGNOFF PASS`. The top's full run from the same commit passed 28 checks and failed `levels` only on a stale pending row; with the row removed, the top's full run from commit 587de25 ends in `SIGNOFF PASS` (`runs/signoff_6.rst`). The two commits differ only in that row and in records. The 1.41 GHz ECO revision is built at
+freeze* in `doc/plan.rst`). The slice's full run from commit 08a7fb4 ends in `SIGNOFF PASS`. The top's full run from the same commit passed 28 checks and failed `levels` only on a stale pending row; with the row removed, the top's full run from commit 587de25 ends in `SIGNOFF PASS` (`runs/signoff_6.rst`). The two commits have the same RTL, layouts, constraints and sign-off configurations; they differ in that row, in records and in the project's own check and hand-off scripts. The 1.41 GHz ECO revision is built at
 both levels and passes the project's own checks but one: flat timing misses
 by 7.7 ps on two prediction outputs (`runs/flat_2.rst`). Its slice has passed every sign-off check, but not yet in one run, and its top has only a trial of five checks (`runs/eco_2.rst`). The
 outlines are fixed: slice 243.32 x 163.08 um, top 572.78 x 434.43 um.
@@ -67,8 +67,8 @@ Closed:
 - the size: the planned size is corrected to the measured one, with cells
   and area by unit for both levels (*Size* in `doc/plan.rst`);
 - the base revision's full sign-off runs: `SIGNOFF PASS` of the slice from
-  commit 08a7fb4 and of the top from commit 587de25, which differ only in a
-  pending row and records (`runs/signoff_6.rst`);
+  commit 08a7fb4 and of the top from commit 587de25, which have the same
+  RTL, layouts, constraints and sign-off configurations (`runs/signoff_6.rst`);
 - the project's own checks on the base layouts: scan shift simulation,
   four-state reset simulation on the RTL and on the top's netlist, SLVT
   share, clock tree record, floorplan and scan targets, equivalence of both
