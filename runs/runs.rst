@@ -45,7 +45,7 @@ rotation, first route  cpe_top    detailed route   -124.4    -87,497.2   +5.2   
 rotation, AR bay       cpe_top    detailed route   +10.4     0.0         +7.3      1 edge    0      n/a             route_5.rst
 ECO at 709 ps, base    cpe_top    finish           -8.4      -226.5      +7.3      n/a       0      184,795         eco_2.rst
 ECO at 709 ps          cpe_top    ECO round 4      0.0       0.0         +7.3      none      0      184,796         eco_2.rst
-ECO on 3017386         cpe_top    ECO round 4      +8.0      0.0         +7.3      1 edge    0      n/a             eco_2.rst
+ECO on 3017386         cpe_top    ECO round 4      +8.0      0.0         +7.3      n/a       n/a    n/a             eco_2.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),

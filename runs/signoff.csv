@@ -1,7 +1,7 @@
 name,figure,value
 cpe_slice,bench_lanes,4
 cpe_slice,bench_snapshot_cycles,32
-cpe_slice,bench_two_user_cycles,34
+cpe_slice,bench_two_user_cycles,48
 cpe_slice,cell_area_um2,22121.2
 cpe_slice,core_area_um2,38808.1
 cpe_slice,die_area_um2,39681.3
@@ -9,7 +9,7 @@ cpe_slice,excepted_endpoints,0
 cpe_slice,exceptions,2
 cpe_slice,hold_slack_ns,0.005991
 cpe_slice,period_ns,0.74
-cpe_slice,power_mw,122.185
+cpe_slice,power_mw,122.202
 cpe_slice,setup_slack_ns,0.019832
 cpe_slice,synth_cells,120004
 cpe_slice,timed_endpoints,102852

@@ -15,13 +15,22 @@ The design is **not signed off** as a delivery: release 1.0 has not been
 made. The 1.35 GHz base revision is at sign-off on the layouts of the
 netlist freeze at 3017386, with the AR history rotation (design review,
 finding 21) in the RTL and a bay for the AR unit in the SRAM row (see *RTL
-freeze* in `doc/plan.rst`). The slice's full run from commit 08a7fb4 ends in `SIGNOFF PASS`. The top's full run from the same commit passed 28 checks and failed `levels` only on a stale pending row; with the row removed, the top's full run from commit 587de25 ends in `SIGNOFF PASS` (`runs/signoff_6.rst`). The two commits have the same RTL, layouts, constraints and sign-off configurations; they differ in that row, in records and in the project's own check and hand-off scripts. The 1.41 GHz ECO revision is built at
-both levels and passes the project's own checks but one: flat timing misses
-by 7.7 ps on two prediction outputs (`runs/flat_2.rst`). Its slice has passed every sign-off check, but not yet in one run, and its top has only a trial of five checks (`runs/eco_2.rst`). The
-outlines are fixed: slice 243.32 x 163.08 um, top 572.78 x 434.43 um.
+freeze* in `doc/plan.rst`). The slice's full run from commit 08a7fb4 ends
+in `SIGNOFF PASS`. The top's full run from the same commit passed 28 checks
+and failed `levels` only on a stale pending row; with the row removed, the
+top's full run from commit 587de25 ends in `SIGNOFF PASS`
+(`runs/signoff_6.rst`). The two commits have the same RTL, layouts,
+constraints and sign-off configurations; they differ in that row, in
+records and in the project's own check and hand-off scripts. The 1.41 GHz
+ECO revision is built at both levels and passes the project's own checks
+but one: flat timing misses by 7.7 ps on two prediction outputs
+(`runs/flat_2.rst`). Its slice has passed every sign-off check, but not yet
+in one run, and its top has only a trial of five checks
+(`runs/eco_2.rst`). The outlines are fixed: slice 243.32 x 163.08 um, top
+572.78 x 434.43 um.
 
-Figures of the base revision come from the sign-off runs of commit 08a7fb4
-(`runs/signoff_6.rst`, rows in `runs/signoff.csv`), whose layouts are those
+Figures of the base revision come from the sign-off runs of commits 08a7fb4
+and 587de25 (`runs/signoff_6.rst`, rows in `runs/signoff.csv`), whose layouts are those
 of commit 3017386 (`runs/route_5.rst`), and flat timing from
 `runs/flat_2.rst`. Figures of the 1.41 GHz revision come from
 `runs/eco_1.rst`, `runs/eco_2.rst` and `runs/signoff_6.rst`. The SRAM views
@@ -82,7 +91,9 @@ Open (each with its figure in `signoff/pending` where sign-off has a check for i
 - the 1.41 GHz revision: flat timing misses by 7.7 ps on `pred_data[140]`
   and by 1.7 ps on `pred_data[242]` at SS, where the router's timer derates
   the port reference's clock path early and sign-off's late (+45.8 ps on the
-  same path, `runs/flat_2.rst`); full sign-off runs of `cpe_slice_eco` in one run and of `cpe_top_eco` (their runs from 08a7fb4 were stopped by the machine's memory limit beside the base top's runs);
+  same path, `runs/flat_2.rst`); full sign-off runs of `cpe_slice_eco` in
+  one run and of `cpe_top_eco` (their runs from 08a7fb4 were stopped by the
+  machine's memory limit beside the base top's runs);
 - release 1.0: `make signoff` (both revisions to GDS, the four
   configurations, the own checks and `--release` on each) has not been run
   whole, so no release commit is named;
