@@ -24,3 +24,13 @@ set eco_fillers {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # 11 ps worse than the top alone. On sign-off's parasitics it read them
 # another 4 ps worse than our own extraction did.
 set eco_output_margin 25.0
+
+# Output ports that flat timing reads worse than this timer: it takes the
+# ports' reference register behind the prediction unit's clock gate (42 ps of
+# common clock path credited), sign-off one in the AR unit (18 ps), and
+# sign-off's extraction read these paths up to 14 ps slower than ours on the
+# trial run of this revision. A port under this margin gets its path gates
+# sized, and a launching register that stands apart from its clock leaf
+# moves next to the leaf's driver.
+set eco_output_path_margin 40.0
+set eco_far_register_um 20.0
