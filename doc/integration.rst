@@ -206,25 +206,20 @@ rotation, one snapshot every 32 cycles), and the current is the power over
 =================  ========================  =========================  ==================================
 Revision           Power                     Current a rail             Source
 =================  ========================  =========================  ==================================
-base, 1.35 GHz     591.7 mW                  845 mA                     sign-off run of commit 3017386
-ECO, 1.41 GHz      about 605 mW (estimate)   about 864 mA (estimate)    *implementation plan*, section
-                                                                        *Current budget*
+base, 1.35 GHz     591.7 mW                  845 mA                     *Seventh sign-off*, section *Top*
+ECO, 1.41 GHz      611.9 mW                  874 mA                     *Seventh sign-off*, section *Top,
+                                                                        1.41 GHz revision*
 =================  ========================  =========================  ==================================
 
-The base figure breaks down into 551.80 mW in macros, 12.73 mW clock network,
+The base figure breaks down into 551.87 mW in macros, 12.73 mW clock network,
 17.35 mW sequential and 9.80 mW combinational, with 1.45 mW of leakage in the
-total. Of the macros, 488.7 mW are the four slices at the 122.2 mW of the
-slice's own sign-off run (*Fifth sign-off*, section *Slice*) and the rest are
-the top's SRAMs. The top's own cells and SRAMs thus take 102.9 mW.
-
-The ECO top has had no power run. The plan's estimate takes each slice at
-127.6 mW and the top's own cells and SRAMs at 95 mW. The slice's ECO run
-measured 126.4 mW a slice at 0.709 ns (*Slice ECO to 1.41 GHz*, section *Full
-sign-off*), but the top's own share measured 102.9 mW already at 1.35 GHz, so
-the measured parts add up to about 609 mW (870 mA a rail) before the top's
-own cells gain anything from the faster clock. We expect the ECO top a little
-above the estimate. The grid was judged at 601 mW in all (*Top grid for the
-slices' load*).
+total. Of the macros, 488.8 mW are the four slices at the 122.2 mW of the
+slice's own sign-off run and the rest are the top's SRAMs. The ECO figure
+breaks down into 570.35 mW in macros (the slices at 126.5 mW each), 13.27 mW
+clock network, 18.10 mW sequential and 10.19 mW combinational, with 1.45 mW
+of leakage. It is above the plan's estimate of about 605 mW (*implementation
+plan*, section *Current budget*), and the grid still carries it within the
+top's share of the drop (below).
 
 **IR drop.** Static drop is held to 3% of the supply a rail, 2.5% for the top
 and 0.5% for each slice, because the drops of the two levels add.
@@ -236,14 +231,14 @@ and 0.5% for each slice, because the drops of the two levels add.
      - Base
      - ECO
    * - top, bump to slice pin
-     - 1.65% VDD (11.5 mV), 1.63% VSS, sign-off run of commit 3017386
-     - not measured (1.72% VDD and 1.69% VSS on the adopted grid with each slice at 127.6 mW, *Top grid for the slices' load*, run g2)
+     - 1.65% VDD (11.5 mV), 1.63% VSS (*Seventh sign-off*)
+     - 1.70% VDD (11.9 mV), 1.68% VSS (*Seventh sign-off*)
    * - slice
-     - 0.32% (*Fifth sign-off*)
-     - 0.34% (*Slice ECO to 1.41 GHz*, section *Full sign-off*)
+     - 0.32% (*Seventh sign-off*)
+     - 0.34% (*Seventh sign-off*)
    * - both levels, sum of the worst drops
      - about 1.97%
-     - about 2.06% (estimate)
+     - about 2.04%
 
 The plan states no share for the SoC. The block's figures run from ideal
 bumps to the cells and use about 2% of the 0.70 V supply in either revision.
@@ -311,7 +306,8 @@ Points to note:
   pins. The top's LVS traced the slices to their pins, and each slice is
   checked inside by its own run. The kit has no LVS deck, so sign-off traced
   metal and vias to the cells' pins and extracted no device.
-- Both folders were built from the layouts of the netlist freeze (3017386).
+- Both folders were last built by ``make handoff`` on the build of commit
+  dbc0b22, whose ECO layouts include the output-path round.
   The hand-off constraints choose their port reference register in the
   router's timer, on its own extraction. For the base at SS that is
   ``snap_beat_q[10]``, where sign-off's run chose
@@ -355,9 +351,8 @@ the shifted bit and a chain of odd length inverts end to end. The test
 program must take each chain's polarity from the table above, or from the
 chain table that the scan simulation writes. The ECO adds only
 non-inverting buffers ahead of ``SI`` pins and keeps every flop, so the
-chains keep their lengths and polarity. The scan simulation passed on the ECO
-netlists of the earlier base (commit 7b3fa12) and has not run on those of
-3017386.
+chains keep their lengths and polarity. The scan simulation passed on the
+routed netlists of both revisions (*Seventh sign-off*).
 
 Shift runs both clocks at 10 ns from separate tester pins, with 40% of the
 period outside at every port (``sdc/cpe_top_shift.sdc``). The longest chain
@@ -373,7 +368,7 @@ start, with a random stream as long as the chain followed by a walking one
 and a walking zero, and compares every bit at ``scan_out`` with the chain's
 polarity. The cell models run without delays, so the run proves order and
 polarity, and sign-off's shift mode covers the timing. It passed on the
-3017386 layouts of the base. The project has no capture patterns and no fault
+layouts of both revisions. The project has no capture patterns and no fault
 coverage figure.
 
 Estimates
@@ -389,8 +384,8 @@ per 256x32 at the top, 20.8 mW in each slice, *Fifth sign-off*, section
 figure in place of the placeholder's, so the SRAMs are probably counted
 high. The placeholders add 34.1 mW at the top (sign-off run of commit
 3017386, by instance) and 45.5 mW in each slice (*Fifth sign-off*). Activity comes from a run without cell delays, so glitch power is left
-out. Beyond these, the ECO top's power and IR drop and the traffic rates of
-six- and seven-snapshot epochs (below) are estimates.
+out. Beyond these, the traffic rates of six- and seven-snapshot epochs
+(below) are estimates.
 
 Power at SS and FF, dynamic IR drop and electromigration are not measured.
 
@@ -419,13 +414,13 @@ amplitudes of 2^11 and 2^13 a sample but misses it by 86 to 486 at 2^14
 plan*, section *History rotation*), and the model's self-test reports it as a
 listed miss.
 
-**Flat timing of the ECO revision.** Timed flat with the router's timer on
-sign-off's parasitics, the ECO revision misses at SS on two prediction
-outputs, ``pred_data[140]`` by 7.7 ps and ``pred_data[242]`` by 1.7 ps, while
-sign-off's timer reads +45.8 ps on the same path. The timers derate the
-reference register's clock path differently. The base passes flat at +3.2 ps.
-The ECO run used the top's sign-off trial, so it must be repeated after a
-full run (*Flat timing of the 3017386 layouts, both revisions*).
+**Flat timing.** Timed flat with the router's timer on sign-off's
+parasitics of commit dbc0b22, both revisions pass in both modes at both
+corners: the base at +3.2 ps setup (SS) and +6.0 ps hold (FF), the ECO at
++8.2 ps and +5.5 ps (*Seventh sign-off*). The ECO's worst path is the
+prediction output ``pred_data[140]``, whose budget counts from a port
+reference register that the two timers choose differently (*Top ECO: the
+output ports that flat timing reads worse*).
 
 Sign-off state
 --------------
@@ -440,14 +435,14 @@ release 1.0 has not been made. Per revision and level:
      - State
      - Source
    * - base, ``cpe_slice``
-     - ``SIGNOFF PASS`` from commit 08a7fb4: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
-     - *Sixth sign-off*, section *Slice*
+     - ``SIGNOFF PASS`` from commit dbc0b22: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
+     - *Seventh sign-off*, section *Slice*
    * - base, ``cpe_top``
-     - ``SIGNOFF PASS`` from commit 587de25: setup +20.4 ps at SS, hold +7.3 ps at FF, 591.7 mW, IR 1.65%. The run of commit 08a7fb4 had failed ``levels`` only on a stale pending row.
-     - *Sixth sign-off*, section *Top*
+     - ``SIGNOFF PASS`` from commit dbc0b22: setup +20.4 ps at SS, hold +7.3 ps at FF, 591.7 mW, IR 1.65%
+     - *Seventh sign-off*, section *Top*
    * - ECO, ``cpe_slice``
-     - Not signed off. Every check passed in earlier runs, but not in one run: setup +8.5 ps, hold +5.4 ps, 126.4 mW, IR 0.34%.
-     - *Slice ECO to 1.41 GHz*, section *Full sign-off*
+     - ``SIGNOFF PASS`` from commit dbc0b22: setup +8.5 ps at SS, hold +5.4 ps at FF, 126.5 mW, IR 0.34%
+     - *Seventh sign-off*, section *Slice, 1.41 GHz revision*
    * - ECO, ``cpe_top``
-     - Not signed off. A trial of ``frozen``, ``slack``, ``electrical``, ``clocks`` and ``corners`` on the 3017386 base passed at +12.2 ps setup and +7.3 ps hold, with 323 instances touched (0.27%). No full run has been made, and flat timing misses by 7.7 ps.
-     - *Top ECO to 1.41 GHz*, section *On the frozen base of commit 3017386*
+     - ``SIGNOFF PASS`` from commit dbc0b22: setup +12.2 ps at SS, hold +7.3 ps at FF, 611.9 mW, IR 1.70%, 330 instances touched (0.28%)
+     - *Seventh sign-off*, section *Top, 1.41 GHz revision*

@@ -46,6 +46,7 @@ rotation, AR bay       cpe_top    detailed route   +10.4     0.0         +7.3   
 ECO at 709 ps, base    cpe_top    finish           -8.4      -226.5      +7.3      n/a       0      184,795         eco_2.rst
 ECO at 709 ps          cpe_top    ECO round 4      0.0       0.0         +7.3      none      0      184,796         eco_2.rst
 ECO on 3017386         cpe_top    ECO round 4      +8.0      0.0         +7.3      n/a       n/a    n/a             eco_2.rst
+ECO, output paths      cpe_top    output paths     +8.0      0.0         +7.3      n/a       n/a    n/a             eco_3.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
@@ -69,3 +70,7 @@ Flat timing reads the constraints that sign-off timed the top with since
 ``flat_2.rst`` times both revisions of the 3017386 layouts. The full runs
 of both levels on the layouts of the netlist freeze (3017386), run from
 commit 08a7fb4, are in ``signoff_6.rst``, with the CI time of that commit.
+The output-path round of the top's ECO is in ``eco_3.rst``. The full runs
+of all four configurations from one commit (dbc0b22), on a build that
+began empty, and the project's own checks on that build, flat timing of
+both revisions among them, are in ``signoff_7.rst``.

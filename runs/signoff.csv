@@ -14,6 +14,21 @@ cpe_slice,setup_slack_ns,0.019832
 cpe_slice,synth_cells,120004
 cpe_slice,timed_endpoints,102852
 cpe_slice,wire_length_um,1.13727e+06
+cpe_slice_eco,bench_lanes,4
+cpe_slice_eco,bench_snapshot_cycles,32
+cpe_slice_eco,bench_two_user_cycles,48
+cpe_slice_eco,cell_area_um2,22127.5
+cpe_slice_eco,core_area_um2,38808.1
+cpe_slice_eco,die_area_um2,39681.3
+cpe_slice_eco,excepted_endpoints,0
+cpe_slice_eco,exceptions,2
+cpe_slice_eco,hold_slack_ns,0.005438
+cpe_slice_eco,period_ns,0.709
+cpe_slice_eco,power_mw,126.463
+cpe_slice_eco,setup_slack_ns,0.008454
+cpe_slice_eco,synth_cells,120004
+cpe_slice_eco,timed_endpoints,102852
+cpe_slice_eco,wire_length_um,1.13746e+06
 cpe_top,bench_lanes,4
 cpe_top,bench_snapshot_cycles,32
 cpe_top,bench_two_user_cycles,48
@@ -31,3 +46,20 @@ cpe_top,snapshot_lane_cycles,128
 cpe_top,synth_cells,78893
 cpe_top,timed_endpoints,92050
 cpe_top,wire_length_um,968857
+cpe_top_eco,bench_lanes,4
+cpe_top_eco,bench_snapshot_cycles,32
+cpe_top_eco,bench_two_user_cycles,48
+cpe_top_eco,cell_area_um2,16473.9
+cpe_top_eco,core_area_um2,246661
+cpe_top_eco,die_area_um2,248832
+cpe_top_eco,excepted_endpoints,948
+cpe_top_eco,exceptions,20
+cpe_top_eco,hold_slack_ns,0.007286
+cpe_top_eco,max_delays_ns,0.709
+cpe_top_eco,period_ns,0.709
+cpe_top_eco,power_mw,611.917
+cpe_top_eco,setup_slack_ns,0.012222
+cpe_top_eco,snapshot_lane_cycles,128
+cpe_top_eco,synth_cells,78893
+cpe_top_eco,timed_endpoints,92050
+cpe_top_eco,wire_length_um,968915
