@@ -5,7 +5,7 @@ All four configurations ran from one checkout of commit dbc0b22, with the
 locked limits beside it, so ``lock`` was compared. The build began empty on
 a new machine: ``make -j 2 flow cpe_slice_eco-views cpe_top_eco-views``
 rebuilt both levels from synthesis to GDS and both ECO revisions with their
-views in 15 minutes (22:10 to 22:25, eight threads a stage). The rebuild
+views in under a quarter of an hour, at eight threads a stage. The rebuild
 repeats the layouts of the records before it: the synthesized cell counts,
 the SLVT shares, the ECO counts and the ECO rounds' change lists are those
 of the 3017386 layouts (*Sixth sign-off*) and of the output-path round
@@ -96,9 +96,10 @@ no bench run was added.
 Slice, 1.41 GHz revision
 ------------------------
 
-The first run, at ``-j 6`` beside the slice's, was ended six minutes in by
-the machine's memory limit (the kernel stopped one of its timing processes;
-both runs together held 48 GB). The second, ``signoff run
+The first run, at ``-j 6`` beside the slice's, was ended about ten
+minutes in by the machine's memory limit. Both runs together held 48 GB,
+and the kernel killed this run's processes, which had been marked to go
+first. The second, ``signoff run
 signoff/cpe_slice_eco.toml -j 3 --record``, took 109 minutes beside the
 slice's and the top's runs::
 
@@ -212,8 +213,8 @@ equiv-cpe_top_eco``                             netlists, 26 to 57 s each
 revisions                                       four-state reset run on the top's netlist
                                                 BENCH PASS
 ``make sim-xprop``                              BENCH PASS (RTL)
-``make check-clock-*`` (final, sign-off         0 misses; ``clk`` skew at SS 27.6 ps slice,
-parasitics)                                     44.9 ps top, both revisions; 94.5% of the
+``make check-clock-*`` (final, sign-off         0 misses; ``clk`` skew at SS 27.6 ps slice
+parasitics)                                     (27.5 ECO), 44.9 ps top (both); 94.5% of the
                                                 slice's and 68.6% of the top's registers
                                                 behind a clock gate
 ``make flat-timing``                            0 misses: setup +3.2 ps at SS, hold +6.0 ps at
@@ -232,7 +233,7 @@ CI
 --
 
 CI on commit add52b1 ended with exit 1 after 2,025 s. Sign-off's routing
-check in ``signoff-routed`` stopped with ``OSError: [Errno 28] No space left
+check stopped with ``OSError: [Errno 28] No space left
 on device``, because the machine's disk was full. No project file was at
 fault, and nothing was changed for it. An idle-machine CI time has still
 not been taken.
