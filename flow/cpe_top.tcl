@@ -63,7 +63,9 @@ set max_routing_layer M7
 set grid_pin_layer M9
 
 # scan: seven core chains and the ring's chain; chains 0 to 31 run in the
-# slices. The flops of the crossings' synchronizers stay plain.
+# slices. The flops of the crossings' synchronizers stay plain, and so do the
+# flops with an asynchronous clear (the reset synchronizers, srs_ready and
+# pred_valid), which have no scan twin in the library.
 set scan_chains {clk {32 33 34 35 36 37 38} ring_clk {39}}
 set scan_band_height 10.0
 set scan_pin_edge bottom

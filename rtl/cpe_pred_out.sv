@@ -226,7 +226,16 @@ module cpe_pred_out (
   always_ff @(posedge pin_clk) begin
     pred_data <= next_word.data;
     pin_info <= next_info;
-    pred_valid <= next_valid;
+  end
+
+  // The reset clears the valid bit asynchronously, so that no beat transfers
+  // at the first edge after rst_n falls.
+  always_ff @(posedge pin_clk or posedge rst) begin
+    if (rst) begin
+      pred_valid <= 1'b0;
+    end else begin
+      pred_valid <= next_valid;
+    end
   end
 
   // Held beat

@@ -2,7 +2,8 @@
 // through unchanged; a request for this node stops the input until its response has
 // been queued. ID and STATUS are answered here, and the core registers over a four-phase
 // req/ack handshake with the core. A core answer counts only if core_ready stays up for
-// three cycles after it was captured, because a core reset in flight can corrupt it.
+// three cycles after it was captured and no core reset has arrived by the time its
+// header is presented on ring_out, because a core reset in flight can corrupt it.
 module cpe_ring_node
   import cpe_pkg::*;
 (
@@ -24,7 +25,10 @@ module cpe_ring_node
   input  logic        ack,
   input  logic        ack_error,
   input  logic [31:0] ack_rdata,
-  input  logic        core_ready_sync
+  input  logic        core_ready_sync,
+  input  logic        core_rst,
+  input  logic        defaults_pending_sync,
+  output logic        defaults_taken
 );
 
   localparam logic [1:0]  TYPE_READ  = 2'd0;
@@ -42,7 +46,10 @@ module cpe_ring_node
   // Core reset: ack and core_ready fall. In WAIT_ACK the node drops req when it sees
   // core_ready low and answers with an error; in SETTLE the answer becomes an error. A
   // core leaving reset while req is still up answers it with an error and no effect,
-  // because core_ready stays low for the whole sweep.
+  // because core_ready stays low for the whole sweep. The synchronized core_ready lags
+  // the reset by up to three cycles, so the assertion itself (core_rst, from the core
+  // reset's own synchronizer on this clock) also makes the answer an error, up to the
+  // edge that presents the response header.
   typedef enum logic [2:0] {
     HEADER,
     FORWARD,
@@ -151,21 +158,38 @@ module cpe_ring_node
   end
 
   // Status
+  // The sequencer holds defaults_pending from the end of each sweep until it sees
+  // defaults_taken, so a sweep that ends while this node is in reset still shows.
   logic taps_defaulted;
-  logic core_ready_seen;
+  logic taps_defaulted_read;
   logic status_clear;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      core_ready_seen <= 1'b1;
+      defaults_taken <= 1'b0;
       taps_defaulted <= 1'b0;
     end else begin
-      core_ready_seen <= core_ready_sync;
-      if (core_ready_sync && !core_ready_seen) begin
+      defaults_taken <= defaults_pending_sync;
+      if (defaults_pending_sync && !defaults_taken) begin
         taps_defaulted <= 1'b1;
       end else if (status_clear) begin
         taps_defaulted <= 1'b0;
       end
+    end
+  end
+
+  assign taps_defaulted_read = taps_defaulted | (defaults_pending_sync & ~defaults_taken);
+
+  // Core reset since the request's header was taken
+  logic core_hit;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      core_hit <= 1'b0;
+    end else if (in_take && state == HEADER && for_us) begin
+      core_hit <= core_rst;
+    end else begin
+      core_hit <= core_hit | core_rst;
     end
   end
 
@@ -184,6 +208,9 @@ module cpe_ring_node
   logic        answer_clk;
   logic        core_answer;
   logic        core_lost;
+  logic        core_target;
+  logic        header_push;
+  logic        header_error;
 
   assign done_write = (state == WRITE_DATA);
   assign done_addr = done_write ? req_addr : ring_in_data[15:0];
@@ -202,15 +229,25 @@ module cpe_ring_node
         local_data = done_write ? 32'h0 : RING_ID;
       end else if (done_addr == ADDR_STATUS) begin
         local_error = 1'b0;
-        local_data = done_write ? 32'h0 : {30'b0, taps_defaulted, core_ready_sync};
+        local_data = done_write ? 32'h0 : {30'b0, taps_defaulted_read, core_ready_sync};
       end
     end
   end
 
+  // The response header is pushed only into an empty queue, or behind a word that
+  // leaves at the same edge, so the edge that pushes it also presents it on
+  // ring_out. Its type is final there, and the answer registers take it with the
+  // data word that follows (zero for an error).
+  assign core_target = (req_addr != ADDR_ID) & (req_addr != ADDR_STATUS);
+  assign header_error = answer_error | (core_target & (~core_ready_sync | core_hit | core_rst));
+
   always_comb begin
     answer_error_next = 1'b1;
     answer_data_next = '0;
-    if (local_answer) begin
+    if (header_push) begin
+      answer_error_next = header_error;
+      answer_data_next = header_error ? 32'h0 : answer_data;
+    end else if (local_answer) begin
       answer_error_next = local_error;
       answer_data_next = local_data;
     end else if (core_answer) begin
@@ -219,7 +256,7 @@ module cpe_ring_node
     end
   end
 
-  assign answer_load = local_answer | core_answer | core_lost;
+  assign answer_load = local_answer | core_answer | core_lost | header_push;
 
   cpe_clock_gate u_answer_gate (
     .clk     (ring_clk),
@@ -238,10 +275,12 @@ module cpe_ring_node
   // and ack must have fallen before the response goes out.
   logic [1:0] settle_wait;
   logic       room;
+  logic       header_room;
   logic       settle_done;
 
   assign room = (out_count != 2'd2) | out_pop;
-  assign settle_done = (state == SETTLE) & (settle_wait == 2'd2) & ~ack & room;
+  assign header_room = (out_count == 2'd0) | ((out_count == 2'd1) & out_pop);
+  assign settle_done = (state == SETTLE) & (settle_wait == 2'd2) & ~ack & header_room;
 
   always_comb begin
     state_next = state;
@@ -285,7 +324,7 @@ module cpe_ring_node
         end
       end
       RESPOND_HEADER: begin
-        if (room) begin
+        if (header_room) begin
           state_next = RESPOND_DATA;
         end
       end
@@ -321,19 +360,16 @@ module cpe_ring_node
   end
 
   // Queue pushes
-  // The response header leaves SETTLE directly; its type takes the last core_ready
-  // sample into account, which the answer registers see one cycle later.
+  assign header_push = settle_done | ((state == RESPOND_HEADER) & header_room);
+
   always_comb begin
     out_push = 1'b0;
     out_push_data = ring_in_data;
     if ((state == HEADER || state == FORWARD) && in_take && !request_load) begin
       out_push = 1'b1;
-    end else if (settle_done) begin
+    end else if (header_push) begin
       out_push = 1'b1;
-      out_push_data = {(answer_error | ~core_ready_sync) ? TYPE_ERROR : TYPE_OK, 6'b0, RING_NODE, req_addr};
-    end else if (state == RESPOND_HEADER && room) begin
-      out_push = 1'b1;
-      out_push_data = {answer_error ? TYPE_ERROR : TYPE_OK, 6'b0, RING_NODE, req_addr};
+      out_push_data = {header_error ? TYPE_ERROR : TYPE_OK, 6'b0, RING_NODE, req_addr};
     end else if (state == RESPOND_DATA && room) begin
       out_push = 1'b1;
       out_push_data = answer_data;

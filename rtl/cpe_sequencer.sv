@@ -24,6 +24,8 @@ module cpe_sequencer
   output logic                    snap_release,
   output logic                    snap_release_buf,
   output logic                    core_ready,
+  output logic                    defaults_pending,
+  input  logic                    defaults_taken,
 
   // configuration and counters
   input  logic [4:0]              mu_base,
@@ -105,6 +107,19 @@ module cpe_sequencer
   end
 
   assign running = core_ready;
+
+  // Default taps loaded
+  // Held from the end of the sweep until the ring node has taken it, which may
+  // be long after, if the ring is in reset as the sweep ends.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      defaults_pending <= 1'b0;
+    end else if (~sweeping & ar_init_done & ~core_ready) begin
+      defaults_pending <= 1'b1;
+    end else if (defaults_taken) begin
+      defaults_pending <= 1'b0;
+    end
+  end
 
   // Frame map
   localparam int PHASE_BITS = $clog2(FRAME_CYCLES);

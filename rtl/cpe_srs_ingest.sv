@@ -126,8 +126,10 @@ module cpe_srs_ingest (
   assign head = fifo_read_ptr[1] ? fifo_entry[2] : (fifo_read_ptr[0] ? fifo_entry[1] : fifo_entry[0]);
 
   // Registered ready
-  // A beat may already be in flight at this edge, so room for it is kept.
-  always_ff @(posedge clk) begin
+  // A beat may already be in flight at this edge, so room for it is kept. The
+  // reset clears it asynchronously, so that no beat transfers at the first edge
+  // after rst_n falls.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       srs_ready <= 1'b0;
     end else begin

@@ -57,11 +57,23 @@ module cpe_top
     .rst     (ring_rst)
   );
 
+  // The core reset on the ring clock, for the ring node's answers only
+  logic core_rst_ring;
+
+  cpe_reset_sync u_core_reset_ring (
+    .clk     (ring_clk),
+    .arst_n  (rst_n),
+    .scan_en (scan_en),
+    .rst     (core_rst_ring)
+  );
+
   // Top chains 32 to 39 are stitched in the layout flow, which replaces this connection.
   assign scan_out[39:32] = scan_in[39:32];
 
   // SRS ingest
   logic                   core_ready;
+  logic                   defaults_pending;
+  logic                   defaults_taken;
   logic [3:0]             snap_valid;
   logic [3:0][2:0]        snap_beat;
   logic [3:0][127:0]      snap_data;
@@ -157,6 +169,8 @@ module cpe_top
     .snap_release        (snap_release),
     .snap_release_buf    (snap_release_buf),
     .core_ready          (core_ready),
+    .defaults_pending    (defaults_pending),
+    .defaults_taken      (defaults_taken),
     .mu_base             (mu_base),
     .floor_shift         (floor_shift),
     .count_commit        (count_commit),
@@ -528,6 +542,8 @@ module cpe_top
   logic        ring_ack_error;
   logic [31:0] ring_ack_rdata;
   logic        ring_core_ready;
+  logic        ring_defaults_pending;
+  logic        ring_defaults_taken;
 
   cpe_core_regs u_core_regs (
     .clk             (clk),
@@ -564,6 +580,8 @@ module cpe_top
     .ring_ack_error  (ring_ack_error),
     .ring_ack_rdata  (ring_ack_rdata),
     .ring_core_ready (ring_core_ready),
+    .ring_defaults_taken   (ring_defaults_taken),
+    .ring_defaults_pending (ring_defaults_pending),
     .core_req        (core_req),
     .core_req_write  (core_req_write),
     .core_req_addr   (core_req_addr),
@@ -571,7 +589,9 @@ module cpe_top
     .core_ack        (core_ack),
     .core_ack_error  (core_ack_error),
     .core_ack_rdata  (core_ack_rdata),
-    .core_ready      (core_ready)
+    .core_ready      (core_ready),
+    .core_defaults_pending (defaults_pending),
+    .core_defaults_taken   (defaults_taken)
   );
 
   cpe_ring_node u_ring_node (
@@ -591,7 +611,10 @@ module cpe_top
     .ack             (ring_ack),
     .ack_error       (ring_ack_error),
     .ack_rdata       (ring_ack_rdata),
-    .core_ready_sync (ring_core_ready)
+    .core_ready_sync (ring_core_ready),
+    .core_rst        (core_rst_ring),
+    .defaults_pending_sync (ring_defaults_pending),
+    .defaults_taken  (ring_defaults_taken)
   );
 
   // Checks start once the module has seen its reset

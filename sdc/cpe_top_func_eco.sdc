@@ -86,8 +86,12 @@ set_output_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] [get_ports {
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[39]}]
 
 # Asynchronous resets
-# rst_n and ring_rst_n only clear their own two-stage synchronizers, so the
-# path from each pin is bounded by one period of its clock and has no hold check.
+# Each reset pin clears its two-stage synchronizers at once (rst_n one on each
+# clock, ring_rst_n one on ring_clk), and their outputs reach the registers of
+# their domain in the same cycle: srs_ready and pred_valid through asynchronous
+# clears, the rest through their data inputs. The assertion paths from the
+# pins are bounded by one core period and have no hold check. Release is timed
+# from the synchronizers' last stage like any other path.
 set_max_delay $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $core_period -from [get_ports ring_rst_n]

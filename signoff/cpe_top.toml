@@ -84,13 +84,13 @@ reason = "scan_en holds both synchronized resets inactive while the chains shift
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through a two-stage synchronizer of its own clock"
+reason = "asynchronous reset pins, each released through two-stage synchronizers, rst_n one on each clock and ring_rst_n one on its own"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.*"]
 to = ["u_crossing.u_req_sync.first_stage*"]
-reason = "ring request into the core clock"
+reason = "ring request and the default-taps acknowledge into the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,8 +100,8 @@ reason = "core acknowledge and core_ready into the ring clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sequencer.core_ready"]
-reason = "core_ready into the ring clock through the acknowledge synchronizer's second chain"
+from = ["u_sequencer.core_ready", "u_sequencer.defaults_pending"]
+reason = "core_ready and the default-taps flag into the ring clock through the acknowledge synchronizer's other chains"
 
 # Read data and the error flag are held in the core registers while ack is up,
 # and the ring node takes them only after it has seen the synchronized ack.
