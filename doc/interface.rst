@@ -49,17 +49,22 @@ of ``rst_n`` (the synchronizer, the command registers and the 256-command
 sweep). ``srs_ready`` rises with it. The ring keeps running: packets for
 other nodes pass, and every access to a core register answers with an error.
 An access that was being answered when the reset arrived answers with an
-error, never with cleared data and an OK.
+error, never with cleared data and an OK. An answer ends when its response
+header is presented on ``ring_out``: a core reset asserted before that edge
+makes it an error (data word zero), and a response already presented stands.
 
 **Ring reset alone** (``ring_rst_n`` low, ``rst_n`` high). The ring node and
 its side of the crossings reset: ``ring_in_ready`` and ``ring_out_valid`` are
 low until release. A packet in flight is lost, and a core access in flight may
 or may not take effect in the core, but at most once. The core keeps running,
-with its basis, history, taps and configuration. ``taps_defaulted`` reads 0
-after a ring reset, because the taps were not set to default.
+with its basis, history, taps and configuration. A ring reset clears
+``taps_defaulted``, and it reads 0 afterwards unless a sweep ends during or
+after the ring reset.
 
-**Both together**, from any state: every register reaches its reset value,
-and the block starts its sweep once both resets are released.
+**Both together**, from any state: every register reaches its reset value.
+The sweep starts at the release of ``rst_n`` as for a core reset alone, also
+while ``ring_rst_n`` is still low, and ``STATUS`` reads ``0x00000003`` once
+both resets are released and the sweep has ended.
 
 SRS input (west, ``clk``)
 -------------------------
@@ -220,7 +225,7 @@ Registers
      - ``STATUS``
      - ring
      - RW1C
-     - bit 0 ``core_ready`` (RO); bit 1 ``taps_defaulted``, set when the sweep loads the default taps, cleared by writing 1
+     - bit 0 ``core_ready`` (RO); bit 1 ``taps_defaulted``, set when a sweep that loads the default taps ends (if the ring is in reset then, from its release), kept through a core reset, cleared by writing 1 and by a ring reset
    * - 0x02
      - ``CONFIG``
      - core
@@ -295,7 +300,7 @@ Where requests meet
      - the projection waits for the drop, or for the commit and the rotation of the user's history; results are as if the epochs were processed one after the other
    * - a ring access while the core is in reset or initializing
      - error response, no effect
-   * - a core reset while a ring access is being answered
-     - error response
+   * - a core reset asserted while a ring access is being answered, up to the edge that presents its response header
+     - error response (data word zero); a response already presented stands
    * - ``CONFIG`` write against an open epoch
      - the open epoch keeps the values it opened with

@@ -1031,16 +1031,30 @@ Every slice port is flop to flop, a register on each side and no logic
 between, so the slice gives 60% of the period to the wire and the top's
 register and keeps 40% for itself.
 
-The asynchronous resets only clear their own synchronizers, and the ring to
+Each reset pin clears its synchronizers at once (``rst_n`` has one on each
+clock, ``ring_rst_n`` one on ``ring_clk``), and their outputs reach every
+register of their domain within the cycle: ``srs_ready`` and ``pred_valid``
+through asynchronous clears, so that no beat transfers at the first edge
+after the assertion, and the rest through their data inputs. The ring to
 core requests and acknowledges cross through two-flop synchronizers with
-their data held, so each of these paths is bounded by one core period
-without clock latency and has no hold check. The ring crossing is a
+their data held. The assertion paths from the reset pins and the crossings
+are each bounded by one core period without clock latency and have no hold
+check. The ring crossing is a
 four-phase request and acknowledge: the ring side raises ``req`` with the
 access held, the core answers by raising ``ack`` with its data held, the ring
 side lowers ``req`` once it has captured the answer, and the core lowers
 ``ack``. Each side sees the other's reset through the crossing: the ring side
 answers with an error while the synchronized ``core_ready`` is low, and after
-a ring reset it raises a new ``req`` only when it sees ``ack`` low.
+a ring reset it raises a new ``req`` only when it sees ``ack`` low. The
+synchronized ``core_ready`` lags the core reset by up to three ``ring_clk``
+cycles, so the ring node also takes the core reset through its own
+synchronizer on ``ring_clk``, and an access answers with an error if that
+reset is asserted at any time from its request until the edge that presents
+its response header. The header is queued only when the output queue will
+present it at once, so its type is final when it appears. The end of each
+sweep is passed to the ring side as a flag that the sequencer holds until the
+ring node acknowledges it through the same synchronizers, so ``taps_defaulted``
+is set even when the sweep ends during a ring reset.
 
 Power and IR drop
 -----------------
