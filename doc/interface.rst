@@ -57,14 +57,15 @@ makes it an error (data word zero), and a response already presented stands.
 its side of the crossings reset: ``ring_in_ready`` and ``ring_out_valid`` are
 low until release. A packet in flight is lost, and a core access in flight may
 or may not take effect in the core, but at most once. The core keeps running,
-with its basis, history, taps and configuration. A ring reset clears
-``taps_defaulted``, and it reads 0 afterwards unless a sweep ends during or
-after the ring reset.
+with its basis, history, taps and configuration. ``taps_defaulted`` keeps
+its value, and a sweep that ends during the ring reset sets it at the
+release.
 
-**Both together**, from any state: every register reaches its reset value.
-The sweep starts at the release of ``rst_n`` as for a core reset alone, also
-while ``ring_rst_n`` is still low, and ``STATUS`` reads ``0x00000003`` once
-both resets are released and the sweep has ended.
+**Both together**, from any state: every register reaches its reset value
+(``taps_defaulted`` clears while both are asserted). The sweep starts at the
+release of ``rst_n`` as for a core reset alone, also while ``ring_rst_n`` is
+still low, and ``STATUS`` reads ``0x00000003`` once both resets are released
+and the sweep has ended.
 
 SRS input (west, ``clk``)
 -------------------------
@@ -225,7 +226,7 @@ Registers
      - ``STATUS``
      - ring
      - RW1C
-     - bit 0 ``core_ready`` (RO); bit 1 ``taps_defaulted``, set when a sweep that loads the default taps ends (if the ring is in reset then, from its release), kept through a core reset, cleared by writing 1 and by a ring reset
+     - bit 0 ``core_ready`` (RO); bit 1 ``taps_defaulted``, set when a sweep that loads the default taps ends (if the ring is in reset then, at its release), kept through either reset alone, cleared by writing 1 and by both resets together
    * - 0x02
      - ``CONFIG``
      - core

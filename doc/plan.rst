@@ -1054,7 +1054,8 @@ its response header. The header is queued only when the output queue will
 present it at once, so its type is final when it appears. The end of each
 sweep is passed to the ring side as a flag that the sequencer holds until the
 ring node acknowledges it through the same synchronizers, so ``taps_defaulted``
-is set even when the sweep ends during a ring reset.
+is set even when the sweep ends during a ring reset. Only both resets together
+clear the bit, so a ring reset after the sweep cannot hide it either.
 
 Power and IR drop
 -----------------

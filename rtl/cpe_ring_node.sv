@@ -160,6 +160,8 @@ module cpe_ring_node
   // Status
   // The sequencer holds defaults_pending from the end of each sweep until it sees
   // defaults_taken, so a sweep that ends while this node is in reset still shows.
+  // taps_defaulted stays set through either reset alone until software clears
+  // it, and only both resets together clear it.
   logic taps_defaulted;
   logic taps_defaulted_read;
   logic status_clear;
@@ -167,7 +169,9 @@ module cpe_ring_node
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       defaults_taken <= 1'b0;
-      taps_defaulted <= 1'b0;
+      if (core_rst) begin
+        taps_defaulted <= 1'b0;
+      end
     end else begin
       defaults_taken <= defaults_pending_sync;
       if (defaults_pending_sync && !defaults_taken) begin
