@@ -42,6 +42,7 @@ module cpe_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LONG   = 2;
+  localparam int READY_HELD   = 3;
 
   // Ports
   logic         clk = 1'b0;
@@ -442,7 +443,8 @@ module cpe_tb;
   int stall_left = 0;
   int ready_low_run = 0;
 
-  // The design's outputs mean nothing before its first reset
+  // The design's outputs mean nothing before its first reset. In READY_HELD
+  // the test itself drives pred_ready.
   always @(negedge clk) begin
     case (reset_applied ? ready_mode : -1)
       READY_RANDOM: begin
@@ -471,6 +473,7 @@ module cpe_tb;
         end
       end
       READY_ALWAYS: pred_ready = 1'b1;
+      READY_HELD: ;
       default: pred_ready = 1'b0;
     endcase
     ready_low_run = (pred_ready || !reset_applied) ? 0 : ready_low_run + 1;
@@ -486,6 +489,7 @@ module cpe_tb;
   int       sb_last_line = 0;
   bit [1:0] sb_choice = 2'b01;
   int       sb_alt_predictions = 0;
+  int       pred_transfers = 0;
 
   task automatic arm_scoreboard(input int lines);
     sb_next = 1;
@@ -516,6 +520,7 @@ module cpe_tb;
 
     if (pred_valid === 1'b1 && pred_ready === 1'b1) begin
       note_progress();
+      pred_transfers++;
       got = {6'b0, pred_last, pred_group, pred_user, pred_data};
       if (!sb_armed || sb_next > sb_last_line) begin
         fail($sformatf("prediction beat with nothing expected (case %s, %0d of %0d beats received): %s",
@@ -565,6 +570,7 @@ module cpe_tb;
   int           ring_next_tag = 0;
   int           ring_status [0:TAGS-1];
   logic [31:0]  ring_data [0:TAGS-1];
+  logic [1:0]   ring_answer_type [0:TAGS-1];
   realtime      ring_answer_time [0:TAGS-1];
   realtime      ring_sent_time;
   realtime      ring_first_word_time;
@@ -628,6 +634,7 @@ module cpe_tb;
                                              : "an error response"));
           end
           ring_data[expected.tag] = second;
+          ring_answer_type[expected.tag] = first[31:30];
           ring_answer_time[expected.tag] = ring_first_word_time;
           ring_status[expected.tag] = 1;
         end
@@ -960,12 +967,17 @@ module cpe_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  int      sweep_cycles = INIT_CYCLES;
+  realtime ready_time;
+
   task automatic wait_core_ready();
     longint released;
 
     wait (rst_n === 1'b1);
     released = cycle;
     wait (srs_ready === 1'b1);
+    ready_time = $realtime;
+    sweep_cycles = int'(cycle - released);
     note_progress();
     $display("INFO srs_ready rose %0d cycles after rst_n was released", cycle - released);
     if (cycle - released > longint'(INIT_CYCLES) + longint'(INIT_SLACK))
@@ -1158,10 +1170,67 @@ module cpe_tb;
       #(when - $realtime);
   endtask
 
+  // Core reset 100 ps after a clk edge at which a prediction beat is valid,
+  // waiting with pred_ready low or leaving with it high, while an SRS beat
+  // inside a snapshot is offered and ready. Both ports must close with the
+  // assertion, so that no beat transfers at the next edge. rst_n stays low.
+  task automatic core_reset_at_handshake(input bit ready);
+    realtime edge_time;
+    int srs_seen;
+    int pred_seen;
+    int held;
+    bit found;
+
+    ready_mode = READY_HELD;
+    held = 0;
+    found = 1'b0;
+    wait (srs_busy);
+    for (int i = 0; i < 4000 && !found && srs_busy; i++) begin
+      @(negedge clk);
+      pred_ready = ready || pred_valid !== 1'b1 || held >= 4;
+      held = pred_ready ? 0 : held + 1;
+      @(posedge clk);
+      edge_time = $realtime;
+      #(0.1);
+      found = pred_valid === 1'b1 && pred_ready === ready && srs_valid === 1'b1 && srs_ready === 1'b1
+              && srs_sent % 16 inside {[1:14]} && srs_mem[srs_sent + 1][143:139] == 0
+              && !near_edge($realtime, ring_phase_ns, ring_period_ns);
+    end
+    if (!found)
+      fail($sformatf("no clk edge with a prediction beat valid (pred_ready %b) and an SRS beat inside a snapshot ready",
+                     ready));
+
+    srs_seen = srs_accepts;
+    pred_seen = pred_transfers;
+    rst_n = 1'b0;
+    #(0.05);
+    if (found && (srs_ready !== 1'b0 || pred_valid !== 1'b0))
+      fail($sformatf("50 ps after rst_n fell (pred_ready %b): srs_ready %b pred_valid %b, expected both 0",
+                     ready, srs_ready, pred_valid));
+    wait_until(edge_time + clk_low + clk_high - 0.02);
+    if (found && srs_valid !== 1'b1)
+      fail("no SRS beat offered at the first clk edge after rst_n fell");
+    if (found && (srs_ready !== 1'b0 || pred_valid !== 1'b0))
+      fail($sformatf("20 ps before the first clk edge with rst_n low (pred_ready %b): srs_ready %b pred_valid %b, expected both 0",
+                     ready, srs_ready, pred_valid));
+    @(posedge clk);
+    #(0.1);
+    if (srs_accepts != srs_seen)
+      fail("an SRS beat transferred at the first clk edge with rst_n low");
+    if (pred_transfers != pred_seen)
+      fail("a prediction beat transferred at the first clk edge with rst_n low");
+    $display("INFO core reset at %0.3f ns, 100 ps after a clk edge, with a prediction beat valid and pred_ready %b, after %0d SRS beats",
+             core_reset_start, ready, srs_sent);
+  endtask
+
   // Assert the core reset in traffic, then arm the next case before release
   task automatic core_reset_into(input string next_case);
     clear_of_edges();
     rst_n = 1'b0;
+    arm_after_reset(next_case);
+  endtask
+
+  task automatic arm_after_reset(input string next_case);
     srs_abort = 1'b1;
     repeat (2) @(posedge clk);
     wait (!srs_busy);
@@ -1206,6 +1275,24 @@ module cpe_tb;
     hit_op = pick(rng_test, 1, 5);
     reset_seen = 1'b0;
 
+    // Reset with a prediction beat leaving
+    clear_taps_defaulted();
+    start_case(short_case, 8);
+    fork
+      drive_srs(1'b0);
+      begin
+        core_reset_at_handshake(1'b1);
+        srs_abort = 1'b1;
+        sb_armed = 1'b0;
+        wait_until(core_reset_start + core_reset_length);
+        clear_of_edges();
+        rst_n = 1'b1;
+      end
+    join
+    ready_mode = READY_RANDOM;
+    wait_core_ready();
+    check_status_after_sweep();
+
     // Reset in traffic and in a tap load, then the next case from the first cycle
     clear_taps_defaulted();
     start_case(case_a, 0);
@@ -1241,7 +1328,8 @@ module cpe_tb;
     check_status_after_sweep();
     finish_case(1'b1);
 
-    // Reset in traffic, then a ring access and an SRS beat in the first cycle after it
+    // Reset in traffic with a prediction beat waiting, then a ring access and
+    // an SRS beat in the first cycle after it
     clear_taps_defaulted();
     pulse_core_reset();
     wait_core_ready();
@@ -1254,7 +1342,9 @@ module cpe_tb;
         wait (srs_sent >= 16 * 24);
         rng_test = step(rng_test);
         #(pick(rng_test, 0, 99) * period_ns / 10.0 + 0.211);
-        core_reset_into(case_c);
+        core_reset_at_handshake(1'b0);
+        ready_mode = READY_RANDOM;
+        arm_after_reset(case_c);
         fork
           drive_srs(1'b1);
           begin
@@ -1305,6 +1395,7 @@ module cpe_tb;
           fail("case taps leaves no traffic after its ring operations for a ring reset");
         mark = srs_sent + 16 * 2;
         wait (srs_sent >= mark || !srs_busy);
+        clear_taps_defaulted();
         for (int i = 0; i < 4; i++)
           ring_read(ADDR_TAP_STAGE0 + 16'(i), 32'h0, 32'h0, kept[i]);
         ring_read(ADDR_CONFIG, 32'h0, 32'h0, kept[4]);
@@ -1314,7 +1405,7 @@ module cpe_tb;
         for (int i = 0; i < 4; i++)
           ring_check(ADDR_TAP_STAGE0 + 16'(i), kept[i]);
         ring_check(ADDR_CONFIG, kept[4]);
-        ring_read(ADDR_STATUS, STATUS_READY, STATUS_READY, data);
+        ring_read(ADDR_STATUS, 32'h3, STATUS_READY, data);
         ring_foreign_traffic();
       end
     join
@@ -1324,14 +1415,53 @@ module cpe_tb;
     ring_write(ADDR_CONFIG, CONFIG_TEST);
     pulse_ring_reset();
     ring_check(ADDR_CONFIG, CONFIG_TEST);
+    ring_read(ADDR_STATUS, 32'h3, STATUS_READY, data);
     ring_write(ADDR_CONFIG, CONFIG_RESET);
+
+    ring_reset_around_sweep();
   endtask
 
-  int answered_ok = 0;
-  int answered_error = 0;
+  // A core reset, then a ring reset alone at offsets from the expected end of
+  // the sweep. The sweep has loaded the default taps, so taps_defaulted must
+  // read 1 wherever the ring reset falls, also when it hides the end of the
+  // sweep from the ring node.
+  task automatic ring_reset_around_sweep();
+    int offsets [8] = '{-56, -36, -20, -8, 4, 16, 40, 80};
+    int placed [3] = '{0, 0, 0};
+    realtime ring_start;
+    realtime ring_end;
+    int sweep;
 
-  // Both resets, or the core reset alone, at a clock offset from the last request word
-  task automatic reset_in_access(input bit write, input int offset, input bit both);
+    sweep = sweep_cycles;
+    foreach (offsets[i]) begin
+      clear_taps_defaulted();
+      pulse_core_reset();
+      fork
+        wait_core_ready();
+        begin
+          #((sweep + offsets[i]) * period_ns);
+          clear_of_edges();
+          ring_start = $realtime;
+          pulse_ring_reset();
+          ring_end = $realtime;
+        end
+      join
+      if (ring_end < ready_time)
+        placed[0]++;
+      else if (ring_start < ready_time)
+        placed[1]++;
+      else
+        placed[2]++;
+      $display("INFO ring reset from %0.1f to %0.1f ns, srs_ready rose at %0.1f ns", ring_start, ring_end, ready_time);
+      check_status_after_sweep();
+    end
+    if (placed[0] == 0 || placed[1] == 0 || placed[2] == 0)
+      fail($sformatf("ring resets around the sweep's end: %0d before, %0d across, %0d after the rise of srs_ready; each needs one",
+                     placed[0], placed[1], placed[2]));
+  endtask
+
+  // Both resets at a clock offset from the last request word
+  task automatic reset_in_access(input bit write, input int offset);
     int tag;
 
     clear_taps_defaulted();
@@ -1340,19 +1470,140 @@ module cpe_tb;
     ring_request(write ? RING_WRITE : RING_READ, ADDR_CONFIG, CONFIG_TEST, 1'b1, 1'b1,
                  32'hFFFF_FFFF, CONFIG_TEST, tag);
     #((offset + 0.37) * period_ns);
-    if (both) begin
-      assert_both_resets();
-    end else begin
-      pulse_core_reset();
-      ring_wait(tag);
-      if (ring_data[tag] == CONFIG_TEST)
-        answered_ok++;
-      else
-        answered_error++;
-    end
+    assert_both_resets();
     wait_core_ready();
     check_clean();
     run_case(short_case, short_snapshots);
+  endtask
+
+  int      answered_ok = 0;
+  int      answered_error = 0;
+  realtime answer_delay = 0.0;
+
+  // The core reset alone, asserted a set time after the header of a CONFIG
+  // access was taken. The access must answer with an error unless its response
+  // header was presented on ring_out before the assertion, in which case the
+  // response stands. With hold set, ring_out_ready stays low until a ring cycle
+  // after both, so that the header waits through the assertion.
+  task automatic core_reset_in_answer(input bit write, input realtime delay, input bit hold, output bit answering);
+    int tag;
+    int accepts;
+    realtime taken;
+    realtime presented;
+    logic [31:0] presented_word;
+    string access;
+
+    access = write ? "write" : "read";
+    clear_taps_defaulted();
+    if (!write)
+      ring_write(ADDR_CONFIG, CONFIG_TEST);
+    if (ring_out_valid !== 1'b0)
+      fail("ring_out is not idle before a core reset in an access");
+    ring_out_hold = hold;
+    accepts = ring_in_accepts;
+    fork
+      ring_request(write ? RING_WRITE : RING_READ, ADDR_CONFIG, CONFIG_TEST, 1'b1, 1'b1,
+                   32'hFFFF_FFFF, CONFIG_TEST, tag);
+      begin
+        wait (ring_in_accepts != accepts);
+        taken = $realtime;
+        wait_until(taken + delay);
+        pulse_core_reset();
+      end
+      begin
+        wait (ring_in_accepts != accepts);
+        wait (ring_out_valid === 1'b1);
+        presented = $realtime;
+        presented_word = ring_out_data;
+        wait (core_reset_start > taken);
+        #(ring_period_ns);
+        ring_out_hold = 1'b0;
+      end
+    join
+    ring_wait(tag);
+
+    answer_delay = presented - taken;
+    answering = core_reset_start < presented;
+    if (answering && ring_answer_type[tag] != RING_ERROR)
+      fail($sformatf("CONFIG %s answered OK, although the core reset was asserted at %0.3f ns, %0.3f ns before its response header %h was presented",
+                     access, core_reset_start, presented - core_reset_start, presented_word));
+    if (!answering && ring_answer_type[tag] != RING_OK)
+      fail($sformatf("CONFIG %s answered with an error, although its response header %h was presented at %0.3f ns, %0.3f ns before the core reset",
+                     access, presented_word, presented, core_reset_start - presented));
+    if (ring_answer_type[tag] == RING_OK)
+      answered_ok++;
+    else
+      answered_error++;
+
+    wait_core_ready();
+    check_clean();
+    run_case(short_case, short_snapshots);
+  endtask
+
+  // Assertions every half ring cycle, 1.25 ns from the nearest ring edge, from
+  // the header being taken to three past the presentation of the response
+  // header, then four around the presentation with ring_out_ready low
+  task automatic core_reset_sweep(input bit write);
+    realtime around [4] = '{-3.75, -1.25, 1.25, 6.25};
+    int early_count;
+    int late_count;
+    int held_early;
+    int held_late;
+    bit answering;
+    realtime last_delay;
+    realtime presentation;
+    string access;
+
+    early_count = 0;
+    late_count = 0;
+    for (int k = 0; k < 40; k++) begin
+      last_delay = 1.25 + 2.5 * k;
+      core_reset_in_answer(write, last_delay, 1'b0, answering);
+      if (answering)
+        early_count++;
+      else
+        late_count++;
+      if (last_delay > answer_delay + 5.0)
+        break;
+    end
+
+    held_early = 0;
+    held_late = 0;
+    presentation = answer_delay;
+    foreach (around[i]) begin
+      core_reset_in_answer(write, presentation + around[i], 1'b1, answering);
+      if (answering)
+        held_early++;
+      else
+        held_late++;
+    end
+
+    access = write ? "write" : "read";
+    $display("INFO CONFIG %s with the core reset alone from 1.25 to %0.2f ns after the header: %0d before the response header was presented, %0d after; with ring_out_ready low %0d before, %0d after",
+             access, last_delay, early_count, late_count, held_early, held_late);
+    if (early_count == 0 || late_count == 0 || held_early == 0 || held_late == 0)
+      fail("the core resets in an access fell on one side of the response header only");
+  endtask
+
+  // Both resets together, rst_n released first and ring_rst_n 300 cycles later,
+  // so that the sweep ends while the ring node is still in reset
+  task automatic both_resets_ring_last();
+    clear_taps_defaulted();
+    clear_of_edges();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(core_reset_length);
+    clear_of_edges();
+    rst_n = 1'b1;
+    fork
+      wait_core_ready();
+      begin
+        #(300 * period_ns);
+        clear_of_edges();
+        ring_rst_n = 1'b1;
+      end
+    join
+    check_clean();
   endtask
 
   function automatic int cycles_of(input realtime span);
@@ -1364,6 +1615,8 @@ module cpe_tb;
     int write_cycles;
     int read_cycles;
     int mark;
+
+    both_resets_ring_last();
 
     // From a busy state with a CONFIG write on the ring
     ready_mode = READY_RANDOM;
@@ -1405,12 +1658,12 @@ module cpe_tb;
     $display("INFO CONFIG write answered within %0d cycles, read within %0d", write_cycles, read_cycles);
 
     for (int offset = 0; offset <= write_cycles + 1; offset += offset_step)
-      reset_in_access(1'b1, offset, 1'b1);
+      reset_in_access(1'b1, offset);
     for (int offset = 0; offset <= read_cycles + 1; offset += offset_step)
-      reset_in_access(1'b0, offset, 1'b1);
-    for (int offset = 0; offset <= read_cycles + 1; offset += offset_step)
-      reset_in_access(1'b0, offset, 1'b0);
-    $display("INFO CONFIG reads hit by a core reset: %0d answered with the value written, %0d with an error",
+      reset_in_access(1'b0, offset);
+    core_reset_sweep(1'b1);
+    core_reset_sweep(1'b0);
+    $display("INFO CONFIG accesses hit by the core reset alone: %0d answered OK, %0d with an error",
              answered_ok, answered_error);
   endtask
 

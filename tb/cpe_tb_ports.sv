@@ -22,11 +22,11 @@ module cpe_tb_ports #(
   output int           errors
 );
 
-  // Nothing is judged before the first reset. Outputs leave registers with
-  // synchronous resets, so a port may still show its old value at the first
-  // edge after an asynchronous assertion, and the rules start at the second
-  // edge in reset.
-  logic         core_low_before = 1'b0;
+  // Nothing is judged before the first edge in reset. After that, srs_ready
+  // and pred_valid must be low at every edge with rst_n low, because they fall
+  // with the assertion itself. The ring ports may still show their old value at
+  // the first ring edge after ring_rst_n falls, so their rule starts at the
+  // second edge in reset.
   logic         ring_low_before = 1'b0;
   int           core_edges_since_release = 0;
   logic         core_was_reset = 1'b0;
@@ -45,10 +45,12 @@ module cpe_tb_ports #(
   // Core side
   always @(posedge clk) begin
     logic         core_low;
+    logic         judged;
     logic         known;
     logic [265:0] beat;
 
     core_low = (rst_n !== 1'b1);
+    judged = core_was_reset;
     beat = {pred_last, pred_group, pred_user, pred_data};
 
     if (core_low) begin
@@ -60,7 +62,7 @@ module cpe_tb_ports #(
     end
 
     // ready and valid while the core is in reset or initializing
-    if (core_low && core_low_before) begin
+    if (core_low && judged) begin
       if (srs_ready !== 1'b0)
         report($sformatf("srs_ready is %b while rst_n is low", srs_ready));
       if (pred_valid !== 1'b0)
@@ -92,8 +94,6 @@ module cpe_tb_ports #(
     known = !$isunknown({srs_ready, pred_valid, pred_last});
     if (core_was_reset && ring_was_reset && !core_low && !known)
       report($sformatf("unknown control output: srs_ready %b pred_valid %b pred_last %b", srs_ready, pred_valid, pred_last));
-
-    core_low_before = core_low;
   end
 
   // Ring side
