@@ -408,7 +408,8 @@ unit's cycle counts and have not been run (*implementation plan*, section
 
 **Static channels.** For a static channel in the span of the user's basis,
 taps ``(2, -1, 0, 0)`` should predict the channel within 64 in I and Q from
-the second snapshot of a user and group after a reset on. The reference model meets this at
+the second snapshot of a user and group after a reset on, with ``MU_BASE`` of
+8 or more or ``FLOOR`` of 4 or less. The reference model meets this at
 amplitudes of 2^11 and 2^13 a sample but misses it by 86 to 486 at 2^14
 (ranks 1, 2 and 4) and at 2^14.5 (every rank). It is open (*implementation
 plan*, section *History rotation*), and the model's self-test reports it as a

@@ -224,37 +224,42 @@ Against the exact rotation, taken in floating point from the two committed
 bases (``Q_int / 2^15``) and clamped to 32767 in I and Q like the slot
 itself, every I and Q component of ``x'`` is within::
 
-    1.5 + |x| * (|c_S| / 2^(MU+10) + 2^-12)
+    1.5 + |x| * (|c_S| / 2^(MU+10) + 2^-12 + 2 * delta)
 
-where ``|x|`` is the Euclidean norm of the slot's four coefficients and
-``|c_S|`` that of all the epoch's ``c_g`` together, as saturated. The second
-term follows from ``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is
-the rounding of ``u`` (at most 0.5 a component), and from the ``mu`` term,
-which keeps the smallest singular value of ``Y`` near ``2^(MU+15)`` or
-above. The last term covers the two bases themselves, which are orthonormal
-only as far as their Q1.15 entries and the MGS that built them allow. It
-matters for strong channels at a large ``MU``, where the second term is
-small: a flat channel at 23,000 with ``MU`` 22 erred by 5.95, against 1.75
-without it. In a model run of 24 users of rank 1 to 4, amplitudes of ``2^9``
-to ``2^14.5`` and 95 commits, the largest error was 0.31 of the bound without
-the last term (125 on a slot whose largest component was 16,806, for a user
-near full scale), and with amplitudes of ``2^11`` to ``2^13`` it stayed below
-6.
+where ``|x|`` is the Euclidean norm of the slot's four coefficients, ``|c_S|``
+that of all the epoch's ``c_g`` together, as saturated, and ``delta`` the
+larger distance of the two bases from orthonormal, that is the largest entry
+of ``|Q^H Q - I|`` (see *Modified Gram-Schmidt*). The second term follows from
+``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is the rounding of
+``u`` (at most 0.5 a component), and from the ``mu`` term, which keeps the
+smallest singular value of ``Y`` near ``2^(MU+15)`` or above. The last two
+terms cover the two bases themselves. ``2^-12`` is for their Q1.15 entries and
+matters for strong channels at a large ``MU``, where the second term is small:
+a flat channel at 23,000 with ``MU`` 22 erred by 5.95, against 1.75 without
+it. ``2 * delta`` is for a basis that an update committed close to its norm
+floor, which can be far from orthonormal, and it applies also when ``CONFIG``
+changed between the epoch that committed the old basis and this one. Without
+it, rotations erred by up to 1.1 times the bound at the default ``CONFIG``,
+and by over 3,000 times on an old basis 0.69 from orthonormal. With it, model
+runs over every ``MU_BASE`` and ``FLOOR`` value, also with ``CONFIG`` changed
+between epochs, stayed within 0.76 of the bound in about 600,000 commits. In a
+model run of 24 users of rank 1 to 4, amplitudes of ``2^9`` to ``2^14.5`` and
+95 commits, the largest error was 0.31 of the bound without its last two terms
+(125 on a slot whose largest component was 16,806, for a user near full
+scale), and with amplitudes of ``2^11`` to ``2^13`` it stayed below 6.
 
 The bound holds whether or not a ``c_g`` saturated. For the flat full-scale
 snapshot on a converged column of 2896+2896j (``u[0]`` = 46,335 against
-``c[0]`` = 32,767) a rotated slot errs by 3 against a bound of 4,105 at
-``MU`` 8, and by 6 against 9.75 at ``MU`` 22. A start from ``c c^H`` alone
-erred by 9,585 and 771 there (*Design review*, section *Review of the history
+``c[0]`` = 32,767) a rotated slot errs by 3 against a bound of 4,119 at ``MU``
+8, and by 6 against 23.7 at ``MU`` 22. A start from ``c c^H`` alone erred by
+9,585 and 771 there (*Design review*, section *Review of the history
 rotation*). A channel along that column at a modulus of 36,000, with a random
 phase in each group so that some groups saturate and others do not, stays
 within 0.01 of the bound at ``MU`` 12, where the start from ``c c^H`` reached
-2.9 times the bound (2,142 against 745). In a model run of 16
-users of rank 1 to 4 at ``2^14.6`` to ``2^15.6``, which clip at ingest, with
-``MU`` from 0 to 22 and 476 commits, 20 of them with saturated coefficients,
-the largest error was 0.42 of the bound in a saturated epoch. Unsaturated
-epochs of that run came closer, at 0.90, in updates of ``MU`` 9 and 10 that
-passed the norm floor with little to spare.
+2.8 times the bound (2,142 against 759). In a model run of 16 users of rank 1
+to 4 at ``2^14.6`` to ``2^15.6``, which clip at ingest, with ``MU`` from 0 to
+22 and 476 commits, 20 of them with saturated coefficients, the largest error
+was 0.21 of the bound in a saturated epoch and 0.36 in an unsaturated one.
 
 For a static channel that lies in the span of the user's basis, for example
 samples on antennas 0 to 3 only after a reset (the span of the canonical
@@ -262,16 +267,21 @@ basis), taps ``(2, -1, 0, 0)`` (16384 and -8192) predict the channel itself:
 ``2c - x2`` is the channel's coefficient vector on the new basis, up to the
 rounding of both coefficient vectors and of the rotation. The rule holds for
 each user and group separately: from the second snapshot of a user and group
-after a reset on, every prediction of that user and group must be within 64
-of the sample, in I and in Q on every antenna. The first snapshot of a user
-and group after a reset finds ``x2 = 0`` and predicts ``2c``, twice the
-channel, even when it comes in a later epoch of the user. The rule assumes
-that ``c`` does not saturate, since a saturated ``c`` predicts less than the
-channel whatever the rotation does. The reference model meets the rule for
-channels of rank 1 to 4 at amplitudes of ``2^11`` and ``2^13`` a sample, but
-misses it by 86 to 486 at ``2^14`` (ranks 1, 2 and 4) and ``2^14.5`` (every
-rank), which is still open. Without the rotation the same runs err by
-hundreds to thousands for the first few epochs.
+after a reset on, every prediction of that user and group must be within 64 of
+the sample, in I and in Q on every antenna. The first snapshot of a user and
+group after a reset finds ``x2 = 0`` and predicts ``2c``, twice the channel,
+even when it comes in a later epoch of the user. The rule assumes that ``c``
+does not saturate, since a saturated ``c`` predicts less than the channel
+whatever the rotation does. The rule also needs ``MU_BASE`` of 8 or more, or
+``FLOOR`` of 4 or less. Below that ``MU_BASE`` and above that ``FLOOR`` an
+update can commit close to its norm floor, and the same channels err by up to
+4,625 (``MU_BASE`` 0 with ``FLOOR`` 12 to 15). Within that range the reference
+model meets the rule, at every ``CONFIG`` value, for channels of rank 1 to 4
+at amplitudes of ``2^11`` and ``2^13`` a sample in eight epochs of eight
+groups, but at the default ``CONFIG`` misses it by 86 to 486 at ``2^14``
+(ranks 1, 2 and 4) and ``2^14.5`` (every rank), which is still open. Without
+the rotation the same runs err by hundreds to thousands for the first few
+epochs.
 
 Status: specified
 
@@ -313,6 +323,15 @@ the spilled ``y[k]``)::
 
 ``FLOOR`` is the configuration register field (default 8). The comparison is
 exact on the values that the block-floating-point pairs below represent.
+
+A committed basis is orthonormal to within ``2^-9 / sqrt(rho)`` (the largest
+entry of ``|Q^H Q - I|``), where ``rho`` is the smallest ratio
+``after / before`` over columns 1 to 3. A commit has ``rho`` of at least
+``2^(-2*FLOOR)``, so near the default floor a basis can be several hundredths
+from orthonormal. In model runs over every ``MU_BASE`` and ``FLOOR`` value,
+also with ``CONFIG`` changed between epochs, every committed basis stayed
+within 0.79 of this figure, and those committed with ``rho`` between ``2^-16``
+and ``2^-15`` reached 0.066.
 
 **Norm.** Each slice sends ``Ns = sum over its antennas of mI^2 + mQ^2`` with
 exponent ``2*e[s]``. The top aligns and adds::
