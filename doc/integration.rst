@@ -384,8 +384,7 @@ per 256x32 at the top, 20.8 mW in each slice, *Fifth sign-off*, section
 figure in place of the placeholder's, so the SRAMs are probably counted
 high. The placeholders add 34.1 mW at the top (sign-off run of commit
 3017386, by instance) and 45.5 mW in each slice (*Fifth sign-off*). Activity comes from a run without cell delays, so glitch power is left
-out. Beyond these, the traffic rates of six- and seven-snapshot epochs
-(below) are estimates.
+out.
 
 Power at SS and FF, dynamic IR drop and electromigration are not measured.
 
@@ -396,15 +395,15 @@ Known limits
 cycles a snapshot at four lanes, against 32 (``two_users`` bench run, also
 in the sign-off run of commit 3017386). A user's next epoch waits for the MGS
 of its previous one and then for that update's history rotation. Three users
-sit at the limit and lose a frame decision about once in 25 frames
-(*Design review*, findings 20 and 39). The sign-off's pending list carries
-this item.
+start a user's epochs closer than the full rate needs and lose frame
+decisions too (*implementation plan*, section *Rate*, and *Design review*,
+findings 20 and 39). The sign-off's pending list carries this item.
 
-**Short epochs.** Traffic of six- and seven-snapshot epochs runs at about 40
-and 35 cycles a snapshot, because the history rotation unit takes 222 to 264
-cycles a commit in sustained traffic. Both figures are estimates from the
-unit's cycle counts and have not been run (*implementation plan*, section
-*Rate*). ``srs_ready`` absorbs the difference in every case.
+**Short epochs.** Traffic of six- and seven-snapshot epochs runs slower than
+one snapshot every 32 cycles, because the history rotation unit takes longer
+for a commit than such an epoch lasts. The plan bounds both rates
+(*implementation plan*, section *Rate*). ``srs_ready`` absorbs the difference
+in every case.
 
 **Static channels.** For a static channel in the span of the user's basis,
 taps ``(2, -1, 0, 0)`` should predict the channel within 64 in I and Q from

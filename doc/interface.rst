@@ -90,11 +90,13 @@ A snapshot is 16 beats. ``srs_ready`` leaves a register, so it may fall one
 cycle after the block can take no more, and the skid buffer absorbs the beat.
 ``srs_ready`` is low while the core is in reset or initializing.
 
-**Rate.** The block is built with four lanes and takes one snapshot every 32
-cycles when ``pred_ready`` keeps up, epochs hold eight snapshots on average,
-and each user's epochs start at least 24 frames (768 cycles) apart, for
-example with four or more users in rotation. Other traffic runs slower, and
-``srs_ready`` absorbs the difference:
+**Rate.** The block is built with four lanes, the only supported
+configuration. It takes one snapshot every 32 cycles when ``pred_ready`` keeps
+up, epochs hold eight snapshots on average, and each user's epochs start at
+least 26 frames (832 cycles) apart, for example with four or more users in
+rotation. Other traffic runs slower, and ``srs_ready`` absorbs the difference.
+Figures marked as bounds are derived in *Siliguri-CPE implementation plan*,
+section *Rate*:
 
 .. list-table::
    :header-rows: 1
@@ -104,19 +106,20 @@ example with four or more users in rotation. Other traffic runs slower, and
    * - 64 users in rotation (``workload`` run)
      - 32, measured
    * - three users in rotation
-     - about 32, with a lost frame about once in 25 frames (estimate)
+     - at most 34.67 (bound)
    * - two users in rotation (``two_users`` run)
      - 48, measured
-   * - many users, epochs of seven or six snapshots
-     - about 35 or 40 (estimate)
+   * - four or more users, epochs of seven or six snapshots
+     - at most 37.8 or 43, and 42.6 or 47.9 when every group saturates (bounds)
 
-A user's next epoch waits for the MGS of its previous one and, after a
-commit, for the rotation of the user's AR history onto the new basis. The
-rotation unit serves one commit at a time and takes 202 to 222 cycles with
-no other traffic and 222 to 264 in sustained traffic, where a request also
-waits up to 156 cycles for the rotation before it. Epochs shorter than
-eight snapshots end faster than the unit can rotate them. At eight lanes the
-same unit would hold the rate to about 27 cycles a snapshot at best, not 16.
+A user's next epoch waits for the MGS of its previous one and, after a commit,
+for the rotation of the user's AR history onto the new basis. The rotation
+unit serves one commit at a time. For eight groups without saturated
+coefficients it takes at most 222 cycles a commit with no other traffic and
+at most 267 in sustained traffic, where a request also waits up to 156 cycles
+for the rotation before it. Epochs shorter than eight snapshots end faster
+than the unit can rotate them. The same unit would hold an eight-lane build
+below the four-lane rate.
 
 **Malformed snapshots.** A snapshot is malformed when ``srs_last`` is high on a
 beat other than 15, or low on beat 15, or when the user or group of a beat

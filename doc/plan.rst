@@ -2160,33 +2160,45 @@ with the history, which the initialization sweep clears.
 Rate
 ~~~~
 
-The rates below are for four lanes, the only width built. One snapshot
-every 32 cycles is absorbed when three things hold: the prediction output
-takes one prediction a frame, epochs hold eight snapshots on average, and a
-user's epochs start at least about 24 frames apart. The workload run (64
-users, eight-snapshot epochs) measures 32 cycles a snapshot.
+The block runs at four lanes, and eight lanes are not a supported
+configuration. Built with ``LANES`` = 8, it runs the workload at 34.66 cycles a
+snapshot, slower than at four lanes, because the history rotation unit still
+needs over 200 cycles a commit, and that build fails the workload run's
+counter check. Lifting the limit would take a second set of multipliers in
+the unit.
 
-The epoch length matters because the history rotation unit takes 222 to 264
-cycles a commit in sustained traffic (*History rotation unit*), about as
-long as an eight-snapshot epoch (256 cycles). Epochs of six and seven
-snapshots last 192 and 224 cycles, so the unit sets the pace and the block
-takes about 40 and 35 cycles a snapshot. These two figures are estimates
-from the unit's cycle counts and have not been run.
+One snapshot every 32 cycles is absorbed when three things hold: the
+prediction output takes one prediction a frame, epochs hold eight snapshots
+on average, and a user's epochs start at least 26 frames (832 cycles) apart.
+The workload run (64 users, eight-snapshot epochs) measures 32 cycles a
+snapshot. The figures below marked as bounds assume ``pred_ready`` high and
+no tap loads during the traffic.
+
+The epoch length matters because the history rotation unit runs one commit at
+a time, with one idle cycle between two commits. Simulated on the RTL of the
+AR unit with an AR job in every frame, at every phase of the jobs, it takes at
+most 257, 263 and 267 cycles a commit of six, seven and eight groups, and 286,
+297 and 307 when every group saturated. An eight-snapshot epoch lasts 256
+cycles, so the unit has no margin there. Epochs of six and seven snapshots
+last 192 and 224 cycles, so the unit sets the pace, and with four or more
+users the block takes at most 258 / 6 = 43 and 264 / 7 = 37.8 cycles a
+snapshot (bounds), or 47.9 and 42.6 when every group saturates.
 
 The spacing matters because a user's next epoch waits for the MGS of its
-previous one and then for that update's history rotation. Two users with
-eight-snapshot epochs take 48 cycles a snapshot (``two_users`` run, 34
-before the history rotation), so a user's epochs then start 16 x 48 = 768
-cycles, or 24 frames, apart. Four or more users in rotation keep at least
-that spacing at the full rate. Three users with eight-snapshot epochs start
-a user's epochs 24 frames apart, right at the limit, and lose a frame
-decision now and then (about one in 25, by the count of the design review).
-
-At eight lanes the frame is 16 cycles, but the unit still needs over 200
-cycles a commit (202 to 222 with no snapshot in flight), so eight-snapshot
-epochs would take at least about 27 cycles a snapshot instead of 16, by the
-estimate of the design review. The history rotation therefore limits the
-block to four lanes unless the unit gets a second set of multipliers.
+previous one and then for that update's history rotation. An eight-snapshot
+epoch requests its rotation 272 cycles after the start of the frame that
+accumulates its last snapshot, the rotation starts seven cycles later when the
+unit is free, and it ends at most 267 cycles after that. The next epoch of the
+user is then projected in the first frame that starts at least six cycles
+after the end, so a user's epochs start at most 26 frames apart while the
+request waits no more than 20 cycles. Four or more users in rotation keep that
+spacing at the full rate. Two users with eight-snapshot epochs take 48 cycles
+a snapshot (``two_users`` run, 34 before the history rotation). Three users
+start a user's epochs 24 frames apart, closer than that spacing, and take at
+most 32 x 26 / 24 = 34.67 cycles a snapshot on average (bound). A turn can
+take 27 frames when a request waits longer, but three users' rotations, at
+most 268 cycles each with the idle cycle, add at most 36 cycles of wait in a
+round of three epochs, and every frame lost takes 32 away.
 
 Shorter epochs and a single user are slower still, and back-pressure absorbs
 the difference: the projection waits, ``H_next`` and the ring fill, the

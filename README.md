@@ -94,8 +94,9 @@ Open (each with its figure in `signoff/pending` where sign-off has a check for i
 - CI's time on an idle machine has not been taken: a clean clone of 08a7fb4
   took 7,483 s on a machine that also ran three sign-off runs.
 
-Eight lanes remain buildable (`cpe_pkg::LANES`), at 16 cycles a snapshot and
-about 168,000 cells a slice.
+Eight lanes (`cpe_pkg::LANES` = 8) are not a supported configuration,
+because the history rotation holds that build below the four-lane rate
+(*Siliguri-CPE implementation plan*, section *Rate*).
 
 ## Running it
 
