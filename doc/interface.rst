@@ -36,7 +36,11 @@ Clocks and resets
 Each reset input has its own synchronizer. Assertion takes effect
 asynchronously and release is synchronized to the domain's clock. The minimum
 lengths cover the synchronizers, the ``core_ready`` crossing and the longest
-pipeline flush.
+pipeline flush. The ring node sees ``core_ready`` through a two-flop
+synchronizer, so an access to a core register whose last word enters the node
+at the first rising edge of ``ring_clk`` after ``srs_ready`` rises answers
+with an error, one that enters at the second edge may, and one that enters
+later is answered normally.
 
 **Core reset alone** (``rst_n`` low, ``ring_rst_n`` high). Every core register
 returns to its reset value: snapshots and predictions in flight are lost, the
@@ -86,8 +90,9 @@ SRS input (west, ``clk``)
      - in
      - on beat 15: this snapshot closes its epoch; ignored on other beats
 
-A snapshot is 16 beats. ``srs_ready`` leaves a register, so it may fall one
-cycle after the block can take no more, and the skid buffer absorbs the beat.
+A snapshot is 16 beats. ``srs_valid`` may fall, and ``srs_*`` change, before a
+beat transfers. ``srs_ready`` leaves a register, so it may fall one cycle
+after the block can take no more, and the skid buffer absorbs the beat.
 ``srs_ready`` is low while the core is in reset or initializing.
 
 **Rate.** The block is built with four lanes, the only supported
@@ -201,7 +206,9 @@ Requests for other nodes and every response are forwarded unchanged, both
 words. A request for this node is consumed, and its response is sent when the
 access completes. Requests are handled one at a time in arrival order; words
 behind a pending request wait. A forwarded packet and a response are never
-interleaved.
+interleaved. Outside a ring reset ``ring_out_valid`` never falls while a word
+waits for ``ring_out_ready``, and ``ring_out_data`` does not change while it
+waits.
 
 Registers
 ~~~~~~~~~
@@ -253,27 +260,33 @@ Registers
      - ``TAP_STAGE0`` to ``TAP_STAGE3``
      - core
      - RW
-     - staged taps ``a[1]`` to ``a[4]``: Q in [31:16], I in [15:0], Q2.13
+     - staged taps ``a[1]`` to ``a[4]``: Q in [31:16], I in [15:0], Q2.13 (reset 0)
    * - 0x0C
      - ``TAP_LOAD``
      - core
      - WO
-     - bits [5:0]: user; copies the four staged taps to that user (reads 0)
+     - bits [5:0]: user, bits [31:6] are ignored; copies the four staged taps to that user (reads 0)
 
 Any other address, a write to a read-only register, and any access to a core
 register while ``core_ready`` is low answer with an error and have no effect.
 Taps are used as written, ``-32768`` included. Counters are 32 bits and wrap.
-``COMMITS`` and ``DROPS`` count an epoch when its MGS ends, which is up to
-about 260 cycles after the epoch's last accumulation when an MGS context is
-free. A context is not free while the history rotation still reads the
-coefficients of its last update, that is from its last norm test until the
-rotation's column steps end. In the bench runs that took up to 272 cycles
-(243 after the context's last commit), in sustained traffic where the
-request waits for the rotation before it. With no snapshot offered after the last
-prediction the counters are up to date 1,000 cycles later when at most two
-epochs wait for MGS at that point. Each further waiting epoch adds about one
-rotation time (up to 264 cycles), because the contexts are freed one
-rotation at a time.
+
+``SNAPSHOTS`` counts a snapshot at the third rising edge of ``clk`` after its
+last beat transfers. ``MALFORMED`` counts one at the third edge after the beat
+that ends it, or after beat 15 when that beat lacks ``srs_last``. A malformed
+snapshot that ends on one of its first three beats may be counted later, by as
+long as its first beat waits for a free snapshot buffer under back-pressure.
+``COMMITS`` and ``DROPS`` count an epoch when its MGS ends, at most
+``470 + 310 * n`` cycles after the last beat of the prediction of its last
+snapshot. Here ``n`` is the number of closed epochs (*Siliguri-CPE
+implementation plan*, section *Epochs*) up to and including this one that the
+two counters had not counted at that beat. With no snapshot offered after the
+last prediction, the counters are likewise final at most ``470 + 310 * n``
+cycles after its last beat, ``n`` counting every closed epoch not yet counted
+then. A counter read returns every count made up to the second rising edge of
+``clk`` after the ``ring_clk`` edge at which the request's last word entered
+the node, and none made after the third.
+
 A change to ``CONFIG`` applies to epochs that open after the write has been
 answered: an epoch's accumulation and its MGS use the ``MU_BASE`` and
 ``FLOOR`` sampled when its first snapshot completed.
@@ -302,3 +315,5 @@ Where requests meet
      - error response
    * - ``CONFIG`` write against an open epoch
      - the open epoch keeps the values it opened with
+   * - an epoch that opens while a ``CONFIG`` write is in flight (request entered, response not yet left)
+     - the old or the new values (order free)

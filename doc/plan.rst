@@ -93,7 +93,8 @@ For each basis column ``k``::
     S[k] = sum over n = 0..63 of conj(q[k][n]) * h[n]      (exact)
     c[k] = sat16(rnd(S[k], 18))
 
-Each slice forms the sum over its own 16 antennas. The top adds the four
+Slice ``s`` holds antennas ``16s`` to ``16s+15``, which arrive in SRS beats
+``4s`` to ``4s+3``, and forms the sum over them. The top adds the four
 partials exactly before rounding.
 
 Accumulation
@@ -1971,6 +1972,18 @@ readable, which is the usual case. At four lanes an operation
 that becomes ready between MGS slots waits for the next one more often, and
 in the workload run a context takes 256 cycles (eight frames) from its first
 ``NORM_R`` to its last commit, against 176 to 188 cycles at eight lanes.
+
+*Siliguri-CPE interface* (section *Registers*) bounds when ``COMMITS`` and
+``DROPS`` count an epoch from the last beat of the epoch's last prediction,
+after which no snapshot of the user holds up a commit. At any time at most two
+rotations are outstanding, one running and one waiting, and a context with an
+outstanding rotation is held until the column steps end, at most 162 cycles
+after the rotation starts. A rotation takes at most 308 cycles with the idle
+cycle (*Rate*), and an update's MGS at most 300 cycles once its context is
+free. Epochs closed later never hold an epoch up, because the older context
+goes first, entries are taken in order and only earlier rotations free a
+context. The first epoch not yet counted therefore finishes within 162 + 300
+cycles, and each further one within another 308.
 
 History rotation unit
 ~~~~~~~~~~~~~~~~~~~~~
