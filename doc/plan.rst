@@ -93,7 +93,8 @@ For each basis column ``k``::
     S[k] = sum over n = 0..63 of conj(q[k][n]) * h[n]      (exact)
     c[k] = sat16(rnd(S[k], 18))
 
-Each slice forms the sum over its own 16 antennas. The top adds the four
+Slice ``s`` holds antennas ``16s`` to ``16s+15``, which arrive in SRS beats
+``4s`` to ``4s+3``, and forms the sum over them. The top adds the four
 partials exactly before rounding.
 
 Accumulation
@@ -224,37 +225,42 @@ Against the exact rotation, taken in floating point from the two committed
 bases (``Q_int / 2^15``) and clamped to 32767 in I and Q like the slot
 itself, every I and Q component of ``x'`` is within::
 
-    1.5 + |x| * (|c_S| / 2^(MU+10) + 2^-12)
+    1.5 + |x| * (|c_S| / 2^(MU+10) + 2^-12 + 2 * delta)
 
-where ``|x|`` is the Euclidean norm of the slot's four coefficients and
-``|c_S|`` that of all the epoch's ``c_g`` together, as saturated. The second
-term follows from ``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is
-the rounding of ``u`` (at most 0.5 a component), and from the ``mu`` term,
-which keeps the smallest singular value of ``Y`` near ``2^(MU+15)`` or
-above. The last term covers the two bases themselves, which are orthonormal
-only as far as their Q1.15 entries and the MGS that built them allow. It
-matters for strong channels at a large ``MU``, where the second term is
-small: a flat channel at 23,000 with ``MU`` 22 erred by 5.95, against 1.75
-without it. In a model run of 24 users of rank 1 to 4, amplitudes of ``2^9``
-to ``2^14.5`` and 95 commits, the largest error was 0.31 of the bound without
-the last term (125 on a slot whose largest component was 16,806, for a user
-near full scale), and with amplitudes of ``2^11`` to ``2^13`` it stayed below
-6.
+where ``|x|`` is the Euclidean norm of the slot's four coefficients, ``|c_S|``
+that of all the epoch's ``c_g`` together, as saturated, and ``delta`` the
+larger distance of the two bases from orthonormal, that is the largest entry
+of ``|Q^H Q - I|`` (see *Modified Gram-Schmidt*). The second term follows from
+``Q_old^H Y - 8 C = -8 sum of eps c^H``, where ``eps`` is the rounding of
+``u`` (at most 0.5 a component), and from the ``mu`` term, which keeps the
+smallest singular value of ``Y`` near ``2^(MU+15)`` or above. The last two
+terms cover the two bases themselves. ``2^-12`` is for their Q1.15 entries and
+matters for strong channels at a large ``MU``, where the second term is small:
+a flat channel at 23,000 with ``MU`` 22 erred by 5.95, against 1.75 without
+it. ``2 * delta`` is for a basis that an update committed close to its norm
+floor, which can be far from orthonormal, and it applies also when ``CONFIG``
+changed between the epoch that committed the old basis and this one. Without
+it, rotations erred by up to 1.1 times the bound at the default ``CONFIG``,
+and by over 3,000 times on an old basis 0.69 from orthonormal. With it, model
+runs over every ``MU_BASE`` and ``FLOOR`` value, also with ``CONFIG`` changed
+between epochs, stayed within 0.76 of the bound in about 600,000 commits. In a
+model run of 24 users of rank 1 to 4, amplitudes of ``2^9`` to ``2^14.5`` and
+95 commits, the largest error was 0.31 of the bound without its last two terms
+(125 on a slot whose largest component was 16,806, for a user near full
+scale), and with amplitudes of ``2^11`` to ``2^13`` it stayed below 6.
 
 The bound holds whether or not a ``c_g`` saturated. For the flat full-scale
 snapshot on a converged column of 2896+2896j (``u[0]`` = 46,335 against
-``c[0]`` = 32,767) a rotated slot errs by 3 against a bound of 4,105 at
-``MU`` 8, and by 6 against 9.75 at ``MU`` 22. A start from ``c c^H`` alone
-erred by 9,585 and 771 there (*Design review*, section *Review of the history
+``c[0]`` = 32,767) a rotated slot errs by 3 against a bound of 4,119 at ``MU``
+8, and by 6 against 23.7 at ``MU`` 22. A start from ``c c^H`` alone erred by
+9,585 and 771 there (*Design review*, section *Review of the history
 rotation*). A channel along that column at a modulus of 36,000, with a random
 phase in each group so that some groups saturate and others do not, stays
 within 0.01 of the bound at ``MU`` 12, where the start from ``c c^H`` reached
-2.9 times the bound (2,142 against 745). In a model run of 16
-users of rank 1 to 4 at ``2^14.6`` to ``2^15.6``, which clip at ingest, with
-``MU`` from 0 to 22 and 476 commits, 20 of them with saturated coefficients,
-the largest error was 0.42 of the bound in a saturated epoch. Unsaturated
-epochs of that run came closer, at 0.90, in updates of ``MU`` 9 and 10 that
-passed the norm floor with little to spare.
+2.8 times the bound (2,142 against 759). In a model run of 16 users of rank 1
+to 4 at ``2^14.6`` to ``2^15.6``, which clip at ingest, with ``MU`` from 0 to
+22 and 476 commits, 20 of them with saturated coefficients, the largest error
+was 0.21 of the bound in a saturated epoch and 0.36 in an unsaturated one.
 
 For a static channel that lies in the span of the user's basis, for example
 samples on antennas 0 to 3 only after a reset (the span of the canonical
@@ -262,16 +268,21 @@ basis), taps ``(2, -1, 0, 0)`` (16384 and -8192) predict the channel itself:
 ``2c - x2`` is the channel's coefficient vector on the new basis, up to the
 rounding of both coefficient vectors and of the rotation. The rule holds for
 each user and group separately: from the second snapshot of a user and group
-after a reset on, every prediction of that user and group must be within 64
-of the sample, in I and in Q on every antenna. The first snapshot of a user
-and group after a reset finds ``x2 = 0`` and predicts ``2c``, twice the
-channel, even when it comes in a later epoch of the user. The rule assumes
-that ``c`` does not saturate, since a saturated ``c`` predicts less than the
-channel whatever the rotation does. The reference model meets the rule for
-channels of rank 1 to 4 at amplitudes of ``2^11`` and ``2^13`` a sample, but
-misses it by 86 to 486 at ``2^14`` (ranks 1, 2 and 4) and ``2^14.5`` (every
-rank), which is still open. Without the rotation the same runs err by
-hundreds to thousands for the first few epochs.
+after a reset on, every prediction of that user and group must be within 64 of
+the sample, in I and in Q on every antenna. The first snapshot of a user and
+group after a reset finds ``x2 = 0`` and predicts ``2c``, twice the channel,
+even when it comes in a later epoch of the user. The rule assumes that ``c``
+does not saturate, since a saturated ``c`` predicts less than the channel
+whatever the rotation does. The rule also needs ``MU_BASE`` of 8 or more, or
+``FLOOR`` of 4 or less. Below that ``MU_BASE`` and above that ``FLOOR`` an
+update can commit close to its norm floor, and the same channels err by up to
+4,625 (``MU_BASE`` 0 with ``FLOOR`` 12 to 15). Within that range the reference
+model meets the rule, at every ``CONFIG`` value, for channels of rank 1 to 4
+at amplitudes of ``2^11`` and ``2^13`` a sample in eight epochs of eight
+groups, but at the default ``CONFIG`` misses it by 86 to 486 at ``2^14``
+(ranks 1, 2 and 4) and ``2^14.5`` (every rank), which is still open. Without
+the rotation the same runs err by hundreds to thousands for the first few
+epochs.
 
 Status: specified
 
@@ -313,6 +324,15 @@ the spilled ``y[k]``)::
 
 ``FLOOR`` is the configuration register field (default 8). The comparison is
 exact on the values that the block-floating-point pairs below represent.
+
+A committed basis is orthonormal to within ``2^-9 / sqrt(rho)`` (the largest
+entry of ``|Q^H Q - I|``), where ``rho`` is the smallest ratio
+``after / before`` over columns 1 to 3. A commit has ``rho`` of at least
+``2^(-2*FLOOR)``, so near the default floor a basis can be several hundredths
+from orthonormal. In model runs over every ``MU_BASE`` and ``FLOOR`` value,
+also with ``CONFIG`` changed between epochs, every committed basis stayed
+within 0.79 of this figure, and those committed with ``rho`` between ``2^-16``
+and ``2^-15`` reached 0.066.
 
 **Norm.** Each slice sends ``Ns = sum over its antennas of mI^2 + mQ^2`` with
 exponent ``2*e[s]``. The top aligns and adds::
@@ -1968,6 +1988,18 @@ that becomes ready between MGS slots waits for the next one more often, and
 in the workload run a context takes 256 cycles (eight frames) from its first
 ``NORM_R`` to its last commit, against 176 to 188 cycles at eight lanes.
 
+*Siliguri-CPE interface* (section *Registers*) bounds when ``COMMITS`` and
+``DROPS`` count an epoch from the last beat of the epoch's last prediction,
+after which no snapshot of the user holds up a commit. At any time at most two
+rotations are outstanding, one running and one waiting, and a context with an
+outstanding rotation is held until the column steps end, at most 162 cycles
+after the rotation starts. A rotation takes at most 308 cycles with the idle
+cycle (*Rate*), and an update's MGS at most 300 cycles once its context is
+free. Epochs closed later never hold an epoch up, because the older context
+goes first, entries are taken in order and only earlier rotations free a
+context. The first epoch not yet counted therefore finishes within 162 + 300
+cycles, and each further one within another 308.
+
 History rotation unit
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -2156,33 +2188,45 @@ with the history, which the initialization sweep clears.
 Rate
 ~~~~
 
-The rates below are for four lanes, the only width built. One snapshot
-every 32 cycles is absorbed when three things hold: the prediction output
-takes one prediction a frame, epochs hold eight snapshots on average, and a
-user's epochs start at least about 24 frames apart. The workload run (64
-users, eight-snapshot epochs) measures 32 cycles a snapshot.
+The block runs at four lanes, and eight lanes are not a supported
+configuration. Built with ``LANES`` = 8, it runs the workload at 34.66 cycles a
+snapshot, slower than at four lanes, because the history rotation unit still
+needs over 200 cycles a commit, and that build fails the workload run's
+counter check. Lifting the limit would take a second set of multipliers in
+the unit.
 
-The epoch length matters because the history rotation unit takes 222 to 264
-cycles a commit in sustained traffic (*History rotation unit*), about as
-long as an eight-snapshot epoch (256 cycles). Epochs of six and seven
-snapshots last 192 and 224 cycles, so the unit sets the pace and the block
-takes about 40 and 35 cycles a snapshot. These two figures are estimates
-from the unit's cycle counts and have not been run.
+One snapshot every 32 cycles is absorbed when three things hold: the
+prediction output takes one prediction a frame, epochs hold eight snapshots
+on average, and a user's epochs start at least 26 frames (832 cycles) apart.
+The workload run (64 users, eight-snapshot epochs) measures 32 cycles a
+snapshot. The figures below marked as bounds assume ``pred_ready`` high and
+no tap loads during the traffic.
+
+The epoch length matters because the history rotation unit runs one commit at
+a time, with one idle cycle between two commits. Simulated on the RTL of the
+AR unit with an AR job in every frame, at every phase of the jobs, it takes at
+most 257, 263 and 267 cycles a commit of six, seven and eight groups, and 286,
+297 and 307 when every group saturated. An eight-snapshot epoch lasts 256
+cycles, so the unit has no margin there. Epochs of six and seven snapshots
+last 192 and 224 cycles, so the unit sets the pace, and with four or more
+users the block takes at most 258 / 6 = 43 and 264 / 7 = 37.8 cycles a
+snapshot (bounds), or 47.9 and 42.6 when every group saturates.
 
 The spacing matters because a user's next epoch waits for the MGS of its
-previous one and then for that update's history rotation. Two users with
-eight-snapshot epochs take 48 cycles a snapshot (``two_users`` run, 34
-before the history rotation), so a user's epochs then start 16 x 48 = 768
-cycles, or 24 frames, apart. Four or more users in rotation keep at least
-that spacing at the full rate. Three users with eight-snapshot epochs start
-a user's epochs 24 frames apart, right at the limit, and lose a frame
-decision now and then (about one in 25, by the count of the design review).
-
-At eight lanes the frame is 16 cycles, but the unit still needs over 200
-cycles a commit (202 to 222 with no snapshot in flight), so eight-snapshot
-epochs would take at least about 27 cycles a snapshot instead of 16, by the
-estimate of the design review. The history rotation therefore limits the
-block to four lanes unless the unit gets a second set of multipliers.
+previous one and then for that update's history rotation. An eight-snapshot
+epoch requests its rotation 272 cycles after the start of the frame that
+accumulates its last snapshot, the rotation starts seven cycles later when the
+unit is free, and it ends at most 267 cycles after that. The next epoch of the
+user is then projected in the first frame that starts at least six cycles
+after the end, so a user's epochs start at most 26 frames apart while the
+request waits no more than 20 cycles. Four or more users in rotation keep that
+spacing at the full rate. Two users with eight-snapshot epochs take 48 cycles
+a snapshot (``two_users`` run, 34 before the history rotation). Three users
+start a user's epochs 24 frames apart, closer than that spacing, and take at
+most 32 x 26 / 24 = 34.67 cycles a snapshot on average (bound). A turn can
+take 27 frames when a request waits longer, but three users' rotations, at
+most 268 cycles each with the idle cycle, add at most 36 cycles of wait in a
+round of three epochs, and every frame lost takes 32 away.
 
 Shorter epochs and a single user are slower still, and back-pressure absorbs
 the difference: the projection waits, ``H_next`` and the ring fill, the
