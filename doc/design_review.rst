@@ -146,8 +146,8 @@ Second review
    * - 23
      - A core reset during a ring read returns cleared data with an OK.
      - moderate
-     - The ring node waits three ring cycles after capturing read data and answers with an error if the synchronized ``core_ready`` fell.
-     - ``test=both_resets``
+     - The ring node waits three ring cycles after capturing read data and answers with an error if the synchronized ``core_ready`` fell, or if the core reset, taken through the node's own synchronizer, was asserted at any time before the response header is presented.
+     - ``test=both_resets`` (writes and reads, the core reset alone swept over the whole answer)
 
 Review of the revised plan
 --------------------------

@@ -13,7 +13,7 @@ The block is delivered in two revisions. The base revision runs ``clk`` at
 0.740 ns (1.35 GHz). The ECO revision is the same layout after a timing ECO
 that only swaps threshold voltages, resizes, buffers or moves cells, and runs
 ``clk`` at 0.709 ns (1.41 GHz). Both netlists were frozen for the ECO at
-commit 3017386 (*implementation plan*, section *RTL freeze*), so the two
+commit 6832b1b (*implementation plan*, section *RTL freeze*), so the two
 revisions have the same function, pins, outline, macros and clock tree. We
 deliver both because the SoC's clock plan at 1.41 GHz is not approved yet.
 The sign-off state of each revision is given at the end (*Sign-off state*).

@@ -995,9 +995,10 @@ are in use, and the reduction marks its reciprocal square roots and sends
 the excess ``d`` of every projection with its ``c``. The slice's RTL,
 netlist and layout are unchanged.
 
-Both levels' netlists are frozen for the ECO at commit 3017386: the top's
-as that commit's flow builds it, with the history rotation and the AR bay,
-and the slice's as it has stood since commit 6c7a6ae. From then on the
+Both levels' netlists are frozen for the ECO at commit 6832b1b: the top's
+as that commit's flow builds it, with the history rotation, the AR bay and
+the resets that take effect at the ports on assertion, and the slice's as it
+has stood since commit 6c7a6ae. From then on the
 base revision changes neither, and the 1.41 GHz revision only resizes,
 swaps threshold voltages, buffers or moves cells on the base layouts
 (``flow/eco.mk``).
