@@ -47,6 +47,12 @@ ECO at 709 ps, base    cpe_top    finish           -8.4      -226.5      +7.3   
 ECO at 709 ps          cpe_top    ECO round 4      0.0       0.0         +7.3      none      0      184,796         eco_2.rst
 ECO on 3017386         cpe_top    ECO round 4      +8.0      0.0         +7.3      n/a       n/a    n/a             eco_2.rst
 ECO, output paths      cpe_top    output paths     +8.0      0.0         +7.3      n/a       n/a    n/a             eco_3.rst
+resets at the ports    cpe_top    detailed route   -8.6      -9.6        +8.6      n/a       n/a    186,978         signoff_8.rst
+83 port regs moved     cpe_top    detailed route   -24.1     -2,476.7    +3.6      n/a       n/a    n/a             signoff_8.rst
+21 far regs moved      cpe_top    detailed route   -34.5     -4,077.8    +7.8      n/a       n/a    n/a             signoff_8.rst
+2 far regs moved       cpe_top    detailed route   -23.8     -1,913.5    +7.2      n/a       n/a    187,439         signoff_8.rst
+1 reg moved after CTS  cpe_top    detailed route   -58.2     -149.1      +7.2      n/a       n/a    186,981         signoff_8.rst
+ECO on 6832b1b         cpe_top    ECO round 4      -20.6     -129.0      +5.3      n/a       n/a    n/a             signoff_8.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
@@ -73,4 +79,7 @@ commit 08a7fb4, are in ``signoff_6.rst``, with the CI time of that commit.
 The output-path round of the top's ECO is in ``eco_3.rst``. The full runs
 of all four configurations from one commit (dbc0b22), on a build that
 began empty, and the project's own checks on that build, flat timing of
-both revisions among them, are in ``signoff_7.rst``.
+both revisions among them, are in ``signoff_7.rst``. The repairs of the
+resets at the ports, the new top layout of commit 6832b1b, the trials of
+moving far prediction registers, and the runs and checks on that layout
+are in ``signoff_8.rst``.

@@ -32,20 +32,20 @@ cpe_slice_eco,wire_length_um,1.13746e+06
 cpe_top,bench_lanes,4
 cpe_top,bench_snapshot_cycles,32
 cpe_top,bench_two_user_cycles,48
-cpe_top,cell_area_um2,16473.5
+cpe_top,cell_area_um2,16205.3
 cpe_top,core_area_um2,246661
 cpe_top,die_area_um2,248832
-cpe_top,excepted_endpoints,948
+cpe_top,excepted_endpoints,964
 cpe_top,exceptions,20
-cpe_top,hold_slack_ns,0.007286
+cpe_top,hold_slack_ns,0.008513
 cpe_top,max_delays_ns,0.74
 cpe_top,period_ns,0.74
-cpe_top,power_mw,591.741
-cpe_top,setup_slack_ns,0.020437
+cpe_top,power_mw,591.524
+cpe_top,setup_slack_ns,0.007648
 cpe_top,snapshot_lane_cycles,128
-cpe_top,synth_cells,78893
-cpe_top,timed_endpoints,92050
-cpe_top,wire_length_um,968857
+cpe_top,synth_cells,78141
+cpe_top,timed_endpoints,92070
+cpe_top,wire_length_um,961165
 cpe_top_eco,bench_lanes,4
 cpe_top_eco,bench_snapshot_cycles,32
 cpe_top_eco,bench_two_user_cycles,48
