@@ -415,18 +415,19 @@ plan*, section *History rotation*), and the model's self-test reports it as a
 listed miss.
 
 **Flat timing.** Timed flat with the router's timer on sign-off's
-parasitics of commit dbc0b22, both revisions pass in both modes at both
-corners: the base at +3.2 ps setup (SS) and +6.0 ps hold (FF), the ECO at
-+8.2 ps and +5.5 ps (*Seventh sign-off*). The ECO's worst path is the
-prediction output ``pred_data[140]``, whose budget counts from a port
-reference register that the two timers choose differently (*Top ECO: the
-output ports that flat timing reads worse*).
+parasitics of the layouts of commit 6832b1b, each revision misses on one
+path in functional mode at SS and passes the rest: the base by 11.2 ps on
+the prediction output ``pred_data[4]``, whose budget counts from a port
+reference register that the two timers choose differently, and the ECO by
+19.6 ps from the top's ``coef_data_q[124]`` into ``u_slice3`` (*Eighth
+sign-off*). An SoC that times the block flat will see these paths.
 
 Sign-off state
 --------------
 
 The README states that the design is not signed off as a delivery, since
-release 1.0 has not been made. Per revision and level:
+release 1.0 has not been made. Per revision and level, on the layouts of
+commit 6832b1b:
 
 .. list-table::
    :header-rows: 1
@@ -435,14 +436,14 @@ release 1.0 has not been made. Per revision and level:
      - State
      - Source
    * - base, ``cpe_slice``
-     - ``SIGNOFF PASS`` from commit dbc0b22: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
-     - *Seventh sign-off*, section *Slice*
+     - ``SIGNOFF PASS`` from commit 6832b1b: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
+     - *Eighth sign-off*
    * - base, ``cpe_top``
-     - ``SIGNOFF PASS`` from commit dbc0b22: setup +20.4 ps at SS, hold +7.3 ps at FF, 591.7 mW, IR 1.65%
-     - *Seventh sign-off*, section *Top*
+     - ``SIGNOFF PASS`` from commit 9bf6db1: setup +7.6 ps at SS, hold +8.5 ps at FF, 591.5 mW, IR 1.65%
+     - *Eighth sign-off*
    * - ECO, ``cpe_slice``
-     - ``SIGNOFF PASS`` from commit dbc0b22: setup +8.5 ps at SS, hold +5.4 ps at FF, 126.5 mW, IR 0.34%
-     - *Seventh sign-off*, section *Slice, 1.41 GHz revision*
+     - open: the layout is that of commit dbc0b22, which passed in full; on 9bf6db1 its run passed 25 checks (setup +8.5 ps at SS, hold +5.4 ps at FF) before the machine's memory stopped it
+     - *Eighth sign-off*, *Seventh sign-off*
    * - ECO, ``cpe_top``
-     - ``SIGNOFF PASS`` from commit dbc0b22: setup +12.2 ps at SS, hold +7.3 ps at FF, 611.9 mW, IR 1.70%, 330 instances touched (0.28%)
-     - *Seventh sign-off*, section *Top, 1.41 GHz revision*
+     - open: no full run; its timing group alone passes slack (setup +0.3 ps at SS, hold +5.1 ps at FF); 1,372 instances touched (1.17%)
+     - *Eighth sign-off*
