@@ -177,7 +177,9 @@ the figures of its run in *Seventh sign-off*.
 The project's own checks
 ------------------------
 
-Run on the same build from a checkout of 9bf6db1.
+Run on the same build from a checkout of 9bf6db1, except the slices'
+SLVT shares, which were read on the first rebuild of this session (commit
+aa6e5b9), whose slice DEFs are byte-identical to these.
 
 ==============================================  ==================================================
 Target                                          Result
