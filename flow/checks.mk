@@ -54,6 +54,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 # project's constraints. With FLAT_REVISION=_eco it times the 1.41 GHz
 # revision: both levels' ECO netlists, with the parasitics and constraints of
 # the sign-off runs that FLAT_TOP_PARASITICS and FLAT_SLICE_PARASITICS name.
+# It runs in the timer that sign-off uses (STA), since the layout tool's
+# timer reads the port budgets from their reference pins another way
+# (tools/README.rst, section Flat timing).
 FLAT_STAGE ?= final
 FLAT_PARASITICS ?= build/signoff
 FLAT_REVISION ?=
@@ -83,7 +86,7 @@ flat-timing: flat-netlists
 		FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef \
 		FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$corner.spef \
 		FLAT_REPORT=$(CHECKS_BUILD)/$(flat_top)/flat_$${mode}_$$corner.txt \
-		$(PNR) -exit flow/flat_timing.tcl > $(CHECKS_BUILD)/$(flat_top)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+		$(STA) -exit flow/flat_timing.tcl > $(CHECKS_BUILD)/$(flat_top)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 		grep -v $(check_noise) $(CHECKS_BUILD)/$(flat_top)/flat_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
