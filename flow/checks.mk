@@ -68,6 +68,11 @@ FLAT_SLICE_PARASITICS ?= $(FLAT_PARASITICS)/$(flat_slice)/parasitics
 flat_sdc = $(if $(filter committed,$(FLAT_SDC)),sdc/cpe_top_$(1)$(FLAT_REVISION).sdc,$(FLAT_TOP_PARASITICS)/../timing/$(1)/$(2)/effective.sdc)
 flat_netlist = $(if $(filter final,$(FLAT_STAGE)),$(FLOW_BUILD)/$(1)/final.v,$(CHECKS_BUILD)/$(1)/$(FLAT_STAGE).v)
 flat_ideal = $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(FLAT_STAGE)),1,0)
+# sign-off's copies of the sequential views, beside the parasitics it wrote
+flat_liberty = $(if $(filter committed,$(FLAT_SDC)),,$(abspath $(FLAT_TOP_PARASITICS)/../liberty))
+# corners and modes, one session each; all four by default
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
 
 flat-netlists:
 ifneq ($(FLAT_STAGE),final)
@@ -78,9 +83,9 @@ endif
 
 flat-timing: flat-netlists
 	@mkdir -p $(CHECKS_BUILD)/$(flat_top)
-	@status=0; for corner in SS FF; do for mode in func shift; do \
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 		FLOW_CORNER=$$corner FLAT_MODE=$$mode FLAT_IDEAL_CLOCKS=$(flat_ideal) \
-		FLAT_SDC=$(call flat_sdc,$$mode,$$corner) \
+		FLAT_SDC=$(call flat_sdc,$$mode,$$corner) FLAT_LIBERTY=$(flat_liberty) \
 		FLAT_PERIOD=$$(sed -n 's/^set [a-z]*_period \([0-9.]*\).*/\1/p' sdc/cpe_top_$${mode}$(FLAT_REVISION).sdc | head -1) \
 		FLAT_TOP_NETLIST=$(call flat_netlist,$(flat_top)) FLAT_SLICE_NETLIST=$(call flat_netlist,$(flat_slice)) \
 		FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef \

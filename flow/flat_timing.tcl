@@ -47,11 +47,23 @@ foreach macro $srams {
     read_lef $platform/lef/$macro.lef
 }
 set lib_dir $platform/lib/NLDM
+# The kit's clock gates carry a condition on their clock arc under which this
+# timer passes no edge where the test enable (scan_en, in shift mode) or the
+# enable is held at 1, and leaves the gated registers untimed. Sign-off times
+# them from its own copies of the sequential views, in its run's liberty
+# folder; FLAT_LIBERTY names that folder, and then every copy must be there.
+proc sequential_view {file} {
+    if {![info exists ::env(FLAT_LIBERTY)] || $::env(FLAT_LIBERTY) eq ""} { return $file }
+    set copy $::env(FLAT_LIBERTY)$file
+    verdict liberty [file exists $copy] "sequential view [file tail $file] from [expr {[file exists $copy] ? $::env(FLAT_LIBERTY) : "nowhere: $copy is missing"}]"
+    if {![file exists $copy]} { exit 1 }
+    return $copy
+}
 foreach vt {LVT RVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty [sequential_view $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
 foreach macro $srams {
     read_liberty $lib_dir/$macro.lib
