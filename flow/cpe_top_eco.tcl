@@ -19,17 +19,12 @@ set eco_setup_margin 8.0
 set eco_hold_margin 5.0
 set eco_fillers {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# Flat timing of the revision takes the output ports' reference register
-# from all clock sinks, slices included, and so reads the prediction outputs
-# 11 ps worse than the top alone. On sign-off's parasitics it read them
-# another 4 ps worse than our own extraction did.
+# This timer reads the prediction outputs' budgets from their reference pin
+# more strictly than sign-off's timer (tools/README.rst, section Flat
+# timing), and the outputs get a setup margin of their own in that reading.
 set eco_output_margin 25.0
 
-# Output ports that flat timing reads worse than this timer: it takes the
-# ports' reference register behind the prediction unit's clock gate (42 ps of
-# common clock path credited), sign-off one in the AR unit (18 ps), and
-# sign-off's extraction read these paths up to 14 ps slower than ours on the
-# trial run of this revision. A port under this margin gets its path gates
+# An output port under this margin, in the same reading, gets its path gates
 # sized, and a launching register that stands apart from its clock leaf
 # moves next to the leaf's driver.
 set eco_output_path_margin 40.0

@@ -14,8 +14,8 @@ eco_rounds_cpe_slice := 1_ports 2_vt 3_registers 4_hold
 # Sized up first (1_ports), they were legalised apart and rerouted longer and
 # came out slower, so the top takes threshold swaps on them instead, the
 # outputs to a margin of their own, and sizes only what the swaps leave.
-# The output ports that flat timing reads worse than the top's own timer then
-# get their path gates sized and far launching registers moved (output_paths).
+# Output ports under a second margin then get their path gates sized and far
+# launching registers moved (output_paths).
 eco_rounds_cpe_top := outputs 2_vt 3_registers sizes output_paths 4_hold
 
 # Rounds time SS unless named here.

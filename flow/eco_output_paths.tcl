@@ -1,10 +1,7 @@
-# Setup at SS: output ports that flat timing reads worse than this level's
-# timer. The port budgets count from a reference register; this timer takes
-# one in the prediction unit, behind the same clock gate as the output
-# registers, and credits 42 ps of common clock path, while sign-off takes
-# one in the AR unit with 18 ps of credit. Sign-off's extraction also reads
-# these paths up to 14 ps slower than ours. Ports under
-# eco_output_path_margin get two fixes:
+# Setup at SS: output ports under eco_output_path_margin in this timer, which
+# reads an output's budget from its reference pin more strictly than
+# sign-off's timer does (tools/README.rst, section Flat timing). They get two
+# fixes:
 #  - each gate between the launching register and the port takes the size
 #    of its own threshold voltage that gives the port the most slack, from
 #    the port back (the SLVT share stays as it is);

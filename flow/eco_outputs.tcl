@@ -1,6 +1,5 @@
 # Setup at SS: paths to output ports under a margin of their own, wider than
-# the round margin for flat timing, which reads the outputs worse than the
-# level alone. From the port back, each gate takes LVT where that meets the
+# the round margin. From the port back, each gate takes LVT where that meets the
 # margin and SLVT otherwise. Same footprints, so no cell moves.
 
 proc output_slack {port} {
