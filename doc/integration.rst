@@ -62,13 +62,14 @@ sit at the foot of the spine.
      - 68
      - M5
      - x 287.39 to 321.39
-     - x 306.9 to 316.8
+     - x 304.8 to 316.9
 
-On the south edge ``clk`` is at x = 266.36 um, ``ring_clk`` at 283.74 um,
-``rst_n`` at 284.32 um and ``ring_rst_n`` at 284.41 um. The placed ranges are
-read from the routed abstract of the ECO revision on the 3017386 base. The
-ECO freezes pins, pin order and outline, and sign-off's ``frozen`` check of
-that revision passed, so the base abstract has the same pins.
+On the south edge ``clk`` is at x = 266.36 um, ``rst_n`` at 285.18 um,
+``ring_rst_n`` at 285.28 um and ``ring_clk`` at 285.37 um. The placed ranges
+are read from the routed abstract of the ECO revision on the 6832b1b base,
+in the build of commit d9f6ec9. The ECO freezes pins, pin order and outline,
+and sign-off's ``frozen`` check of that revision passed (*Ninth sign-off*),
+so the base abstract has the same pins.
 
 ``VDD`` and ``VSS`` are pins on M9 only: 106 vertical straps of each net,
 1.6 um wide at 5.4 um, over the full height (y = 1.07 to 433.36 um). The
@@ -96,22 +97,23 @@ the SoC needs no timing relation between them. Every path is timed with 5%
 derates, early and late, and the SRAM cells with 10%.
 
 The insertion delay below is the mean clock arrival at the top's own
-registers, from the clock pin, in the sign-off run of commit 3017386 (base
-top). The slices' registers are left out of that mean, and the Liberty views
-carry their arcs. The ECO revision keeps the clock tree, and its sign-off
-trial on the same base read the same figures to the picosecond.
+registers, from the clock pin, in the sign-off run of the ECO top (*Ninth
+sign-off*). The slices' registers are left out of that mean, and the
+Liberty views carry their arcs. The ECO keeps the base's clock tree
+(sign-off's ``frozen`` check), and the clock record of both revisions reads
+the same ``clk`` mean at SS to within a picosecond.
 
 =======  ===========  ================
 Corner   ``clk``      ``ring_clk``
 =======  ===========  ================
-SS       0.521 ns     0.233 ns
-TT       0.411 ns     0.181 ns
-FF       0.353 ns     0.154 ns
+SS       0.578 ns     0.233 ns
+TT       0.457 ns     0.183 ns
+FF       0.393 ns     0.157 ns
 =======  ===========  ================
 
-In the same run the registers on port paths stood within 33.7 ps of the
-``clk`` mean at SS (sign-off allows 5% of the period, 37 ps) and within 3.1 ps
-of the ``ring_clk`` mean. SS is the slow corner at 0.63 V and 100 C (*Runs*),
+In the same run the registers on port paths stood within 34.9 ps of the
+``clk`` mean at SS (sign-off allows 5% of the 0.709 ns period, 35.45 ps)
+and within 2.6 ps of the ``ring_clk`` mean. SS is the slow corner at 0.63 V and 100 C (*Runs*),
 TT is 0.70 V.
 
 Port budgets
@@ -154,11 +156,14 @@ one whose arrival is nearest the mean clock arrival of the top's own
 registers at the corner timed. The constraints find it through sign-off's
 procedure ``at_mean_arrival`` when they are read after the clock tree is
 built.
-In the sign-off run of commit 3017386 the ``clk`` reference was
-``u_ar.u_rotation.g_coefficients[0].kept_projection[99]`` at SS,
-``u_pred_out.g_region[0].g_beat[3].entry[49]`` at TT and
-``u_ingest.fifo_entry[2][68]`` at FF, and the ``ring_clk`` reference was
-``u_ring_node.answer_data[0]``, ``[24]`` and ``[22]``. In SoC terms the
+In the sign-off run of the ECO top (*Ninth sign-off*) the ``clk`` reference
+was ``u_pred_out.g_region[2].g_beat[0].entry[252]`` at SS,
+``u_ar.job_c[2]`` at TT and ``c_user_q[3]`` at FF. In the base top's timing
+run of the same record it was ``u_pred_out.g_region[2].g_beat[1].entry[141]``,
+``u_pred_out.g_region[0].g_beat[3].entry[362]`` and
+``u_ar.accumulator_q[0][32]``. The ``ring_clk`` reference was the same in
+both: ``u_ring_node.g_out[0].entry[29]``, ``u_ring_node.answer_data[13]``
+and ``u_core_reset_ring.release_chain[0]``. In SoC terms the
 outside share starts when the edge reaches the block's registers, one
 insertion delay after it reaches the ``clk`` pin. An SoC register whose clock
 is balanced to that arrival has the outside share for its path to or from
@@ -169,6 +174,15 @@ included, picks another reference register and moves every budget. On the
 layout of commit 7b3fa12 that register was about 46 ps earlier (*Flat timing
 against sign-off's port reference*). The hand-off constraints name their
 reference register, and an SoC run should keep it.
+
+Timers also differ in the arrival they take at a reference pin. For an
+output's setup check, OpenROAD's timer, which sign-off runs, takes the pin's
+late arrival and credits no common clock path; the layout tool's timer
+takes its early arrival and credits the path that the pin shares with the
+launching register. On the prediction outputs the second reading is about
+47 ps stricter: ``pred_data[4]`` reads +35.4 ps (base) and +27.9 ps (ECO)
+in the first and -11.2 and -19.6 ps in the second (*Ninth sign-off*). The
+block meets its budgets in sign-off's reading only.
 
 Resets
 ------
@@ -206,18 +220,17 @@ rotation, one snapshot every 32 cycles), and the current is the power over
 =================  ========================  =========================  ==================================
 Revision           Power                     Current a rail             Source
 =================  ========================  =========================  ==================================
-base, 1.35 GHz     591.7 mW                  845 mA                     *Seventh sign-off*, section *Top*
-ECO, 1.41 GHz      611.9 mW                  874 mA                     *Seventh sign-off*, section *Top,
-                                                                        1.41 GHz revision*
+base, 1.35 GHz     591.5 mW                  845 mA                     *Eighth sign-off*, ``cpe_top``
+ECO, 1.41 GHz      611.9 mW                  874 mA                     *Ninth sign-off*, ``cpe_top_eco``
 =================  ========================  =========================  ==================================
 
-The base figure breaks down into 551.87 mW in macros, 12.73 mW clock network,
-17.35 mW sequential and 9.80 mW combinational, with 1.45 mW of leakage in the
-total. Of the macros, 488.8 mW are the four slices at the 122.2 mW of the
-slice's own sign-off run and the rest are the top's SRAMs. The ECO figure
-breaks down into 570.35 mW in macros (the slices at 126.5 mW each), 13.27 mW
-clock network, 18.10 mW sequential and 10.19 mW combinational, with 1.45 mW
-of leakage. It is above the plan's estimate of about 605 mW (*implementation
+Of the base figure, 488.8 mW are the four slices at the 122.2 mW of the
+slice's own sign-off run. The ECO figure, summed by instance from its
+run's power report, is 505.8 mW in the four slices (126.5 mW each), 64.5 mW
+in the top's nine SRAMs (35.5 mW from their Liberty and 29.0 mW of the
+specification's figures) and 41.5 mW in the top's own cells: 18.1 mW in
+registers and clock gates and 23.4 mW in the rest, clock buffers included,
+with 1.41 mW of leakage. It is above the plan's estimate of about 605 mW (*implementation
 plan*, section *Current budget*), and the grid still carries it within the
 top's share of the drop (below).
 
@@ -231,11 +244,11 @@ and 0.5% for each slice, because the drops of the two levels add.
      - Base
      - ECO
    * - top, bump to slice pin
-     - 1.65% VDD (11.5 mV), 1.63% VSS (*Seventh sign-off*)
-     - 1.70% VDD (11.9 mV), 1.68% VSS (*Seventh sign-off*)
+     - 1.65% VDD (11.5 mV), 1.63% VSS (*Eighth sign-off*)
+     - 1.70% VDD (11.9 mV), 1.68% VSS (*Ninth sign-off*)
    * - slice
-     - 0.32% (*Seventh sign-off*)
-     - 0.34% (*Seventh sign-off*)
+     - 0.32% (*Eighth sign-off*)
+     - 0.34% (*Ninth sign-off*)
    * - both levels, sum of the worst drops
      - about 1.97%
      - about 2.04%
@@ -306,23 +319,25 @@ Points to note:
   pins. The top's LVS traced the slices to their pins, and each slice is
   checked inside by its own run. The kit has no LVS deck, so sign-off traced
   metal and vias to the cells' pins and extracted no device.
-- Both folders were last built by ``make handoff`` on the build of commit
-  dbc0b22, whose ECO layouts include the output-path round.
+- Both folders were last built by ``make handoff`` from the layouts of
+  *Ninth sign-off* (the build of commit d9f6ec9).
   The hand-off constraints choose their port reference register in the
   router's timer, on its own extraction. For the base at SS that is
-  ``snap_beat_q[10]``, where sign-off's run chose
-  ``u_ar.u_rotation.g_coefficients[0].kept_projection[99]``, so an SoC run
-  that reads them times the ports from another register than sign-off did.
+  ``u_sequencer.u_epochs.g_entry[9].entry[0]``, where sign-off's timing
+  chose ``u_pred_out.g_region[2].g_beat[1].entry[141]``, so an SoC run that
+  reads them times the ports from another register than sign-off did.
 
 Scan
 ----
 
 The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``,
 with one enable ``scan_en`` (0 in functional mode, 1 to shift). Chains are
-stitched by location after placement, and the flops of the two crossings'
-synchronizers stay plain.
+stitched by location after placement. The flops of the two crossings'
+synchronizers stay plain, and so do the reset synchronizers and the two port
+registers with an asynchronous clear (``srs_ready`` and ``pred_valid``),
+since the kit has no scan flop with an asynchronous clear.
 
-.. list-table:: Scan chains (lengths from the scan shift simulation of the 3017386 netlists)
+.. list-table:: Scan chains (lengths from the scan shift simulation of the 6832b1b netlists, build of commit d9f6ec9)
    :header-rows: 1
 
    * - Ports
@@ -335,16 +350,21 @@ synchronizers stay plain.
      - ``clk``
      - 3,130, or 3,131 on chains 3, 7, 11 and so on to 31
      - the 3,131-flop chains
-   * - 32 to 38
-     - the top's seven core chains
+   * - 32
+     - the top's first core chain
+     - ``clk``
+     - 3,090
+     - no
+   * - 33 to 38
+     - the top's other six core chains
      - ``clk``
      - 3,091
      - yes
    * - 39
      - the top's ring chain
      - ``ring_clk``
-     - 159
-     - yes
+     - 160
+     - no
 
 The kit's SDFH scan flops have only a ``QN`` output, so every stage inverts
 the shifted bit and a chain of odd length inverts end to end. The test
@@ -352,12 +372,14 @@ program must take each chain's polarity from the table above, or from the
 chain table that the scan simulation writes. The ECO adds only
 non-inverting buffers ahead of ``SI`` pins and keeps every flop, so the
 chains keep their lengths and polarity. The scan simulation passed on the
-routed netlists of both revisions (*Seventh sign-off*).
+routed netlists of both revisions (*Eighth sign-off*), and again on the
+base's in *Ninth sign-off*.
 
 Shift runs both clocks at 10 ns from separate tester pins, with 40% of the
 period outside at every port (``sdc/cpe_top_shift.sdc``). The longest chain
-takes 3,131 cycles, 31.3 us a load. In the sign-off run of commit 3017386
-shift mode met with +153.8 ps of setup at SS and +7.3 ps of hold at FF. The
+takes 3,131 cycles, 31.3 us a load. In the base top's timing run of *Ninth
+sign-off* shift mode met with +124.9 ps of setup at SS and +8.5 ps of hold
+at FF, and in the ECO top's sign-off run with +93.9 ps and +5.1 ps. The
 setup figure is small for a 10 ns period because the resets and the ring
 crossings keep their functional bound of one core period in shift mode.
 
@@ -382,9 +404,9 @@ specification's figure for each macro added (3.5 mW per 256x128 and 1.0 mW
 per 256x32 at the top, 20.8 mW in each slice, *Fifth sign-off*, section
 *Slice*). The plan's section *Power and IR drop* has the specification's
 figure in place of the placeholder's, so the SRAMs are probably counted
-high. The placeholders add 34.1 mW at the top (sign-off run of commit
-3017386, by instance) and 45.5 mW in each slice (*Fifth sign-off*). Activity comes from a run without cell delays, so glitch power is left
-out.
+high. The placeholders add 35.5 mW at the top (the ECO top's run in *Ninth
+sign-off*, by instance) and 45.5 mW in each slice (*Fifth sign-off*).
+Activity comes from a run without cell delays, so glitch power is left out.
 
 Power at SS and FF, dynamic IR drop and electromigration are not measured.
 
@@ -393,7 +415,7 @@ Known limits
 
 **Two users.** Two users in rotation with eight-snapshot epochs run at 48
 cycles a snapshot at four lanes, against 32 (``two_users`` bench run, also
-in the sign-off run of commit 3017386). A user's next epoch waits for the MGS
+in the sign-off runs of *Ninth sign-off*). A user's next epoch waits for the MGS
 of its previous one and then for that update's history rotation. Three users
 start a user's epochs closer than the full rate needs and lose frame
 decisions too (*implementation plan*, section *Rate*, and *Design review*,
@@ -414,20 +436,25 @@ amplitudes of 2^11 and 2^13 a sample but misses it by 86 to 486 at 2^14
 plan*, section *History rotation*), and the model's self-test reports it as a
 listed miss.
 
-**Flat timing.** Timed flat with the router's timer on sign-off's
-parasitics of the layouts of commit 6832b1b, each revision misses on one
-path in functional mode at SS and passes the rest: the base by 11.2 ps on
-the prediction output ``pred_data[4]``, whose budget counts from a port
-reference register that the two timers choose differently, and the ECO by
-19.6 ps from the top's ``coef_data_q[124]`` into ``u_slice3`` (*Eighth
-sign-off*). An SoC that times the block flat will see these paths.
+**Flat timing.** The block has not been timed flat correctly, and an SoC
+that times it flat should expect two readings that depend on its timer
+(*Ninth sign-off*). OpenROAD's timer, on sign-off's parasitics and
+constraints, passes setup in both revisions but annotates each net that
+crosses a slice's edge from one level's SPEF only. It then loses the top's
+wire of the slices' output nets and misses hold at FF by 3.7 ps (base) on
+``u_slice1/part_exp[5]`` to ``part_exp_q[13]``, whose 11.5 fF of top wire
+it reads as 0.6 fF. The layout tool's timer reads those nets whole and
+passes hold (+6.0 ps base, +5.1 ps ECO at FF), but misses ``pred_data[4]``
+as under *Reference* above. A SPEF of the whole design, stitched at the
+slice pins, gives the SoC's timer both parts of those nets.
 
 Sign-off state
 --------------
 
 The README states that the design is not signed off as a delivery, since
 release 1.0 has not been made. Per revision and level, on the layouts of
-commit 6832b1b:
+commit 6832b1b (the same DEF hashes in *Eighth sign-off* and *Ninth
+sign-off*):
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +469,8 @@ commit 6832b1b:
      - ``SIGNOFF PASS`` from commit 9bf6db1: setup +7.6 ps at SS, hold +8.5 ps at FF, 591.5 mW, IR 1.65%
      - *Eighth sign-off*
    * - ECO, ``cpe_slice``
-     - open: the layout is that of commit dbc0b22, which passed in full; on 9bf6db1 its run passed 25 checks (setup +8.5 ps at SS, hold +5.4 ps at FF) before the machine's memory stopped it
-     - *Eighth sign-off*, *Seventh sign-off*
+     - ``SIGNOFF PASS`` from commit d9f6ec9: setup +8.5 ps at SS, hold +5.4 ps at FF, 126.5 mW, IR 0.34%; 882 instances touched (0.59%)
+     - *Ninth sign-off*
    * - ECO, ``cpe_top``
-     - open: no full run; its timing group alone passes slack (setup +0.3 ps at SS, hold +5.1 ps at FF); 1,372 instances touched (1.17%)
-     - *Eighth sign-off*
+     - ``SIGNOFF PASS`` from commit d9f6ec9: setup +0.3 ps at SS, hold +5.1 ps at FF, 611.9 mW, IR 1.70%; 1,372 instances touched (1.17%)
+     - *Ninth sign-off*

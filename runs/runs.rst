@@ -82,4 +82,7 @@ began empty, and the project's own checks on that build, flat timing of
 both revisions among them, are in ``signoff_7.rst``. The repairs of the
 resets at the ports, the new top layout of commit 6832b1b, the trials of
 moving far prediction registers, and the runs and checks on that layout
-are in ``signoff_8.rst``.
+are in ``signoff_8.rst``. The full runs of the ECO revision on that layout,
+and flat timing of both revisions in the timer that sign-off uses, with the
+readings that showed why the layout tool's timer missed, are in
+``signoff_9.rst``.

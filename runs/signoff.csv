@@ -49,17 +49,17 @@ cpe_top,wire_length_um,961165
 cpe_top_eco,bench_lanes,4
 cpe_top_eco,bench_snapshot_cycles,32
 cpe_top_eco,bench_two_user_cycles,48
-cpe_top_eco,cell_area_um2,16473.9
+cpe_top_eco,cell_area_um2,16240
 cpe_top_eco,core_area_um2,246661
 cpe_top_eco,die_area_um2,248832
-cpe_top_eco,excepted_endpoints,948
+cpe_top_eco,excepted_endpoints,964
 cpe_top_eco,exceptions,20
-cpe_top_eco,hold_slack_ns,0.007286
+cpe_top_eco,hold_slack_ns,0.005059
 cpe_top_eco,max_delays_ns,0.709
 cpe_top_eco,period_ns,0.709
-cpe_top_eco,power_mw,611.917
-cpe_top_eco,setup_slack_ns,0.012222
+cpe_top_eco,power_mw,611.882
+cpe_top_eco,setup_slack_ns,0.000283
 cpe_top_eco,snapshot_lane_cycles,128
-cpe_top_eco,synth_cells,78893
-cpe_top_eco,timed_endpoints,92050
-cpe_top_eco,wire_length_um,968915
+cpe_top_eco,synth_cells,78141
+cpe_top_eco,timed_endpoints,92070
+cpe_top_eco,wire_length_um,961385

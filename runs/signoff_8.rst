@@ -201,20 +201,24 @@ revisions                                       four-state reset run on the top'
 parasitics, base)                               51.8 ps top
 ``make flat-timing``                            **1 miss**: setup -11.2 ps at SS on
                                                 ``pred_data[4]`` (func); shift and FF pass
-``make flat-timing FLAT_REVISION=_eco``,        **1 miss**: setup -19.6 ps at SS from
-top parasitics of the timing trial below        ``coef_data_q[124]`` into ``u_slice3`` (func);
-                                                shift and FF pass
+``make flat-timing FLAT_REVISION=_eco``,        **1 miss**: setup -19.6 ps at SS on
+top parasitics of the timing trial below        ``pred_data[4]`` (func); shift and FF pass
+                                                (corrected, see below)
 ==============================================  ==================================================
 
-Flat timing fails on both revisions, on one path each, and stays open.
-In the base it is the prediction output whose register placement left far
-inside the edge. The top's own timer, in sign-off as in the flow's reports,
-takes the ports' reference register among the top's registers, while flat
-timing takes it among all clock sinks, slices included, so flat timing reads
-that output 11 ps worse. In the ECO revision that output passes flat
-timing after the output-path round, and the miss is a top register that launches into a slice pin
-through a weak register (SDFHx2, 135 ps to its output at SS) and two small
-buffers, which the slice's timing model hides from the top's timer. Neither
-has been mended: each needs a layout change and then all four sign-off
-runs again. The clock record of the ECO revision was not run, since it
-reads the ECO top's sign-off parasitics, and no full run of it exists.
+Flat timing fails on both revisions, on the same path, the prediction
+output ``pred_data[4]``, whose register placement left far inside the edge.
+
+**Correction** (*Ninth sign-off*). This record first named the ECO
+revision's miss as ``coef_data_q[124]`` into ``u_slice3``, through an
+``SDFHx2``, and explained both misses by the reference register that each
+timer picks. Both were wrong. The flat-timing log of the ECO revision gives
+``pred_data[4]`` as its only miss, and ``coef_data_q[124]`` (an ``SDFHx1``)
+at +91.0 ps. Flat timing reads the reference pins that sign-off wrote back,
+so both timers use the same register. The two misses come from the layout
+tool's timer, in which flat timing ran: it reads these outputs' budgets
+46.6 and 47.5 ps more strictly than sign-off's timer on the same inputs.
+In sign-off's timer both revisions pass flat timing (*Ninth sign-off*).
+
+The clock record of the ECO revision was not run, since it reads the ECO
+top's sign-off parasitics, and no full run of it exists.

@@ -17,43 +17,53 @@ closes `srs_ready` and `pred_valid` at its assertion, `taps_defaulted` is
 never lost across resets, and a core reset makes a ring access an error up
 to the presentation of its response header). The top was laid out again
 from that RTL at commit 6832b1b, and the ECO rounds were run again on it; the
-slice's layouts are unchanged (`runs/signoff_8.rst`). On that layout
-the 1.35 GHz base revision ends in `SIGNOFF PASS` at both levels.
-In the 1.41 GHz ECO revision neither level has a full run yet: the slice
-ECO's run was stopped four times by the machine's memory limit (25 checks
-had passed in the last), and the top ECO's waits for it; the top ECO's
-timing alone passes sign-off's slack by +0.3 ps. Flat timing of the four
-slices in the top **misses** on one path in each revision (base -11.2 ps,
-ECO -19.6 ps, both setup at SS).
+slice's layouts are unchanged (`runs/signoff_8.rst`). On that layout all
+four sign-off configurations end in `SIGNOFF PASS`: the 1.35 GHz base
+revision at both levels (`runs/signoff_8.rst`) and the 1.41 GHz ECO
+revision at both levels (`runs/signoff_9.rst`). Flat timing of the four
+slices in the top is **open**: no timer on this machine reads the whole
+design flat correctly. OpenROAD's, which sign-off uses, reads the port
+budgets as sign-off does but drops part of the wire of every net that
+crosses a slice's edge, and so misses hold at FF by 3.7 ps on a
+slice-to-top path whose top wire it leaves out. The layout tool's timer
+reads those nets whole but reads the prediction outputs' budgets about 47
+ps more strictly than sign-off, and so misses `pred_data[4]` by 11.2 ps
+(base) and 19.6 ps (ECO). Each path passes in the timer that reads it
+whole (see *Open*).
 The RTL carries the AR history rotation (design review, finding 21), and the
 netlists are frozen for the ECO at 6832b1b (see *RTL freeze* in
 `doc/plan.rst`). The outlines are fixed: slice 243.32 x 163.08 um, top
 572.78 x 434.43 um.
 
 The figures below come from the sign-off runs and the project's own checks
-of commits 6832b1b and 9bf6db1, which differ in documents only
-(`runs/signoff_8.rst`, rows in `runs/signoff.csv`), where the table does not
-name another record. The SRAM views are typical only, so every slack and
-power figure is an estimate. `doc/integration.rst` describes how the block
-is placed in an SoC and which views go with which revision; its hand-off
-figures come from the layouts before the reset repairs.
+of commits 6832b1b and 9bf6db1 for the base revision (`runs/signoff_8.rst`)
+and of commit d9f6ec9 for the ECO revision (`runs/signoff_9.rst`), on one
+set of layouts (the same DEF hashes), with rows in `runs/signoff.csv`,
+where the table does not name another record. Those three commits differ
+from each other in documents only. The later commits change documents, the
+comments of the top ECO's scripts (a rebuild from them repeats the same
+layouts) and the flat-timing check, which `runs/signoff_9.rst` ran from
+them on the parasitics of those sign-off runs. The
+SRAM views are typical only, so every slack and power figure is an
+estimate. `doc/integration.rst` describes how the block is placed in an SoC
+and which views go with which revision.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, base revision | 1.35 GHz (0.740 ns) | slice `SIGNOFF PASS` (6832b1b): +19.8 ps setup at SS, +6.0 ps hold at FF; top `SIGNOFF PASS` (9bf6db1): +7.6 ps setup at SS, +8.5 ps hold at FF; flat timing of the four slices in the top **misses by 11.2 ps** at SS on `pred_data[4]`, passes hold and shift | `runs/signoff_8.rst` |
-| core clock after the ECO | 1.41 GHz (0.709 ns) | **open**: no full run on the new top. Slice: 25 checks passed before its run was stopped (slack +8.5 ps setup at SS, +5.4 ps hold at FF), and its layout passed in full in `runs/signoff_7.rst`; top: timing alone passed (+0.3 ps setup at SS, +5.1 ps hold at FF). The rounds touch 882 slice instances (0.59%) and 1,372 top instances (1.17%); flat timing **misses by 19.6 ps** at SS from `coef_data_q[124]` into `u_slice3` | `runs/signoff_8.rst`, `runs/eco_1.rst` to `runs/eco_3.rst` |
+| core clock, base revision | 1.35 GHz (0.740 ns) | slice `SIGNOFF PASS` (6832b1b): +19.8 ps setup at SS, +6.0 ps hold at FF; top `SIGNOFF PASS` (9bf6db1): +7.6 ps setup at SS, +8.5 ps hold at FF; flat timing of the four slices in the top **open** (two timers, each misreading one kind of path; see *Open*) | `runs/signoff_8.rst`, `runs/signoff_9.rst` |
+| core clock after the ECO | 1.41 GHz (0.709 ns) | slice `SIGNOFF PASS` (d9f6ec9): +8.5 ps setup at SS, +5.4 ps hold at FF; top `SIGNOFF PASS` (d9f6ec9): +0.3 ps setup at SS, +5.1 ps hold at FF; flat timing **open** as for the base. The rounds touch 882 slice instances (0.59%) and 1,372 top instances (1.17%) | `runs/signoff_9.rst`, `runs/eco_1.rst` to `runs/eco_3.rst` |
 | throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128 | bench run `test=workload` |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
 | size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 78,141 (101,279) with the history rotation and the reset repairs, 558,157 synthesized in all; cells and area by unit in *Size*, whose top table predates the rotation | `doc/plan.rst`, `runs/signoff_8.rst` |
 | SLVT share | at most 28% of cells at every level | base: slice 24.8%, top 11.3%; ECO: slice 25.0%, top 12.1% (`make check-vt`) | `runs/signoff_8.rst` |
 | outlines | top about 1.3:1, slices 1.5:1 at 62% starting utilization, channels at most 12 um | top 1.32:1, slice 1.49:1 at 61.9%, channel 12 um, fixed at RTL freeze | `doc/plan.rst` |
-| routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; the base levels pass sign-off's routing check (the ECO levels' checks were not reached) | `runs/signoff_8.rst` |
-| static IR drop | at most 3% per rail (top 2.5%, slice 0.5%) | base: slice 0.32%, top 1.65% worst (11.5 mV) at 591.5 mW with each slice's 122.2 mW; ECO slice 0.34% (`ir` passed in its stopped run), ECO top not run | `runs/signoff_8.rst` |
-| DRC, LVS | clean | both pass at both base levels (slice DRC on 85 of 425 windows, top on 511 of 2,552); the ECO slice's LVS passed, its DRC and the ECO top's were not reached | `runs/signoff_8.rst` |
+| routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; all four configurations pass sign-off's routing check | `runs/signoff_8.rst`, `runs/signoff_9.rst` |
+| static IR drop | at most 3% per rail (top 2.5%, slice 0.5%) | base: slice 0.32%, top 1.65% worst (11.5 mV) at 591.5 mW with each slice's 122.2 mW; ECO: slice 0.34%, top 1.70% (11.9 mV) at 611.9 mW with each slice's 126.5 mW | `runs/signoff_8.rst`, `runs/signoff_9.rst` |
+| DRC, LVS | clean | both pass in all four configurations (slice DRC on 85 of 425 windows, top on 511 of 2,552) | `runs/signoff_8.rst`, `runs/signoff_9.rst` |
 | scan | 8 chains a slice, 8 at the top | all 8 slice chains and all 40 top chains shift correctly on the routed netlists of both revisions; the flops with an asynchronous clear (reset synchronizers, `srs_ready`, `pred_valid`) are off the chains | `make scan-sim`, `runs/signoff_8.rst` |
-| equivalence | last netlist equal to the RTL | the four routed netlists proved by `make equiv equiv-cpe_slice_eco equiv-cpe_top_eco`, and by sign-off's `equiv` in each run that reached it | `runs/signoff_8.rst` |
+| equivalence | last netlist equal to the RTL | the four routed netlists proved by `make equiv equiv-cpe_slice_eco equiv-cpe_top_eco`, and by sign-off's `equiv` in all four runs | `runs/signoff_8.rst`, `runs/signoff_9.rst` |
 
 ## What is closed and what is open
 
@@ -77,34 +87,44 @@ Closed:
   drop* in `doc/plan.rst`), and its bump array (`make bumps`);
 - the size: the planned size is corrected to the measured one, with cells
   and area by unit for both levels (*Size* in `doc/plan.rst`);
-- the base revision's sign-off on the repaired RTL: `SIGNOFF PASS` of
-  `cpe_slice` (6832b1b) and `cpe_top` (9bf6db1) (`runs/signoff_8.rst`);
-- the project's own checks on the layouts of both revisions, on the same
-  build: scan shift simulation, four-state reset simulation on the RTL and
-  on the top's netlists, SLVT share, clock tree record (base), floorplan
-  and scan targets, the ECO count (0.59% of the slice's instances, 1.17% of
-  the top's) and the macro comparison, equivalence of the four routed
-  netlists (`runs/signoff_8.rst`); flat timing is open (below).
+- the sign-off of both revisions on the repaired RTL: `SIGNOFF PASS` of
+  `cpe_slice` (6832b1b) and `cpe_top` (9bf6db1) (`runs/signoff_8.rst`), and
+  of `cpe_slice_eco` and `cpe_top_eco` (d9f6ec9, `runs/signoff_9.rst`);
+- the project's own checks on the layouts of both revisions: scan shift
+  simulation, four-state reset simulation on the RTL and on the top's
+  netlists, SLVT share, floorplan and scan targets, the ECO count (0.59% of
+  the slice's instances, 1.17% of the top's) and the macro comparison,
+  equivalence of the four routed netlists (`runs/signoff_8.rst`); the clock
+  tree record of all four levels (`runs/signoff_9.rst`); flat timing is
+  open (below);
+- the hand-off views of both revisions (`make handoff`, built from the
+  layouts of `runs/signoff_9.rst`) and the integration notes' figures from
+  those layouts.
 
 Open (each with its figure in `signoff/pending` where sign-off has a check for it):
-- the 1.41 GHz revision on the repaired RTL: `cpe_slice_eco`'s full run was
-  stopped four times by the machine's memory (its last start passed 25
-  checks, gatesim, mutants, drc, routing and goals not reached), so
-  `cpe_top_eco` has only its timing group (slack +0.3 ps setup at SS); its
-  rows in `runs/signoff.csv` are still those of dbc0b22;
-- flat timing: the base misses by 11.2 ps on `pred_data[4]`, whose register
-  placement left 195 um inside the east edge (sign-off's top timer reads it
-  at +35.4 ps from another reference register), and the ECO misses by 19.6
-  ps from `coef_data_q[124]` into `u_slice3`. Moving far registers in the
-  flow made timing worse in four trials (`runs/signoff_8.rst`);
+- flat timing, which now runs in OpenROAD's timer: it reads the port
+  budgets as sign-off does, and setup passes (base +7.6 ps, ECO +0.3 ps at
+  SS), but it annotates a net that crosses a slice's edge from one level's
+  SPEF only. A slice's output net so loses its top wire (11.5 fF read as 0.6
+  fF on `u_slice1/part_exp[5]` to `part_exp_q[13]`), and hold misses at FF
+  by 3.7 ps in the base and 3.6 ps in the ECO revision. The layout tool's
+  timer reads those nets whole (hold +6.0 and +5.1 ps at FF), but takes an
+  output budget's reference pin at its early arrival with a common-path
+  credit, where sign-off's timer takes its late arrival, and reads
+  `pred_data[4]` at
+  -11.2 ps (base) and -19.6 ps (ECO), 46.6 and 47.5 ps worse than sign-off.
+  The flow's reports and ECO rounds keep that stricter reading, and an SoC
+  timer that reads reference pins that way would see these misses. The
+  register of `pred_data[4]` stands 195 um inside the east edge, and four
+  trials of moving far registers made timing worse. A SPEF of the whole
+  design, stitched at the slice pins, would let one timer read both right
+  (`runs/signoff_8.rst`, `runs/signoff_9.rst`, `tools/README.rst`);
 - the bench reads the counters 1,000 cycles after the last prediction,
   which the settle bound in the interface covers only while at most one
   epoch is uncounted; the runs pass on the ring reads' own delay. The
   model's self-test still checks the rotation bound without the basis term
   that the plan now gives, and 32 cycles a snapshot is a measured rate whose
   worst case is about 33.5 (*implementation plan*, section *Rate*);
-- the hand-off views and the integration notes' clock, chain and power
-  figures still come from the layouts before the reset repairs;
 - release 1.0: `make signoff` (both revisions to GDS, the four
   configurations, the own checks and `--release` on each) has not been run
   whole, so no release commit is named. The full runs take about one hour
