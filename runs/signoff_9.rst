@@ -130,7 +130,9 @@ With them it read the +124.9 ps that sign-off reads.
 
 Each OpenROAD flat session held 13 to 15 GB and took 10 to 17 minutes.
 Four side by side took more than the machine's memory, and the kernel
-stopped two of them; those were run again, two at a time.
+stopped two of them; those were run again, two at a time. The ECO's
+shift-mode session at FF was stopped after it had printed its worst
+slacks and before its path reports were written.
 
 Flat timing in OpenROAD, on sign-off's parasitics and written-back
 constraints, functional (func) and shift mode, worst setup and hold:
