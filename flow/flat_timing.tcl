@@ -55,8 +55,11 @@ set lib_dir $platform/lib/NLDM
 proc sequential_view {file} {
     if {![info exists ::env(FLAT_LIBERTY)] || $::env(FLAT_LIBERTY) eq ""} { return $file }
     set copy $::env(FLAT_LIBERTY)$file
-    verdict liberty [file exists $copy] "sequential view [file tail $file] from [expr {[file exists $copy] ? $::env(FLAT_LIBERTY) : "nowhere: $copy is missing"}]"
-    if {![file exists $copy]} { exit 1 }
+    if {![file exists $copy]} {
+        verdict liberty 0 "sequential view [file tail $file] from nowhere: $copy is missing"
+        exit 1
+    }
+    verdict liberty 1 "sequential view [file tail $file] from $::env(FLAT_LIBERTY)"
     return $copy
 }
 foreach vt {LVT RVT SLVT} {
