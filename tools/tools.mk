@@ -11,12 +11,8 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 # pictures come from OpenROAD itself, which draws off screen
 PICTURE ?= openroad
-# Flat timing runs in OpenROAD's timer, the one that sign-off times with.
-# laypnr reads an output budget that counts from a reference pin at that
-# pin's early arrival, with a common-path credit; OpenROAD at its late
-# arrival, with none. On the same netlist, parasitics and constraints
-# (sign-off's, 1.41 GHz top) laypnr read pred_data[4] at -19.6 ps, OpenROAD
-# at +27.9 ps, and sign-off's own run at +27.9 ps.
+# Flat timing runs in OpenROAD's timer, the one that sign-off times with,
+# since laypnr reads the port budgets differently (README.rst, Flat timing).
 STA ?= openroad -no_splash
 SIGNOFF ?= signoff
 
