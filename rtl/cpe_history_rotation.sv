@@ -7,6 +7,8 @@
 // scale and update steps as the slices' working columns, and project every
 // readable history slot of the user onto the resulting columns. Every step is
 // a pass through the AR unit's multipliers in a cycle that no AR job needs.
+// The column steps start as soon as their columns are ready, between the
+// starts of later columns, so that a commit fits an eight-snapshot epoch.
 module cpe_history_rotation
   import cpe_pkg::*;
 (
@@ -153,10 +155,8 @@ module cpe_history_rotation
   typedef enum logic [2:0] {
     IDLE   = 3'd0,
     LOAD   = 3'd1,
-    START  = 3'd2,
-    STEPS  = 3'd3,
-    ROTATE = 3'd4,
-    DRAIN  = 3'd5
+    BUILD  = 3'd2,
+    ROTATE = 3'd4
   } phase_t;
 
   phase_t                   phase;
@@ -227,12 +227,9 @@ module cpe_history_rotation
     end
   end
 
-  // A context keeps its coefficients until the column steps are over, and a
-  // user stays busy until its last slot is written
-  assign hold[0] = pending[0] | ((phase == LOAD || phase == START || phase == STEPS) & ~active_ctx);
-  assign hold[1] = pending[1] | ((phase == LOAD || phase == START || phase == STEPS) & active_ctx);
-  assign busy = {phase != IDLE, pending};
-  assign busy_user = {active_user, pending_user[1], pending_user[0]};
+  // A context keeps its coefficients until the column steps are over
+  assign hold[0] = pending[0] | ((phase == LOAD || phase == BUILD) & ~active_ctx);
+  assign hold[1] = pending[1] | ((phase == LOAD || phase == BUILD) & active_ctx);
 
   // Column registers: m and e of Z, v once a column is scaled
   logic [3:0][3:0][31:0] column;
@@ -244,13 +241,14 @@ module cpe_history_rotation
   operand_tag_t      operand_line [4];
   logic [2:0]        update_line;
   logic [1:0]        decided_target;
-  logic [1:0]        start_column;
+  logic [2:0]        start_column;
   logic [2:0]        start_group;
   logic              start_first;
   logic              start_excess;
   logic              start_column_end;
-  logic [3:0]        step;
   logic              step_second;
+  logic [3:0][1:0]   updates;
+  logic [3:0]        scaled;
   logic [2:0]        rotate_group;
   logic [1:0]        rotate_back;
   logic [1:0]        rotate_element;
@@ -268,6 +266,13 @@ module cpe_history_rotation
 
   // A group of the mask takes a second operation, on its d, after that on its c
   assign start_column_end = last_start_group & (start_excess | ~active_mask[start_group]);
+
+  // A column's start runs without a break, and steps go between two starts
+  logic starting;
+  logic starts_left;
+
+  assign starts_left = ~start_column[2];
+  assign starting = starts_left & ~start_first;
 
   // groups of the epoch after the current one, and the first
   always_comb begin
@@ -288,27 +293,44 @@ module cpe_history_rotation
   end
 
   // Column steps: v[k] of column k, or column j updated on pivot k
+  // Column j takes its updates on pivots 0 to j-1 in order and is then scaled.
+  // Of the columns whose next step has its operands ready, the lowest goes
+  // first, because the later columns wait on it.
+  logic       step_ready;
   logic       step_scale;
   logic [1:0] step_pivot;
   logic [1:0] step_target;
   logic [2:0] step_pair;
+  logic [1:0] kept_pivot;
+  logic [1:0] kept_target;
+  logic [3:0] column_ready;
 
   always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      column_ready[j] = (start_column > 3'(j)) & ~scaled[j] & ~column_busy[j];
+      if (updates[j] != 2'(j)) begin
+        column_ready[j] = column_ready[j] & scaled[updates[j]] & ~column_busy[updates[j]];
+      end
+    end
+  end
+
+  always_comb begin
+    step_ready = 1'b0;
     step_scale = 1'b0;
     step_pivot = 2'd0;
     step_target = 2'd0;
-    step_pair = 3'd0;
-    case (step)
-      4'd0: begin step_scale = 1'b1; step_pivot = 2'd0; end
-      4'd1: begin step_pivot = 2'd0; step_target = 2'd1; step_pair = 3'd0; end
-      4'd2: begin step_pivot = 2'd0; step_target = 2'd2; step_pair = 3'd1; end
-      4'd3: begin step_pivot = 2'd0; step_target = 2'd3; step_pair = 3'd2; end
-      4'd4: begin step_scale = 1'b1; step_pivot = 2'd1; end
-      4'd5: begin step_pivot = 2'd1; step_target = 2'd2; step_pair = 3'd3; end
-      4'd6: begin step_pivot = 2'd1; step_target = 2'd3; step_pair = 3'd4; end
-      4'd7: begin step_scale = 1'b1; step_pivot = 2'd2; end
-      4'd8: begin step_pivot = 2'd2; step_target = 2'd3; step_pair = 3'd5; end
-      default: begin step_scale = 1'b1; step_pivot = 2'd3; end
+    for (int j = 3; j >= 0; j--) begin
+      if (column_ready[j]) begin
+        step_ready = 1'b1;
+        step_scale = (updates[j] == 2'(j));
+        step_pivot = step_scale ? 2'(j) : updates[j];
+        step_target = 2'(j);
+      end
+    end
+    case (step_pivot)
+      2'd0: step_pair = 3'(step_target) - 3'd1;
+      2'd1: step_pair = 3'(step_target) + 3'd1;
+      default: step_pair = 3'd5;
     endcase
   end
 
@@ -346,36 +368,36 @@ module cpe_history_rotation
     read_group = '0;
     read_addr = '0;
     case (phase)
-      START: begin
-        issue = free_read & ~gap;
-        decided = '{1'b1, OP_START, start_first, start_column, start_column, start_group};
-        decided_last = start_column_end;
-        decided_norm = start_column_end;
-        read_valid = issue;
-        read_group = start_group;
-        read_addr = {active_user, active_pointers[start_group] - 2'd1};
-        if (start_excess) begin
-          decided.kind = OP_EXCESS;
-          read_addr = {active_user, active_pointers[start_group]};
-        end
-      end
-      STEPS: begin
-        if (step_scale) begin
-          issue = free & ~gap & ~column_busy[step_pivot];
-          decided = '{1'b1, OP_SCALE, 1'b1, step_pivot, 2'd0, 3'd0};
-          decided_last = 1'b1;
-          decided_norm = 1'b1;
-          // Shifts past 31 round m * r1, below 2^30, to zero exactly as 31 does
-          decided_parameter = (scale_shift > 10'sd31) ? 8'd31 : scale_shift[7:0];
-        end else if (!step_second) begin
-          issue = free & ~gap & ~column_busy[step_pivot] & ~column_busy[step_target];
-          decided = '{1'b1, OP_SHIFT, 1'b1, step_target, 2'd0, 3'd0};
-        end else begin
+      BUILD: begin
+        if (step_second) begin
           issue = free;
-          decided = '{1'b1, OP_DEDUCT, 1'b0, step_pivot, 2'd0, 3'd0};
+          decided = '{1'b1, OP_DEDUCT, 1'b0, kept_pivot, 2'd0, 3'd0};
           decided_last = 1'b1;
           decided_norm = 1'b1;
           decided_parameter = sigma[7:0];
+        end else if (step_ready && !starting) begin
+          issue = free & ~gap;
+          if (step_scale) begin
+            decided = '{1'b1, OP_SCALE, 1'b1, step_pivot, 2'd0, 3'd0};
+            decided_last = 1'b1;
+            decided_norm = 1'b1;
+            // Shifts past 31 round m * r1, below 2^30, to zero exactly as 31 does
+            decided_parameter = (scale_shift > 10'sd31) ? 8'd31 : scale_shift[7:0];
+          end else begin
+            decided = '{1'b1, OP_SHIFT, 1'b1, step_target, 2'd0, 3'd0};
+          end
+        end else if (starts_left) begin
+          issue = free_read & ~gap & ~writing_now;
+          decided = '{1'b1, OP_START, start_first, start_column[1:0], start_column[1:0], start_group};
+          decided_last = start_column_end;
+          decided_norm = start_column_end;
+          read_valid = issue;
+          read_group = start_group;
+          read_addr = {active_user, active_pointers[start_group] - 2'd1};
+          if (start_excess) begin
+            decided.kind = OP_EXCESS;
+            read_addr = {active_user, active_pointers[start_group]};
+          end
         end
       end
       ROTATE: begin
@@ -409,7 +431,7 @@ module cpe_history_rotation
   logic        clk_update;
   logic        shift_issue;
 
-  assign shift_issue = issue & (phase == STEPS) & ~step_scale & ~step_second;
+  assign shift_issue = issue & (decided.kind == OP_SHIFT);
 
   cpe_clock_gate u_gate_update (.clk(clk), .en(shift_issue | (|update_line) | rst), .test_en(scan_en), .gclk(clk_update));
 
@@ -426,6 +448,8 @@ module cpe_history_rotation
       update_exponent <= exponent[step_target];
       update_pair_exponent <= projection_exp[active_ctx][step_pair];
       pair_kept <= step_pair;
+      kept_pivot <= step_pivot;
+      kept_target <= step_target;
     end
     if (update_line[0]) begin
       shift_power <= 4'(10'(signed'(update_exponent)) - sigma);
@@ -441,17 +465,34 @@ module cpe_history_rotation
   end
 
   // Program counters
-  logic line_busy;
+  // The next rotation starts while the last slots of the one before are still
+  // on their way to the history, and a user stays busy until its last slot is
+  // written. That user is shown in the entry of the context whose rotation
+  // has started, which cannot request again before its column steps are over.
+  logic       slots_due;
+  logic [5:0] write_user;
+  logic       written_beside;
 
   always_comb begin
-    line_busy = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      line_busy = line_busy | operand_line[i].valid;
-    end
+    slots_due = 1'b0;
     for (int i = 0; i < 8; i++) begin
-      line_busy = line_busy | result_line[i].valid;
+      slots_due = slots_due | (result_line[i].valid & (result_line[i].kind == OP_ROTATE));
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (phase == BUILD && issue && decided.kind == OP_SCALE && step_pivot == 2'd3) begin
+      write_user <= active_user;
+    end
+  end
+
+  assign written_beside = slots_due & (phase == LOAD || phase == BUILD);
+  assign busy[0] = pending[0] | (written_beside & ~active_ctx);
+  assign busy[1] = pending[1] | (written_beside & active_ctx);
+  assign busy[2] = (phase != IDLE) | slots_due;
+  assign busy_user[0] = pending[0] ? pending_user[0] : write_user;
+  assign busy_user[1] = pending[1] ? pending_user[1] : write_user;
+  assign busy_user[2] = (phase == IDLE) ? write_user : active_user;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -466,25 +507,15 @@ module cpe_history_rotation
           end
         end
         LOAD: begin
-          phase <= START;
+          phase <= BUILD;
         end
-        START: begin
-          if (issue && start_column_end && start_column == 2'd3) begin
-            phase <= STEPS;
-          end
-        end
-        STEPS: begin
-          if (issue && step == 4'd9) begin
+        BUILD: begin
+          if (issue && decided.kind == OP_SCALE && step_pivot == 2'd3) begin
             phase <= ROTATE;
           end
         end
         ROTATE: begin
           if (issue && rotate_element == 2'd3 && rotate_group == 3'(GROUPS - 1) && rotate_back == 2'd3) begin
-            phase <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (!line_busy) begin
             phase <= IDLE;
           end
         end
@@ -498,18 +529,19 @@ module cpe_history_rotation
   always_ff @(posedge clk) begin
     case (phase)
       LOAD: begin
-        start_column <= 2'd0;
+        start_column <= 3'd0;
         start_group <= first_start_group;
         start_first <= 1'b1;
         start_excess <= 1'b0;
-        step <= 4'd0;
         step_second <= 1'b0;
+        updates <= '0;
+        scaled <= '0;
         rotate_group <= 3'd0;
         rotate_back <= 2'd1;
         rotate_element <= 2'd0;
       end
-      START: begin
-        if (issue) begin
+      BUILD: begin
+        if (issue && (decided.kind == OP_START || decided.kind == OP_EXCESS)) begin
           if (!start_excess && active_mask[start_group]) begin
             start_first <= 1'b0;
             start_excess <= 1'b1;
@@ -518,19 +550,19 @@ module cpe_history_rotation
             start_excess <= 1'b0;
             start_group <= last_start_group ? first_start_group : next_start_group;
             if (last_start_group) begin
-              start_column <= start_column + 2'd1;
+              start_column <= start_column + 3'd1;
             end
           end
         end
-      end
-      STEPS: begin
-        if (issue) begin
-          if (step_scale || step_second) begin
-            step <= step + 4'd1;
-            step_second <= 1'b0;
-          end else begin
-            step_second <= 1'b1;
-          end
+        if (issue && decided.kind == OP_SHIFT) begin
+          step_second <= 1'b1;
+        end
+        if (issue && decided.kind == OP_DEDUCT) begin
+          step_second <= 1'b0;
+          updates[kept_target] <= updates[kept_target] + 2'd1;
+        end
+        if (issue && decided.kind == OP_SCALE) begin
+          scaled[step_pivot] <= 1'b1;
         end
       end
       ROTATE: begin
@@ -551,8 +583,10 @@ module cpe_history_rotation
     endcase
   end
 
-  // Column busy from the decision of a result's last operation to its write
+  // Column busy from the decision of a result's last operation to the write of
+  // its exponent
   logic [3:0] column_written;
+  logic [3:0] exponent_written;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -561,7 +595,7 @@ module cpe_history_rotation
       for (int c = 0; c < 4; c++) begin
         if (issue && decided_norm && decided_target == 2'(c)) begin
           column_busy[c] <= 1'b1;
-        end else if (column_written[c]) begin
+        end else if (exponent_written[c]) begin
           column_busy[c] <= 1'b0;
         end
       end
@@ -570,7 +604,7 @@ module cpe_history_rotation
 
   // The result of a start or a scale lands in its own column, that of an
   // update in its target
-  assign decided_target = (decided.kind == OP_DEDUCT) ? step_target : decided.column;
+  assign decided_target = (decided.kind == OP_DEDUCT) ? kept_target : decided.column;
 
   // Operand line: the decision cycle d, then d+1 to d+3; the operands are
   // chosen in d+3 and load the multipliers' registers in d+4
@@ -704,7 +738,7 @@ module cpe_history_rotation
 
   assign write_valid = writing_now;
   assign write_group = result_line[7].group;
-  assign write_addr = {active_user, result_line[7].slot};
+  assign write_addr = {write_user, result_line[7].slot};
   assign write_data = rotated;
 
   // N1: the shift of the result
@@ -766,9 +800,11 @@ module cpe_history_rotation
 
   // N2: shift and range test, N3: rounding into the column registers. The
   // rounding takes a stage of its own to keep the accumulators' wide fanout
-  // off the increment.
+  // off the increment. The exponent is final in N2 and is written there, a
+  // cycle ahead of the entries, so that the next step on the column can be
+  // issued in N3: it needs the exponent at once but the entries only three
+  // cycles later.
   logic              shifted_write;
-  logic [7:0]        shifted_exponent;
   logic [1:0]        shifted_column;
   logic [3:0][31:0]  normalized;
   logic [7:0]        normalized_exponent;
@@ -793,7 +829,6 @@ module cpe_history_rotation
   end
 
   always_ff @(posedge clk_shifted) begin
-    shifted_exponent <= normalized_exponent;
     shifted_column <= normalize_column;
   end
 
@@ -831,16 +866,22 @@ module cpe_history_rotation
 
   for (genvar c = 0; c < 4; c++) begin : g_column
     logic             clk_column;
+    logic             clk_exponent;
     logic [3:0][31:0] entries;
     logic [7:0]       entries_exponent;
 
     assign column_written[c] = shifted_write & (shifted_column == 2'(c));
+    assign exponent_written[c] = normalize_write & (normalize_column == 2'(c));
 
     cpe_clock_gate u_gate (.clk(clk), .en(column_written[c] | rst), .test_en(scan_en), .gclk(clk_column));
+    cpe_clock_gate u_gate_exponent (.clk(clk), .en(exponent_written[c] | rst), .test_en(scan_en), .gclk(clk_exponent));
 
     always_ff @(posedge clk_column) begin
       entries <= normalized;
-      entries_exponent <= shifted_exponent;
+    end
+
+    always_ff @(posedge clk_exponent) begin
+      entries_exponent <= normalized_exponent;
     end
 
     assign column[c] = entries;
@@ -862,7 +903,9 @@ module cpe_history_rotation
         else $error("MGS coefficient of context %0d while the history rotation holds it", coef_ctx);
       assert (!(request[0] && pending[0]) && !(request[1] && pending[1]))
         else $error("history rotation requested twice by one context");
-      assert (!(issue && phase == STEPS && step_scale && scale_shift < 0))
+      assert (!(written_beside && pending[active_ctx]))
+        else $error("context %0d requested a rotation before its column steps were over", active_ctx);
+      assert (!(issue && decided.kind == OP_SCALE && scale_shift < 0))
         else $error("negative scale shift G - e of %0d", scale_shift);
       assert (!(update_line[0] && (sigma < -10'sd128 || sigma > 10'sd127)))
         else $error("update exponent outside eight bits");
