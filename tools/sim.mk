@@ -33,7 +33,7 @@ SIM_RUNS := \
 
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/Vcpe_tb
 
-.PHONY: sim sim-build sim-poppy sim-xprop
+.PHONY: sim sim-build sim-poppy sim-xprop sim-rotation
 
 $(SIM_VERILATOR_BIN): $(SIM_RTL) $(SIM_TB)
 	@mkdir -p $(SIM_DIR)/verilator
@@ -99,3 +99,24 @@ sim-xprop: $(SIM_DIR)/files.f
 	grep -E '^(ERROR|INFO srs_ready)' $(SIM_DIR)/poppy-logs/xprop.log | head -10; \
 	echo "xprop: $$last (exit $$status)"; \
 	[ $$status = 0 ] && [ "$$last" = "BENCH PASS" ]
+
+# History rotation timing of the AR unit alone. The harness prints its table
+# and fails when a commit of eight groups takes more than 256 cycles with the
+# idle cycle; SIM_ROTATION_ARGS takes +verbose or +rotations=N
+SIM_ROTATION_TB   := tb/rotation_tb.sv
+SIM_ROTATION_BIN  := $(SIM_DIR)/rotation/Vcpe_rotation_tb
+SIM_ROTATION_ARGS ?=
+
+$(SIM_ROTATION_BIN): $(SIM_RTL) $(SIM_ROTATION_TB)
+	@mkdir -p $(SIM_DIR)/rotation
+	verilator --binary --timing -Wno-fatal --timescale $(SIM_TIMESCALE) --top-module cpe_rotation_tb \
+	  -Mdir $(SIM_DIR)/rotation -j 4 $(SIM_RTL) $(SIM_ROTATION_TB) > $(SIM_DIR)/rotation-build.log 2>&1 \
+	  || { grep -E '%Error' $(SIM_DIR)/rotation-build.log | head -20; exit 1; }
+
+# An assertion of the unit stops the run before its verdict, which fails too
+sim-rotation: $(SIM_ROTATION_BIN)
+	@$(SIM_ROTATION_BIN) $(SIM_ROTATION_ARGS) > $(SIM_DIR)/rotation.log 2>&1; \
+	status=$$?; \
+	grep -v '^- ' $(SIM_DIR)/rotation.log; \
+	last=$$(grep -v '^- ' $(SIM_DIR)/rotation.log | tail -1); \
+	[ $$status = 0 ] && [ "$$last" = "ROTATION PASS" ]
