@@ -182,15 +182,17 @@ module cpe_rotation_tb;
   endtask
 
   // Measurement
-  // A rotation runs from the cycle in which the unit leaves idle to the last
-  // cycle before it is back. Its phase is the cycle of its start within the
-  // frame, counted from the cycle that carries column 0 of a job.
+  // A commit starts in the cycle after the unit takes its request. Behind it
+  // the next request is already waiting, so its cycles run to the start of
+  // the next commit, less the cycle in which that one is taken. A commit
+  // with nothing behind it runs to the write of its last slot. Its phase is
+  // the cycle of its start within the frame, counted from the cycle that
+  // carries column 0 of a job. The start is the unit's own begin_rotation,
+  // because back-to-back commits keep rotation_busy[2] high throughout.
   int unsigned rotation_start;
   logic        rotation_seen = 1'b0;
   logic        busy_before = 1'b0;
-  int unsigned last_end;
   int          rotations_done = 0;
-  int          late_starts = 0;
   int          short_runs = 0;
 
   int          quiet_worst [CONFIGS];
@@ -207,35 +209,44 @@ module cpe_rotation_tb;
     int duration;
     int phase;
     logic lead;
+    logic queued;
+    logic ended;
     string note;
     busy_before <= rotation_busy[2];
+    ended = 1'b0;
+    queued = 1'b0;
     if (!measuring || rst) begin
       rotation_seen <= 1'b0;
-    end else if (rotation_busy[2] && !busy_before) begin
-      rotation_start <= cycle;
-      rotation_seen <= 1'b1;
-      if (rotations_done > 0 && cycle != last_end + 2) begin
-        late_starts <= late_starts + 1;
-        $display("ERROR: rotation started %0d cycles after the previous one ended, not 1",
-                 cycle - last_end - 1);
+    end else if (dut.u_rotation.begin_rotation) begin
+      if (rotation_seen) begin
+        ended = 1'b1;
+        queued = 1'b1;
+        duration = int'(cycle - rotation_start);
       end
+      rotation_start <= cycle + 1;
+      rotation_seen <= 1'b1;
     end else if (!rotation_busy[2] && busy_before && rotation_seen) begin
+      ended = 1'b1;
       duration = int'(cycle - rotation_start);
+      rotation_seen <= 1'b0;
+    end
+    if (ended) begin
       phase = int'((rotation_start - frame_origin) % FRAME);
       lead = (run_lead >= 0) && (rotations_done == 0);
-      last_end <= cycle - 1;
       rotations_done <= rotations_done + 1;
-      rotation_seen <= 1'b0;
       if (verbose) begin
         note = "";
         if (lead) note = " (lead-in)";
+        if (!queued) note = {note, " (last, to its last write)"};
         $display("ROTATION config %0d lead %0d p %0d index %0d phase %0d cycles %0d%s",
                  run_config, run_lead, run_p, rotations_done, traffic ? phase : -1, duration, note);
       end
       if (!traffic) begin
-        quiet_worst[run_config] <= (duration > quiet_worst[run_config]) ? duration : quiet_worst[run_config];
-        quiet_best[run_config] <= (duration < quiet_best[run_config]) ? duration : quiet_best[run_config];
-      end else if (!lead) begin
+        if (queued) begin
+          quiet_worst[run_config] <= (duration > quiet_worst[run_config]) ? duration : quiet_worst[run_config];
+          quiet_best[run_config] <= (duration < quiet_best[run_config]) ? duration : quiet_best[run_config];
+        end
+      end else if (!lead && queued) begin
         measured[run_config] <= measured[run_config] + 1;
         if (duration > worst[run_config]) begin
           worst[run_config] <= duration;
@@ -362,7 +373,7 @@ module cpe_rotation_tb;
     end
 
     $display("");
-    $display("Cycles a commit, from leaving idle to being back, the idle cycle between commits excluded");
+    $display("Cycles a commit, from its start to the start of the commit behind it, less one");
     $display("");
     $display("                        no   every phase      back to back");
     $display("groups  saturated  traffic  worst  phase  worst   mean  phases  rotations");
@@ -387,7 +398,7 @@ module cpe_rotation_tb;
     $display("FIGURE rotation_commit_cycles %0d (8 groups, with the idle cycle, limit %0d)",
              worst[CHECKED] + 1, COMMIT_LIMIT);
 
-    pass = (late_starts == 0) && (short_runs == 0);
+    pass = (short_runs == 0);
     for (int index = 0; index < CONFIGS; index++) begin
       if (measured[index] == 0 || quiet_worst[index] == 0) begin
         $display("ERROR: no rotation measured for %0d groups, saturated %0d",
