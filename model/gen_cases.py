@@ -1272,9 +1272,44 @@ the exact rotation, and the largest error is {full_worst:.2f} of the bound.
     return "history_rotation", text, stimulus
 
 
+ROTATION_QUEUE_USERS = 64
+ROTATION_QUEUE_ROUNDS = 8
+
+
+def case_rotation_queue():
+    users = range(ROTATION_QUEUE_USERS)
+    channels = {u: Channel(14000 + u, 4, 6000.0) for u in users}
+    stimulus = Stimulus(142)
+    rng = stimulus.rng
+    # one six-snapshot epoch a user, whose rotations end after the next epochs start
+    for u in users:
+        groups = rng.sample(range(8), 6)
+        for i, g in enumerate(groups):
+            stimulus.snapshot(u, g, channels[u].sample(0, g), epoch_end=i == 5, idle=0)
+    # then eight-snapshot epochs, a user's epochs 512 frames apart
+    for rotation in range(ROTATION_QUEUE_ROUNDS):
+        for u in users:
+            groups = rng.sample(range(8), 8)
+            for i, g in enumerate(groups):
+                stimulus.snapshot(u, g, channels[u].sample(1 + rotation, g), epoch_end=i == 7, idle=0)
+    text = """
+Sustained rate after history rotations have queued up: users 0 to 63 in turn
+each send one epoch of six distinct groups in random order, closed by
+srs_epoch_end on the sixth, then eight rounds in which users 0 to 63 in turn
+each send an epoch of all eight groups in random order, closed by
+srs_epoch_end on the eighth. Channels are rank 4 at an amplitude of 6,000 a
+sample with noise 25 dB down, so that every update commits. No idle cycles.
+The six-snapshot epochs end faster than the rotation unit serves their
+commits, so rotations queue up before the eight-snapshot rounds, which meet
+the interface's conditions for one snapshot every 32 cycles. The bench
+measures the rate over rounds 3 to 8.
+"""
+    return "rotation_queue", text, stimulus
+
+
 CASES = [case_workload, case_stalls, case_malformed, case_taps, case_one_user,
          case_short_epochs, case_rank1, case_unequal, case_two_users, case_config, case_corners,
-         case_exponents, case_history_rotation]
+         case_exponents, case_history_rotation, case_rotation_queue]
 
 
 def main():
