@@ -3,8 +3,8 @@
 
 module cpe_tb;
 
-  localparam int SRS_DEPTH  = 65536;
-  localparam int PRED_DEPTH = 32768;
+  localparam int SRS_DEPTH  = 131072;
+  localparam int PRED_DEPTH = 65536;
   localparam int RING_DEPTH = 1024;
   localparam int TAGS       = 4096;
   localparam int MAX_ERRORS = 10;
@@ -353,6 +353,11 @@ module cpe_tb;
   int  snapshots_accepted;
   longint snapshot_cycle [0:SRS_DEPTH / 16];
   longint snapshot_waits [0:SRS_DEPTH / 16];
+  // Acceptance of each snapshot's first beat, from 0 for a case's first snapshot
+  int  snapshots_started;
+  bit  srs_in_snapshot = 1'b0;
+  longint snapshot_start_cycle [0:SRS_DEPTH / 16];
+  longint snapshot_start_waits [0:SRS_DEPTH / 16];
   longint srs_wait_cycles = 0;
 
   int  stall_request_delay = 0;
@@ -373,6 +378,12 @@ module cpe_tb;
       srs_accepts++;
       -> srs_accepted;
       note_progress();
+      if (!srs_in_snapshot && snapshots_started <= SRS_DEPTH / 16) begin
+        snapshot_start_cycle[snapshots_started] = cycle;
+        snapshot_start_waits[snapshots_started] = srs_wait_cycles;
+        snapshots_started++;
+      end
+      srs_in_snapshot = !srs_offered[137];
       if (srs_offered[137]) begin
         snapshot_cycle[snapshots_accepted] = cycle;
         snapshot_waits[snapshots_accepted] = srs_wait_cycles;
@@ -885,6 +896,8 @@ module cpe_tb;
     end
     srs_sent = 0;
     snapshots_accepted = 0;
+    snapshots_started = 0;
+    srs_in_snapshot = 1'b0;
     srs_abort = 1'b0;
     arm_scoreboard(8 * case_snapshots);
   endtask
@@ -936,6 +949,21 @@ module cpe_tb;
     $display("INFO %0d cycles for snapshots %0d to %0d, %0.2f cycles a snapshot, %0d of them with no beat offered",
              span, first, last, real'(span) / real'(count), snapshot_waits[last] - snapshot_waits[first]);
     return int'((span + count / 2) / count);
+  endfunction
+
+  // Cycles a snapshot from the first beat of snapshot first to that of
+  // snapshot last (1-based), over last - first snapshot intervals
+  function automatic real start_period(input string what, input int first, input int last);
+    longint span;
+    if (first < 1 || last <= first || last > snapshots_started) begin
+      fail($sformatf("%s: snapshots %0d to %0d, but %0d snapshots started", what, first, last, snapshots_started));
+      return 0.0;
+    end
+    span = snapshot_start_cycle[last - 1] - snapshot_start_cycle[first - 1];
+    $display("INFO %s: %0d cycles from the first beat of snapshot %0d to that of snapshot %0d, %0.2f cycles a snapshot, %0d of them with no beat offered",
+             what, span, first, last, real'(span) / real'(last - first),
+             snapshot_start_waits[last - 1] - snapshot_start_waits[first - 1]);
+    return real'(span) / real'(last - first);
   endfunction
 
   // Resets
@@ -1095,6 +1123,35 @@ module cpe_tb;
     wait_core_ready();
     check_clean();
     run_case("history_rotation", 0);
+  endtask
+
+  // Rotations queued by six-snapshot epochs, then eight rounds of
+  // eight-snapshot epochs of 64 users, which the interface takes at one
+  // snapshot every 32 cycles (interface, Rate). Measured over rounds 3 to 8.
+  localparam int QUEUE_SHORT_SNAPSHOTS = 64 * 6;
+  localparam int QUEUE_ROUND_SNAPSHOTS = 64 * 8;
+  localparam int QUEUE_ROUNDS          = 8;
+  localparam real QUEUE_LIMIT_CYCLES   = 32.0;
+
+  task automatic test_rotation_queue();
+    int  round1;
+    int  last;
+    real figure;
+    run_case("rotation_queue", 0);
+    last = QUEUE_SHORT_SNAPSHOTS + QUEUE_ROUNDS * QUEUE_ROUND_SNAPSHOTS;
+    if (case_snapshots != last) begin
+      fail($sformatf("case rotation_queue holds %0d snapshots, %0d expected", case_snapshots, last));
+      return;
+    end
+    round1 = QUEUE_SHORT_SNAPSHOTS + 1;
+    void'(start_period("six-snapshot epochs", 1, round1));
+    void'(start_period("round 1", round1, round1 + QUEUE_ROUND_SNAPSHOTS));
+    void'(start_period("round 2", round1 + QUEUE_ROUND_SNAPSHOTS, round1 + 2 * QUEUE_ROUND_SNAPSHOTS));
+    figure = start_period("rounds 3-8", round1 + 2 * QUEUE_ROUND_SNAPSHOTS, last);
+    $display("FIGURE rotation_queue_cycles %0.2f", figure);
+    // Fails when the figure as printed is above the limit
+    if (figure > QUEUE_LIMIT_CYCLES + 0.005)
+      fail($sformatf("rounds 3-8 ran at %0.2f cycles a snapshot, at most %0.2f expected", figure, QUEUE_LIMIT_CYCLES));
   endtask
 
   task automatic test_two_users();
@@ -1687,6 +1744,7 @@ module cpe_tb;
       "short_epochs":  test_plain("short_epochs");
       "rank1_unequal": test_rank1_unequal();
       "two_users":     test_two_users();
+      "rotation_queue": test_rotation_queue();
       "core_reset":    test_core_reset();
       "ring_reset":    test_ring_reset();
       "both_resets":   test_both_resets();
