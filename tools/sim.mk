@@ -33,7 +33,7 @@ SIM_RUNS := \
 
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/Vcpe_tb
 
-.PHONY: sim sim-build sim-poppy sim-xprop
+.PHONY: sim sim-rate sim-build sim-poppy sim-xprop
 
 $(SIM_VERILATOR_BIN): $(SIM_RTL) $(SIM_TB)
 	@mkdir -p $(SIM_DIR)/verilator
@@ -43,11 +43,13 @@ $(SIM_VERILATOR_BIN): $(SIM_RTL) $(SIM_TB)
 
 sim-build: $(SIM_VERILATOR_BIN)
 
-# A run passes when its last line, past the simulator's own report, is BENCH PASS
-sim: $(SIM_VERILATOR_BIN)
+# Verilator runs of $(1), a line for each (verdict, seconds, figures) and the
+# total. A run passes when its last line, past the simulator's own report, is
+# BENCH PASS
+define SIM_VERILATOR_RUNS
 	@mkdir -p $(SIM_DIR)/logs
 	@failed=0; total=0; \
-	for run in $(SIM_RUNS); do \
+	for run in $(1); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD_NS)"; \
 	  log=$(SIM_DIR)/logs/$$run.log; \
 	  start=$$(date +%s.%N); \
@@ -61,6 +63,18 @@ sim: $(SIM_VERILATOR_BIN)
 	done; \
 	printf '%-26s %-5s %7s s\n' "all runs" "" "$$total"; \
 	exit $$failed
+endef
+
+sim: $(SIM_VERILATOR_BIN)
+	$(call SIM_VERILATOR_RUNS,$(SIM_RUNS))
+
+# The rate after history rotations have queued up, which the interface puts
+# at 32 cycles a snapshot. It is not one of the twelve runs that sign-off
+# allows, so it is a target of its own
+SIM_RATE_RUNS := test=rotation_queue
+
+sim-rate: $(SIM_VERILATOR_BIN)
+	$(call SIM_VERILATOR_RUNS,$(SIM_RATE_RUNS))
 
 $(SIM_DIR)/files.f: $(SIM_RTL) $(SIM_TB)
 	@mkdir -p $(SIM_DIR)
