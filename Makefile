@@ -253,7 +253,7 @@ ci:
 	$(MAKE) -j 3 early check-floorplan signoff-routed equiv
 
 ci-bench:
-	$(MAKE) -j 1 model-test signoff-design signoff-mutants signoff-coverage
+	$(MAKE) -j 1 model-test signoff-design signoff-mutants signoff-coverage sim-rate sim-rotation
 
 ci-flow:
 	$(MAKE) -j 1 flow

@@ -1149,9 +1149,8 @@ module cpe_tb;
     void'(start_period("round 2", round1 + QUEUE_ROUND_SNAPSHOTS, round1 + 2 * QUEUE_ROUND_SNAPSHOTS));
     figure = start_period("rounds 3-8", round1 + 2 * QUEUE_ROUND_SNAPSHOTS, last);
     $display("FIGURE rotation_queue_cycles %0.2f", figure);
-    // Fails when the figure as printed is above the limit
-    if (figure > QUEUE_LIMIT_CYCLES + 0.005)
-      fail($sformatf("rounds 3-8 ran at %0.2f cycles a snapshot, at most %0.2f expected", figure, QUEUE_LIMIT_CYCLES));
+    if (figure > QUEUE_LIMIT_CYCLES)
+      fail($sformatf("rounds 3-8 ran at %0.3f cycles a snapshot, at most %0.2f expected", figure, QUEUE_LIMIT_CYCLES));
   endtask
 
   task automatic test_two_users();

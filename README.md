@@ -155,6 +155,9 @@ The test command, which CI runs, is
 
 It runs the model's self-test, `signoff run --only lock,design,bench` and
 `--only mutants` at each level, `--only coverage` on the top's bench, the
+bench's `rotation_queue` run (the rate once history rotations have queued
+up, `make sim-rate`) and the rotation timing harness of the AR unit (`make
+sim-rotation`), the
 flow at full size to GDS at each level, `signoff run --early` on each placed
 design, the floorplan and scan target check, `signoff run --only
 macros,grid,routing,sdc,constrained,slack` on each routed design, and the
