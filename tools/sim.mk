@@ -115,8 +115,8 @@ sim-xprop: $(SIM_DIR)/files.f
 	[ $$status = 0 ] && [ "$$last" = "BENCH PASS" ]
 
 # History rotation timing of the AR unit alone. The harness prints its table
-# and fails when a commit of eight groups takes more than 256 cycles with the
-# idle cycle; SIM_ROTATION_ARGS takes +verbose or +rotations=N
+# and fails when commits of eight groups start more than 256 cycles apart;
+# SIM_ROTATION_ARGS takes +verbose or +rotations=N
 SIM_ROTATION_TB   := tb/rotation_tb.sv
 SIM_ROTATION_BIN  := $(SIM_DIR)/rotation/Vcpe_rotation_tb
 SIM_ROTATION_ARGS ?=
