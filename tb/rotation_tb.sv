@@ -395,7 +395,7 @@ module cpe_rotation_tb;
                 column(11, $sformatf("%0d", measured[index]))});
     end
     $display("");
-    $display("FIGURE rotation_commit_cycles %0d (8 groups, with the idle cycle, limit %0d)",
+    $display("FIGURE rotation_commit_cycles %0d (8 groups, start to start, limit %0d)",
              worst[CHECKED] + 1, COMMIT_LIMIT);
 
     pass = (short_runs == 0);
@@ -407,7 +407,7 @@ module cpe_rotation_tb;
       end
     end
     if (worst[CHECKED] + 1 > COMMIT_LIMIT || quiet_worst[CHECKED] + 1 > COMMIT_LIMIT) begin
-      $display("ERROR: a commit of eight groups takes %0d cycles with the idle cycle, above %0d",
+      $display("ERROR: commits of eight groups start %0d cycles apart, above %0d",
                ((worst[CHECKED] > quiet_worst[CHECKED]) ? worst[CHECKED] : quiet_worst[CHECKED]) + 1,
                COMMIT_LIMIT);
       pass = 1'b0;
