@@ -105,7 +105,10 @@ after the block can take no more, and the skid buffer absorbs the beat.
 configuration. It takes one snapshot every 32 cycles when ``pred_ready`` keeps
 up, epochs hold eight snapshots on average, and each user's epochs start at
 least 26 frames (832 cycles) apart, for example with four or more users in
-rotation. Other traffic runs slower, and ``srs_ready`` absorbs the difference.
+rotation. That holds too once shorter epochs have left history rotations
+waiting, since the rotations of eight-snapshot epochs catch up. Epochs in
+which coefficients saturate in every group run slower (table). Other traffic
+runs slower, and ``srs_ready`` absorbs the difference.
 Figures marked as bounds are derived in *Siliguri-CPE implementation plan*,
 section *Rate*:
 
@@ -116,19 +119,25 @@ section *Rate*:
      - Cycles a snapshot
    * - 64 users in rotation (``workload`` run)
      - 32, measured
+   * - 64 users, one round of six-snapshot epochs, then eight-snapshot epochs
+       (``rotation_queue`` run)
+     - 32 from the third round of eight-snapshot epochs, measured
    * - three users in rotation
      - at most 34.67 (bound)
    * - two users in rotation (``two_users`` run)
      - 48, measured
    * - four or more users, epochs of seven or six snapshots
-     - at most 37.8 or 43, and 42.6 or 47.9 when every group saturates (bounds)
+     - at most 34.1 or 40, and 39.1 or 43.5 when every group saturates (bounds)
+   * - four or more users, every group of every epoch saturated
+     - at most 35.3 (bound)
 
 A user's next epoch waits for the MGS of its previous one and, after a commit,
 for the rotation of the user's AR history onto the new basis. The rotation
-unit serves one commit at a time. For eight groups without saturated
-coefficients it takes at most 222 cycles a commit with no other traffic and
-at most 267 in sustained traffic, where a request also waits up to 156 cycles
-for the rotation before it. Epochs shorter than eight snapshots end faster
+unit serves one commit at a time and starts the next while the last slots of
+the one before are written. For eight groups without saturated coefficients,
+commits that wait for each other start at most 241 cycles apart in sustained
+traffic, within the 256 cycles of an eight-snapshot epoch, and 194 to 196
+apart with no other traffic. Epochs shorter than eight snapshots end faster
 than the unit can rotate them. The same unit would hold an eight-lane build
 below the four-lane rate.
 

@@ -1994,12 +1994,12 @@ in the workload run a context takes 256 cycles (eight frames) from its first
 after which no snapshot of the user holds up a commit. At any time at most two
 rotations are outstanding, one running and one waiting, and a context with an
 outstanding rotation is held until the column steps end, at most 162 cycles
-after the rotation starts. A rotation takes at most 308 cycles with the idle
-cycle (*Rate*), and an update's MGS at most 300 cycles once its context is
-free. Epochs closed later never hold an epoch up, because the older context
-goes first, entries are taken in order and only earlier rotations free a
-context. The first epoch not yet counted therefore finishes within 162 + 300
-cycles, and each further one within another 308.
+after the rotation starts. Commits start at most 282 cycles apart (*Rate*),
+and an update's MGS takes at most 300 cycles once its context is free.
+Epochs closed later never hold an epoch up, because the older context goes
+first, entries are taken in order and only earlier rotations free a context.
+The first epoch not yet counted therefore finishes within 162 + 300 cycles,
+and each further one within another 282.
 
 History rotation unit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2057,7 +2057,8 @@ frame, or after a context could have taken the entry.
 **Request.** When the floor test of column 3 passes, the context hands its
 user, the epoch's ``MU``, its set of groups and its mask to the unit, which
 starts once ``r1`` of column 3 has arrived, five cycles later. A second
-request waits for the first to finish. A dropped update makes no request.
+request waits until the unit has issued the last operation of the first. A
+dropped update makes no request.
 
 **Operations.** The unit issues at most one operation a cycle, each one cycle
 of the four multipliers. Multiplier ``i`` forms entry ``i`` of the result:
@@ -2112,7 +2113,10 @@ registers in ``t+4``. The accumulators are final in ``t+8``. There the last
 operation of a rotated slot is rounded into the history write register, and
 the slot is written to its SRAM in ``t+9``, in a cycle that the unit keeps
 free of its own reads. Any other result chooses its shift in ``t+8``, is
-shifted in ``t+9`` and rounded into the column registers in ``t+10``. A
+shifted in ``t+9`` and rounded into the column registers in ``t+10``. Its
+exponent is final after the shift and is written in ``t+9``, so that a step
+on the same column can be issued in ``t+10``: a step needs the exponent when
+it is issued but reads the column's entries only three cycles later. A
 result that ends in the column registers is followed by one idle cycle, so
 that the next accumulation starts after the shift has read the
 accumulators. A slot's word is kept in a register of the unit from its read
@@ -2129,11 +2133,24 @@ cycle and steps 2 to 5), so that the writes drain. That delays a job by at
 most six cycles in the bench runs, within the nine cycles by which its
 prediction precedes the frame decision at four lanes.
 
-**Cycles.** The column steps depend on each other's results, eleven cycles
-apart, in a chain of seven (``v[0]``, ``m[1]``, ``v[1]``, ``m[2]``,
-``v[2]``, ``m[3]``, ``v[3]``). The rotation starts seven cycles after the
-floor test. The table gives the cycles measured in the testbench for
-eight-group epochs at four lanes.
+**Order.** Each column takes its updates on pivots 0 to ``j-1`` in order
+and is then scaled, and its start must be over before its first step. The
+column steps depend on each other's results, ten cycles apart, in a chain of
+seven (``v[0]``, ``m[1]``, ``v[1]``, ``m[2]``, ``v[2]``, ``m[3]``,
+``v[3]``). The unit does not wait for the whole start before that chain.
+Between the starts of two columns, which run without a break, it issues the
+next step of the lowest column whose operands are ready, and it starts the
+next column only when no step is ready. A column's own operations keep their
+order, so the results are those of the plain order bit for bit. After
+``v[3]`` come the 96 operations of the rotated slots. The next commit's
+start may follow the last of them at once, while the last slots are still
+on their way to the history: the slots are written for the user of the
+commit that issued them, and that user stays busy until its last slot is
+written.
+
+**Cycles.** The rotation starts seven cycles after the floor test. The table
+gives the cycles measured in the testbench for eight-group epochs at four
+lanes, from the start to the last slot's write.
 
 .. list-table::
    :header-rows: 1
@@ -2142,42 +2159,34 @@ eight-group epochs at four lanes.
      - Operations
      - Cycles, no snapshot in flight (``one_user``)
      - Cycles, one snapshot every 32 cycles (``workload``)
-   * - start
-     - 32
-     - 16 to 36
-     - 36 to 48
-   * - column steps
-     - 16
-     - 71
-     - 71 to 75
+   * - start and column steps
+     - 48
+     - 77 to 88
+     - 88 to 97
    * - rotation, to the last write
      - 96
-     - 115
-     - 115 to 147
+     - 113
+     - 113 to 145
    * - total
      - 144
-     - 202 to 222
-     - 222 to 264 (260 on average)
+     - 190 to 201
+     - 201 to 242
+
+Commits that queue up start one after the other, and what sets the rate is
+how far apart they start. The timing harness of the AR unit alone (``make
+sim-rotation``), with an AR job in every frame at every phase and every
+commit queued behind another, measures at most 241 cycles from one start to
+the next for eight unsaturated groups, 194 to 196 without AR jobs, so a
+queue of requests drains in eight-snapshot traffic.
 
 An epoch with saturated coefficients adds four operations to the start for
 each group in ``D``, up to 32 for eight groups, or 176 operations a commit
-in all. In the ``history_rotation`` run six commits rotate such an epoch,
-with two of its three groups in ``D`` or with its one group in ``D``. Their
-starts took 12 to 30 cycles in traffic and the whole rotation 198 to 252
-cycles, inside the range of the other commits. Eight saturated groups have
-not been run. By the operation count they add about four cycles a group with
-no snapshot in flight, up to about 234 to 254 cycles a commit, and in
-traffic the reads of ``d_g`` wait for the AR jobs like the other reads. A
-coefficient saturates only for a channel near full scale that lies along one
-basis column, so ordinary traffic, the workload included, adds nothing.
-
-In the workload the unit is busy nearly all the time, because an
-eight-snapshot epoch lasts 256 cycles at four lanes, and a request waits up
-to 156 cycles for the previous rotation to end. The waits do not grow
-without bound, because a context whose request waits takes no new epoch,
-which paces the MGS. The workload still runs at 32 cycles a snapshot, but
-the unit has no margin there, and shorter epochs or eight lanes outrun it
-(*Rate*).
+in all. The harness measures at most 282 cycles from start to start when all
+eight groups saturate. A coefficient saturates only for a channel near full
+scale that lies along one basis column, so ordinary traffic, the workload
+included, adds nothing. In the ``history_rotation`` run six commits rotate
+an epoch with saturated coefficients, with two of its three groups in ``D``
+or with its one group in ``D``.
 
 **What waits.** The user's next epoch is not projected until the last
 rotated slot has been written (*Scoreboard and projection*), so its first AR
@@ -2190,11 +2199,10 @@ Rate
 ~~~~
 
 The block runs at four lanes, and eight lanes are not a supported
-configuration. Built with ``LANES`` = 8, it runs the workload at 34.66 cycles a
-snapshot, slower than at four lanes, because the history rotation unit still
-needs over 200 cycles a commit, and that build fails the workload run's
-counter check. Lifting the limit would take a second set of multipliers in
-the unit.
+configuration. At eight lanes an eight-snapshot epoch lasts 128 cycles,
+while the history rotation unit needs at least 194 cycles a commit, so that
+build would run slower than four lanes. Lifting the limit would take a
+second set of multipliers in the unit.
 
 One snapshot every 32 cycles is absorbed when three things hold: the
 prediction output takes one prediction a frame, epochs hold eight snapshots
@@ -2203,31 +2211,35 @@ The workload run (64 users, eight-snapshot epochs) measures 32 cycles a
 snapshot. The figures below marked as bounds assume ``pred_ready`` high and
 no tap loads during the traffic.
 
-The epoch length matters because the history rotation unit runs one commit at
-a time, with one idle cycle between two commits. Simulated on the RTL of the
-AR unit with an AR job in every frame, at every phase of the jobs, it takes at
-most 257, 263 and 267 cycles a commit of six, seven and eight groups, and 286,
-297 and 307 when every group saturated. An eight-snapshot epoch lasts 256
-cycles, so the unit has no margin there. Epochs of six and seven snapshots
-last 192 and 224 cycles, so the unit sets the pace, and with four or more
-users the block takes at most 258 / 6 = 43 and 264 / 7 = 37.8 cycles a
-snapshot (bounds), or 47.9 and 42.6 when every group saturates.
+The epoch length matters because the history rotation unit serves one
+commit at a time. Its timing harness (``make sim-rotation``: the AR unit
+alone, an AR job in every frame at every phase, each commit queued behind
+another) measures commits of six, seven and eight groups starting at most
+240, 239 and 241 cycles apart, and 261, 274 and 282 apart when every group
+saturated. An eight-snapshot epoch lasts 256 cycles, so in eight-snapshot
+traffic the unit keeps up with 15 cycles to spare, and a queue of requests
+left by shorter epochs drains (``rotation_queue`` run: 32 cycles a snapshot
+from the third round of eight-snapshot epochs on). Epochs of six and seven
+snapshots last 192 and 224 cycles, so the unit sets the pace, and with four
+or more users the block takes at most 240 / 6 = 40 and 239 / 7 = 34.1
+cycles a snapshot (bounds), or 43.5 and 39.1 when every group saturates.
+Eight-snapshot epochs in which every group saturates take at most 282 / 8 =
+35.3.
 
 The spacing matters because a user's next epoch waits for the MGS of its
 previous one and then for that update's history rotation. An eight-snapshot
 epoch requests its rotation 272 cycles after the start of the frame that
 accumulates its last snapshot, the rotation starts seven cycles later when the
-unit is free, and it ends at most 267 cycles after that. The next epoch of the
-user is then projected in the first frame that starts at least six cycles
-after the end, so a user's epochs start at most 26 frames apart while the
-request waits no more than 20 cycles. Four or more users in rotation keep that
-spacing at the full rate. Two users with eight-snapshot epochs take 48 cycles
-a snapshot (``two_users`` run, 34 before the history rotation). Three users
-start a user's epochs 24 frames apart, closer than that spacing, and take at
-most 32 x 26 / 24 = 34.67 cycles a snapshot on average (bound). A turn can
-take 27 frames when a request waits longer, but three users' rotations, at
-most 268 cycles each with the idle cycle, add at most 36 cycles of wait in a
-round of three epochs, and every frame lost takes 32 away.
+unit is free, and its last slot is written at most 248 cycles after that.
+The next epoch of the user is then projected in the first frame that starts at least six cycles after
+that write, so a user's epochs start at most 26 frames apart while the
+request waits no more than 43 cycles. Four or more users in rotation keep
+that spacing at the full rate. Two users with eight-snapshot epochs take 48
+cycles a snapshot (``two_users`` run). Three users start a user's epochs 24
+frames apart, closer than that spacing, and take at most 32 x 26 / 24 =
+34.67 cycles a snapshot on average (bound). Three users' commits, at most
+241 cycles apart, fit in a round of three epochs (768 cycles) with 45 cycles
+to spare, so waits do not build up from one round to the next.
 
 Shorter epochs and a single user are slower still, and back-pressure absorbs
 the difference: the projection waits, ``H_next`` and the ring fill, the
