@@ -93,16 +93,23 @@ set cts_max_skew 25.0
 # gate for its 269 registers (ICGx8DC, 66 ps of setup at SS); behind the tree
 # it drives two buffers, so it takes the SLVT ICGx5 (about 40 ps).
 set fast_clock_gates {u_pred_out.u_pin_gate.u_icg ICGx5_ASAP7_75t_SL}
-# That gate's clock pin also gets a tree buffer of its own, which moves the
-# gate and its registers later together: the enable gains that much, and the
-# registers' output paths give it up. Pairs of pin and buffer cell.
-set clock_pin_delays {u_pred_out.u_pin_gate.u_icg/CLK BUFx12_ASAP7_75t_SL}
+# That gate's clock pin also gets two tree buffers of its own, about 30 ps at
+# SS, which move the gate and its registers later together: the enable gains
+# that much, and the registers' output paths give it up. With one buffer the
+# enable missed by 10.7 ps at 0.709 ns, where the ECO can't reach it, since
+# the tree is frozen there. Pairs of pin and buffer cell, the second buffer
+# going between the first and the pin.
+set clock_pin_delays {u_pred_out.u_pin_gate.u_icg/CLK BUFx12_ASAP7_75t_SL u_pred_out.u_pin_gate.u_icg/CLK BUFx4_ASAP7_75t_R}
 set cts_cluster_size 32
 set cts_buffer_distance 60.0
-set setup_margin 10.0
+# The setup margins leave the 1.41 GHz ECO less to do. With 10 ps and 5 ps
+# the reduction's carry chains kept 9.8 ps at 0.740 ns, and the ECO's rounds
+# left them 7 ps short of 0.709 ns. With these they keep 13.4 ps, and the
+# rounds close them (our own extraction).
+set setup_margin 20.0
 set hold_margin 5.0
 # on extracted wires: sign-off reads hold inside a block a few ps worse in flat timing
-set routed_setup_margin 5.0
+set routed_setup_margin 15.0
 set routed_hold_margin 5.0
 
 # shift mode, for hold repair of the chains
