@@ -976,7 +976,7 @@ RTL leaves open (the AR history rotation and the two-user rate) is listed
 with the sign-off figures in the README; its size stands corrected under
 *Size*.
 
-Two changes followed the freeze. The top's first full sign-off run missed
+Three changes followed the freeze. The top's first full sign-off run missed
 setup by 33.6 ps at SS on 287 paths, most of them from ``pred_ready`` to the
 prediction pin registers: synthesis had folded the registers' select into an
 enable with ``pred_valid``, which put an OR gate and a three-level select
@@ -995,12 +995,19 @@ are in use, and the reduction marks its reciprocal square roots and sends
 the excess ``d`` of every projection with its ``c``. The slice's RTL,
 netlist and layout are unchanged.
 
-Both levels' netlists are frozen for the ECO at commit 6832b1b: the top's
-as that commit's flow builds it, with the history rotation, the AR bay and
-the resets that take effect at the ports on assertion, and the slice's as it
-has stood since commit 6c7a6ae. From then on the
-base revision changes neither, and the 1.41 GHz revision only resizes,
-swaps threshold voltages, buffers or moves cells on the base layouts
+The third is the pace of the history rotation unit, so that commits that
+queue up drain in eight-snapshot traffic (*History rotation unit*, *Rate*,
+and the ``rotation_queue`` bench run). It changes that unit alone, at commit
+3b0305f. The top was laid out again from it at commit 3a73e4e, with the
+prediction pin gate's clock delayed further and wider setup margins in the
+top's repairs. The slice's RTL, netlist and layout are unchanged.
+
+Both levels' netlists are frozen for the ECO: the top's as the flow of
+commit 3a73e4e builds it, with the history rotation and its pace, the AR
+bay and the resets that take effect at the ports on assertion, and the
+slice's as it has stood since commit 6c7a6ae. From then on the base
+revision changes neither, and the 1.41 GHz revision only resizes, swaps
+threshold voltages, buffers or moves cells on the base layouts
 (``flow/eco.mk``).
 
 Clocks, ports and budgets
