@@ -255,8 +255,8 @@ plan, with a bit-level model written from the plan.
    * - 38
      - At four lanes the unit needs about 243 and 248 cycles for six- and seven-snapshot epochs that last 192 and 224 cycles, so those traffic mixes fall to about 40 and 35 cycles a snapshot.
      - moderate
-     - Rates restated: one snapshot every 32 cycles needs eight-snapshot epochs on average; six and seven give about 40 and 35 (estimates). Speeding up the unit is left open.
-     - ``test=workload`` still gives 32 cycles a snapshot for eight-snapshot epochs
+     - Rates restated: one snapshot every 32 cycles needs eight-snapshot epochs on average. The unit now issues column steps between the starts of later columns and starts a commit beside the last writes of the one before (*History rotation unit*), so commits start at most 240 and 239 cycles apart for six and seven groups, and such traffic takes at most 40 and 34.1 cycles a snapshot (bounds).
+     - ``test=workload`` gives 32 cycles a snapshot for eight-snapshot epochs, ``test=rotation_queue`` 32 after a round of six-snapshot epochs; ``make sim-rotation`` gives the cycles a commit
    * - 39
      - Each user's turnaround grows by about 235 cycles, so three users with eight-snapshot epochs miss the projection decision about once in 25 frames, and two users run at about 50 cycles a snapshot.
      - moderate

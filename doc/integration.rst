@@ -12,8 +12,9 @@ their protocol in *Siliguri-CPE interface*.
 The block is delivered in two revisions. The base revision runs ``clk`` at
 0.740 ns (1.35 GHz). The ECO revision is the same layout after a timing ECO
 that only swaps threshold voltages, resizes, buffers or moves cells, and runs
-``clk`` at 0.709 ns (1.41 GHz). Both netlists were frozen for the ECO at
-commit 6832b1b (*implementation plan*, section *RTL freeze*), so the two
+``clk`` at 0.709 ns (1.41 GHz). Both netlists were frozen for the ECO as
+the flow of commit 3a73e4e builds them (*implementation plan*, section *RTL
+freeze*), so the two
 revisions have the same function, pins, outline, macros and clock tree. We
 deliver both because the SoC's clock plan at 1.41 GHz is not approved yet.
 The sign-off state of each revision is given at the end (*Sign-off state*).
@@ -66,10 +67,10 @@ sit at the foot of the spine.
 
 On the south edge ``clk`` is at x = 266.36 um, ``rst_n`` at 285.18 um,
 ``ring_rst_n`` at 285.28 um and ``ring_clk`` at 285.37 um. The placed ranges
-are read from the routed abstract of the ECO revision on the 6832b1b base,
-in the build of commit d9f6ec9. The ECO freezes pins, pin order and outline,
-and sign-off's ``frozen`` check of that revision passed (*Ninth sign-off*),
-so the base abstract has the same pins.
+are read from the routed abstract of the ECO revision on the base of commit
+3a73e4e, in the build of that commit. The ECO freezes pins, pin order and
+outline, and sign-off's ``frozen`` check of that revision FROZEN_STATE, so
+the base abstract has the same pins.
 
 ``VDD`` and ``VSS`` are pins on M9 only: 106 vertical straps of each net,
 1.6 um wide at 5.4 um, over the full height (y = 1.07 to 433.36 um). The
@@ -156,14 +157,8 @@ one whose arrival is nearest the mean clock arrival of the top's own
 registers at the corner timed. The constraints find it through sign-off's
 procedure ``at_mean_arrival`` when they are read after the clock tree is
 built.
-In the sign-off run of the ECO top (*Ninth sign-off*) the ``clk`` reference
-was ``u_pred_out.g_region[2].g_beat[0].entry[252]`` at SS,
-``u_ar.job_c[2]`` at TT and ``c_user_q[3]`` at FF. In the base top's timing
-run of the same record it was ``u_pred_out.g_region[2].g_beat[1].entry[141]``,
-``u_pred_out.g_region[0].g_beat[3].entry[362]`` and
-``u_ar.accumulator_q[0][32]``. The ``ring_clk`` reference was the same in
-both: ``u_ring_node.g_out[0].entry[29]``, ``u_ring_node.answer_data[13]``
-and ``u_core_reset_ring.release_chain[0]``. In SoC terms the
+The reference is another register at each corner and in each revision, and
+it moves whenever the top is laid out again. In SoC terms the
 outside share starts when the edge reaches the block's registers, one
 insertion delay after it reaches the ``clk`` pin. An SoC register whose clock
 is balanced to that arrival has the outside share for its path to or from
@@ -180,9 +175,10 @@ output's setup check, OpenROAD's timer, which sign-off runs, takes the pin's
 late arrival and credits no common clock path; the layout tool's timer
 takes its early arrival and credits the path that the pin shares with the
 launching register. On the prediction outputs the second reading is about
-47 ps stricter: ``pred_data[4]`` reads +35.4 ps (base) and +27.9 ps (ECO)
-in the first and -11.2 and -19.6 ps in the second (*Ninth sign-off*). The
-block meets its budgets in sign-off's reading only.
+47 ps stricter: on the layouts before commit 3a73e4e ``pred_data[4]`` read
++35.4 ps (base) and +27.9 ps (ECO) in the first and -11.2 and -19.6 ps in
+the second (*Ninth sign-off*). The block meets its budgets in sign-off's
+reading only.
 
 Resets
 ------
@@ -337,7 +333,7 @@ synchronizers stay plain, and so do the reset synchronizers and the two port
 registers with an asynchronous clear (``srs_ready`` and ``pred_valid``),
 since the kit has no scan flop with an asynchronous clear.
 
-.. list-table:: Scan chains (lengths from the scan shift simulation of the 6832b1b netlists, build of commit d9f6ec9)
+.. list-table:: Scan chains (lengths from the scan shift simulation of the netlists built at commit 3a73e4e)
    :header-rows: 1
 
    * - Ports
@@ -350,15 +346,15 @@ since the kit has no scan flop with an asynchronous clear.
      - ``clk``
      - 3,130, or 3,131 on chains 3, 7, 11 and so on to 31
      - the 3,131-flop chains
-   * - 32
-     - the top's first core chain
+   * - 32, 33, 35 and 37
+     - four of the top's seven core chains
      - ``clk``
-     - 3,090
+     - 3,092
      - no
-   * - 33 to 38
-     - the top's other six core chains
+   * - 34, 36 and 38
+     - the top's other three core chains
      - ``clk``
-     - 3,091
+     - 3,093
      - yes
    * - 39
      - the top's ring chain
@@ -372,8 +368,7 @@ program must take each chain's polarity from the table above, or from the
 chain table that the scan simulation writes. The ECO adds only
 non-inverting buffers ahead of ``SI`` pins and keeps every flop, so the
 chains keep their lengths and polarity. The scan simulation passed on the
-routed netlists of both revisions (*Eighth sign-off*), and again on the
-base's in *Ninth sign-off*.
+routed netlists of both revisions (*Tenth sign-off*).
 
 Shift runs both clocks at 10 ns from separate tester pins, with 40% of the
 period outside at every port (``sdc/cpe_top_shift.sdc``). The longest chain
