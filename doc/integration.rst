@@ -69,8 +69,9 @@ On the south edge ``clk`` is at x = 266.36 um, ``rst_n`` at 285.18 um,
 ``ring_rst_n`` at 285.28 um and ``ring_clk`` at 285.37 um. The placed ranges
 are read from the routed abstract of the ECO revision on the base of commit
 3a73e4e, in the build of that commit. The ECO freezes pins, pin order and
-outline, and sign-off's ``frozen`` check of that revision FROZEN_STATE, so
-the base abstract has the same pins.
+outline, and the base abstract of that build has the same 564 pins with the
+same shapes (compared shape by shape; sign-off's ``frozen`` check of the
+ECO top has not been run on this layout).
 
 ``VDD`` and ``VSS`` are pins on M9 only: 106 vertical straps of each net,
 1.6 um wide at 5.4 um, over the full height (y = 1.07 to 433.36 um). The
@@ -98,24 +99,27 @@ the SoC needs no timing relation between them. Every path is timed with 5%
 derates, early and late, and the SRAM cells with 10%.
 
 The insertion delay below is the mean clock arrival at the top's own
-registers, from the clock pin, in the sign-off run of the ECO top (*Ninth
-sign-off*). The slices' registers are left out of that mean, and the
-Liberty views carry their arcs. The ECO keeps the base's clock tree
-(sign-off's ``frozen`` check), and the clock record of both revisions reads
-the same ``clk`` mean at SS to within a picosecond.
+registers, from the clock pin, on the base top of commit 3a73e4e with
+sign-off's parasitics: SS and FF from the clock record (``make check-clock``,
+arrivals midway between early and late), TT from the clock check of the
+base's sign-off run (*Tenth sign-off*). The slices' registers are left out
+of that mean, and the Liberty views carry their arcs. The ECO keeps the
+base's clock tree.
 
 =======  ===========  ================
 Corner   ``clk``      ``ring_clk``
 =======  ===========  ================
-SS       0.578 ns     0.233 ns
-TT       0.457 ns     0.183 ns
-FF       0.393 ns     0.157 ns
+SS       0.588 ns     0.147 ns
+TT       0.466 ns     not taken
+FF       0.401 ns     0.096 ns
 =======  ===========  ================
 
-In the same run the registers on port paths stood within 34.9 ps of the
-``clk`` mean at SS (sign-off allows 5% of the 0.709 ns period, 35.45 ps)
-and within 2.6 ps of the ``ring_clk`` mean. SS is the slow corner at 0.63 V and 100 C (*Runs*),
-TT is 0.70 V.
+The registers on ``clk`` port paths should stand within 5% of the period of
+that mean (sign-off's limit). On this layout the prediction pin and info
+registers, behind the pin gate, stand up to 62.2 ps after it at SS, and the
+other port registers from 12.8 ps before it. That is the open item of the
+README. The ``ring_clk`` port registers stand within 1.9 ps of their mean.
+SS is the slow corner at 0.63 V and 100 C (*Runs*), TT is 0.70 V.
 
 Port budgets
 ------------
@@ -220,7 +224,8 @@ base, 1.35 GHz     591.5 mW                  845 mA                     *Eighth 
 ECO, 1.41 GHz      611.9 mW                  874 mA                     *Ninth sign-off*, ``cpe_top_eco``
 =================  ========================  =========================  ==================================
 
-Of the base figure, 488.8 mW are the four slices at the 122.2 mW of the
+These figures are of the top laid out before commit 3a73e4e, on the same
+grid. The base run of the new top (*Tenth sign-off*) gives 592.4 mW and 1.65% VDD (11.5 mV), 1.62% VSS, close to the base figures below. Of the base figure, 488.8 mW are the four slices at the 122.2 mW of the
 slice's own sign-off run. The ECO figure, summed by instance from its
 run's power report, is 505.8 mW in the four slices (126.5 mW each), 64.5 mW
 in the top's nine SRAMs (35.5 mW from their Liberty and 29.0 mW of the
@@ -410,7 +415,7 @@ Known limits
 
 **Two users.** Two users in rotation with eight-snapshot epochs run at 48
 cycles a snapshot at four lanes, against 32 (``two_users`` bench run, also
-in the sign-off runs of *Ninth sign-off*). A user's next epoch waits for the MGS
+in the sign-off runs of *Tenth sign-off*). A user's next epoch waits for the MGS
 of its previous one and then for that update's history rotation. Three users
 start a user's epochs closer than the full rate needs and lose frame
 decisions too (*implementation plan*, section *Rate*, and *Design review*,
@@ -447,9 +452,8 @@ Sign-off state
 --------------
 
 The README states that the design is not signed off as a delivery, since
-release 1.0 has not been made. Per revision and level, on the layouts of
-commit 6832b1b (the same DEF hashes in *Eighth sign-off* and *Ninth
-sign-off*):
+release 1.0 has not been made. Per revision and level, on the slice's
+layouts (unchanged since *Eighth sign-off*) and the top's of commit 3a73e4e:
 
 .. list-table::
    :header-rows: 1
@@ -458,14 +462,14 @@ sign-off*):
      - State
      - Source
    * - base, ``cpe_slice``
-     - ``SIGNOFF PASS`` from commit 6832b1b: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
-     - *Eighth sign-off*
+     - ``SIGNOFF PASS`` from commit 837fc4f: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
+     - *Tenth sign-off*
    * - base, ``cpe_top``
-     - ``SIGNOFF PASS`` from commit 9bf6db1: setup +7.6 ps at SS, hold +8.5 ps at FF, 591.5 mW, IR 1.65%
-     - *Eighth sign-off*
+     - not signed off: the run from commit 837fc4f fails the clock check's port skew (62.2 ps at SS against 37 ps) and passes setup (+16.8 ps at SS) and hold (+7.1 ps at FF)
+     - *Tenth sign-off*
    * - ECO, ``cpe_slice``
-     - ``SIGNOFF PASS`` from commit d9f6ec9: setup +8.5 ps at SS, hold +5.4 ps at FF, 126.5 mW, IR 0.34%; 882 instances touched (0.59%)
-     - *Ninth sign-off*
+     - ``SIGNOFF PASS`` from commit 837fc4f: setup +8.5 ps at SS, hold +5.4 ps at FF, 126.4 mW, IR 0.34%; 882 instances touched (0.59%)
+     - *Tenth sign-off*
    * - ECO, ``cpe_top``
-     - ``SIGNOFF PASS`` from commit d9f6ec9: setup +0.3 ps at SS, hold +5.1 ps at FF, 611.9 mW, IR 1.70%; 1,372 instances touched (1.17%)
-     - *Ninth sign-off*
+     - not signed off: no full run; sign-off's slack check alone passes (+8.5 ps at SS, hold +5.0 ps at FF), and the base's port skew carries over, since the ECO keeps the tree; 1,466 instances touched (1.22%)
+     - *Tenth sign-off*

@@ -53,6 +53,13 @@ resets at the ports    cpe_top    detailed route   -8.6      -9.6        +8.6   
 2 far regs moved       cpe_top    detailed route   -23.8     -1,913.5    +7.2      n/a       n/a    187,439         signoff_8.rst
 1 reg moved after CTS  cpe_top    detailed route   -58.2     -149.1      +7.2      n/a       n/a    186,981         signoff_8.rst
 ECO on 6832b1b         cpe_top    ECO round 4      -20.6     -129.0      +5.3      n/a       n/a    n/a             signoff_8.rst
+rotation paced         cpe_top    detailed route   -1.0      -1.0        n/a       n/a       n/a    n/a             signoff_10.rst
+ECO, rotation paced    cpe_top    output paths     -10.7     -47.2       n/a       n/a       n/a    n/a             signoff_10.rst
+gate BUFx12 twice      cpe_top    output paths     -10.4     n/a         n/a       n/a       n/a    n/a             signoff_10.rst
+BUFx12, BUFx4 RVT      cpe_top    output paths     -11.9     n/a         n/a       n/a       n/a    n/a             signoff_10.rst
+margins 30 / 25        cpe_top    output paths     -17.0     n/a         n/a       n/a       n/a    n/a             signoff_10.rst
+margins 20 / 15        cpe_top    detailed route   +4.9      0.0         n/a       n/a       n/a    n/a             signoff_10.rst
+ECO, margins 20 / 15   cpe_top    ECO round 4      +2.0      0.0         n/a       n/a       n/a    n/a             signoff_10.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
@@ -76,7 +83,9 @@ Flat timing reads the constraints that sign-off timed the top with since
 ``flat_2.rst`` times both revisions of the 3017386 layouts. The full runs
 of both levels on the layouts of the netlist freeze (3017386), run from
 commit 08a7fb4, are in ``signoff_6.rst``, with the CI time of that commit.
-The output-path round of the top's ECO is in ``eco_3.rst``. The full runs
+The output-path round of the top's ECO is in ``eco_3.rst``. The rotation's new pace, the
+top laid out again at commit 3a73e4e with its trials, and the sign-off
+runs on it are in ``signoff_10.rst``. The full runs
 of all four configurations from one commit (dbc0b22), on a build that
 began empty, and the project's own checks on that build, flat timing of
 both revisions among them, are in ``signoff_7.rst``. The repairs of the

@@ -9,7 +9,7 @@ cpe_slice,excepted_endpoints,0
 cpe_slice,exceptions,2
 cpe_slice,hold_slack_ns,0.005991
 cpe_slice,period_ns,0.74
-cpe_slice,power_mw,122.202
+cpe_slice,power_mw,122.185
 cpe_slice,setup_slack_ns,0.019832
 cpe_slice,synth_cells,120004
 cpe_slice,timed_endpoints,102852
@@ -24,7 +24,7 @@ cpe_slice_eco,excepted_endpoints,0
 cpe_slice_eco,exceptions,2
 cpe_slice_eco,hold_slack_ns,0.005438
 cpe_slice_eco,period_ns,0.709
-cpe_slice_eco,power_mw,126.463
+cpe_slice_eco,power_mw,126.445
 cpe_slice_eco,setup_slack_ns,0.008454
 cpe_slice_eco,synth_cells,120004
 cpe_slice_eco,timed_endpoints,102852
@@ -32,20 +32,20 @@ cpe_slice_eco,wire_length_um,1.13746e+06
 cpe_top,bench_lanes,4
 cpe_top,bench_snapshot_cycles,32
 cpe_top,bench_two_user_cycles,48
-cpe_top,cell_area_um2,16205.3
+cpe_top,cell_area_um2,16507.9
 cpe_top,core_area_um2,246661
 cpe_top,die_area_um2,248832
 cpe_top,excepted_endpoints,964
 cpe_top,exceptions,20
-cpe_top,hold_slack_ns,0.008513
+cpe_top,hold_slack_ns,0.007092
 cpe_top,max_delays_ns,0.74
 cpe_top,period_ns,0.74
-cpe_top,power_mw,591.524
-cpe_top,setup_slack_ns,0.007648
+cpe_top,power_mw,592.387
+cpe_top,setup_slack_ns,0.016779
 cpe_top,snapshot_lane_cycles,128
-cpe_top,synth_cells,78141
-cpe_top,timed_endpoints,92070
-cpe_top,wire_length_um,961165
+cpe_top,synth_cells,78360
+cpe_top,timed_endpoints,92122
+cpe_top,wire_length_um,974836
 cpe_top_eco,bench_lanes,4
 cpe_top_eco,bench_snapshot_cycles,32
 cpe_top_eco,bench_two_user_cycles,48
