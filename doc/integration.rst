@@ -225,7 +225,9 @@ ECO, 1.41 GHz      611.9 mW                  874 mA                     *Ninth s
 =================  ========================  =========================  ==================================
 
 These figures are of the top laid out before commit 3a73e4e, on the same
-grid. The base run of the new top (*Tenth sign-off*) gives 592.4 mW and 1.65% VDD (11.5 mV), 1.62% VSS, close to the base figures below. Of the base figure, 488.8 mW are the four slices at the 122.2 mW of the
+grid. The base run of the new top (*Tenth sign-off*) gives 592.4 mW and
+1.65% VDD (11.5 mV), 1.62% VSS, close to the base figures of the table. Of
+the base figure, 488.8 mW are the four slices at the 122.2 mW of the
 slice's own sign-off run. The ECO figure, summed by instance from its
 run's power report, is 505.8 mW in the four slices (126.5 mW each), 64.5 mW
 in the top's nine SRAMs (35.5 mW from their Liberty and 29.0 mW of the

@@ -103,8 +103,8 @@ settings gave the same base DEF.
 Sign-off runs
 -------------
 
-All runs went from checkouts of commit 837fc4f (the slice's first base run
-from 6f0f6b8), sharing one build, on 15 cores and 47 GB. Two runs side by
+All runs that ended went from checkouts of commit 837fc4f (a first slice
+run, stopped, from 6f0f6b8), sharing one build, on 15 cores and 47 GB. Two runs side by
 side at ``-j 6`` took more than the machine's memory during their timing
 checks, and the kernel stopped the slice ECO's run twice (at 03:37 and
 04:32, beside the slice's run and, the first time, the top's build). A
@@ -127,12 +127,12 @@ VDD and VSS, DRC on 85 of 425 windows, mutants 90% and 70% control.
     SIGNOFF PASS cpe_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Setup +8.5 ps at SS, hold +5.4 ps at FF, 126.4 mW, IR 0.34%, frozen 0
-changes. Both slice figures are those of *Ninth sign-off*, as the layouts
-are.
+changes. The slices' timing, IR and DRC figures are those of their earlier
+runs, as the layouts are.
 
 ``cpe_top``: ``signoff run signoff/cpe_top.toml -j 6 --record``, started
 once the slice's run had passed, beside the slice ECO's run. Every check
-that ended passed except the clock check:
+that ended passed except the clock check::
 
     FAIL  clocks       14 of 16 items passed, 7546 s
             fail port_skew/func/SS/clk: 0.062198 ns (at most 0.037), u_pred_out.pred_data[77]$_DFF_P_/CLK at 0.6504, mean 0.5882; 267 of 421 port registers over
@@ -173,8 +173,8 @@ ps. A clock check of the ECO top alone (``--only clocks -j 3``) was stopped
 after 40 minutes, before it ended, to land this change; the ECO keeps the
 base's tree, and its limit is 35.45 ps.
 
-The ``cpe_top`` and ``cpe_top_eco`` rows of ``signoff.csv`` are those of the base top's run above and, for the ECO
-top, still those of *Ninth sign-off*.
+The ``cpe_top`` rows of ``signoff.csv`` are those of the base top's run
+above, and the ``cpe_top_eco`` rows still those of *Ninth sign-off*.
 
 Own checks
 ----------

@@ -72,8 +72,8 @@ Closed:
   (`doc/integration.rst`);
 - a bit-exact reference model (`model/`) with its self-test, and the generated
   cases (`tests/cases/`, rebuilt by `make model`);
-- the RTL of both levels at full size, which passes all runs of the self-checking testbench
-  (`tb/`) and the sign-off coverage check, with a test for each of the three
+- the RTL of both levels at full size, which passes all runs of the
+  self-checking testbench (`tb/`) and the sign-off coverage check, with a test for each of the three
   reset faults at the ports and one for the rate after queued history
   rotations (`rotation_queue`), each of which fails on the RTL before its
   repair;
@@ -100,9 +100,8 @@ Closed:
   simulation on the RTL and on the top's netlists, SLVT share, floorplan and
   scan targets, the ECO count (0.59% of the slice's instances, 1.22% of the
   top's) and the macro comparison, equivalence of the four routed netlists,
-  and the hand-off views (`make handoff`), and the clock tree record of the slice in both revisions
-  and of the base top; flat timing is open
-  (below).
+  the hand-off views (`make handoff`), and the clock tree record of the
+  slice in both revisions and of the base top; flat timing is open (below).
 
 Open (each with its figure in `signoff/pending` where sign-off has a check for it):
 - the top's sign-off on the layout of 3a73e4e. The prediction pin gate
