@@ -654,8 +654,10 @@ module cpe_ar_unit
         else $error("job and history rotation load the MAC operands in one cycle");
       assert (!(job_history && (rotation_read || rotation_write)) && !(rotation_read && rotation_write))
         else $error("history store requests collide");
-      assert (!(job_start && rotation_busy[2] && job_user == rotation_active_user))
-        else $error("AR job of user %0d while its history is rotated", job_user);
+      for (int r = 0; r < 3; r++) begin
+        assert (!(job_start && rotation_busy[r] && job_user == rotation_user[r]))
+          else $error("AR job of user %0d while its history waits for or is in a rotation", job_user);
+      end
     end
   end
 

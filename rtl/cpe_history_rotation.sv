@@ -8,7 +8,9 @@
 // readable history slot of the user onto the resulting columns. Every step is
 // a pass through the AR unit's multipliers in a cycle that no AR job needs.
 // The column steps start as soon as their columns are ready, between the
-// starts of later columns, so that a commit fits an eight-snapshot epoch.
+// starts of later columns. Two sets of column registers let the next commit
+// build its columns while the one before rotates its slots, so that the
+// rotation fills the cycles in which the column steps wait on each other.
 module cpe_history_rotation
   import cpe_pkg::*;
 (
@@ -80,6 +82,8 @@ module cpe_history_rotation
     logic       valid;
     op_kind_t   kind;
     logic       first;
+    logic       bank;
+    logic       ctx;
     logic [1:0] column;
     logic [1:0] element;
     logic [2:0] group;
@@ -88,6 +92,7 @@ module cpe_history_rotation
   typedef struct packed {
     logic       valid;
     op_kind_t   kind;
+    logic       bank;
     logic [1:0] column;
     logic [7:0] parameter_value;
     logic [2:0] group;
@@ -152,11 +157,14 @@ module cpe_history_rotation
   end
 
   // Requests
-  typedef enum logic [2:0] {
-    IDLE   = 3'd0,
-    LOAD   = 3'd1,
-    BUILD  = 3'd2,
-    ROTATE = 3'd4
+  // The build side takes a request through the start and the column steps in
+  // one bank of column registers, then hands the bank to the rotation side,
+  // which rotates the user's slots while the next request builds in the other.
+  typedef enum logic [1:0] {
+    IDLE  = 2'd0,
+    LOAD  = 2'd1,
+    BUILD = 2'd2,
+    DONE  = 2'd3
   } phase_t;
 
   phase_t                   phase;
@@ -171,13 +179,21 @@ module cpe_history_rotation
   logic [GROUPS-1:0]        active_groups;
   logic [GROUPS-1:0]        active_mask;
   logic [GROUPS-1:0][1:0]   active_pointers;
+  logic                     active_bank;
   logic [1:0]               ready;
   logic                     begin_rotation;
   logic                     begin_ctx;
+  logic                     handover;
+  logic                     rotating;
+  logic                     rotate_bank;
+  logic                     rotate_ctx;
+  logic [GROUPS-1:0][1:0]   rotate_pointers;
+  logic [1:0][5:0]          bank_user;
 
   assign ready = pending & root3_seen;
   assign begin_rotation = (phase == IDLE) & (|ready);
   assign begin_ctx = (ready[0] & ready[1]) ? pending_older : ready[1];
+  assign handover = (phase == DONE) & ~rotating;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,16 +241,36 @@ module cpe_history_rotation
     if (phase == LOAD) begin
       active_pointers <= pointers;
     end
+    if (handover) begin
+      rotate_ctx <= active_ctx;
+      rotate_pointers <= active_pointers;
+      bank_user[active_bank] <= active_user;
+    end
   end
 
-  // A context keeps its coefficients until the column steps are over
-  assign hold[0] = pending[0] | ((phase == LOAD || phase == BUILD) & ~active_ctx);
-  assign hold[1] = pending[1] | ((phase == LOAD || phase == BUILD) & active_ctx);
+  // The build side takes the bank that the rotation side does not hold
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_bank <= 1'b0;
+      rotate_bank <= 1'b1;
+    end else if (handover) begin
+      active_bank <= ~active_bank;
+      rotate_bank <= active_bank;
+    end
+  end
 
-  // Column registers: m and e of Z, v once a column is scaled
-  logic [3:0][3:0][31:0] column;
-  logic [3:0][7:0]       exponent;
-  logic [3:0]            column_busy;
+  // A context keeps its coefficients until its column steps are over and its
+  // bank has passed to the rotation side
+  logic building;
+
+  assign building = (phase != IDLE);
+  assign hold[0] = pending[0] | (building & ~active_ctx);
+  assign hold[1] = pending[1] | (building & active_ctx);
+
+  // Column registers: two banks of m and e of Z, v once a column is scaled
+  logic [1:0][3:0][3:0][31:0] column;
+  logic [1:0][3:0][7:0]       exponent;
+  logic [1:0][3:0]            column_busy;
 
   // Issue state
   result_tag_t       result_line [8];
@@ -307,9 +343,9 @@ module cpe_history_rotation
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      column_ready[j] = (start_column > 3'(j)) & ~scaled[j] & ~column_busy[j];
+      column_ready[j] = (start_column > 3'(j)) & ~scaled[j] & ~column_busy[active_bank][j];
       if (updates[j] != 2'(j)) begin
-        column_ready[j] = column_ready[j] & scaled[updates[j]] & ~column_busy[updates[j]];
+        column_ready[j] = column_ready[j] & scaled[updates[j]] & ~column_busy[active_bank][updates[j]];
       end
     end
   end
@@ -352,73 +388,101 @@ module cpe_history_rotation
   assign pair_exponent = 10'(signed'(update_pair_exponent)) - 10'sd30;
   assign sigma = (target_exponent > pair_exponent) ? target_exponent : pair_exponent;
   assign rm_shift = sigma - pair_exponent;
-  assign scale_shift = 10'(signed'(root_exp[active_ctx][step_pivot])) - 10'(signed'(exponent[step_pivot]));
+  assign scale_shift = 10'(signed'(root_exp[active_ctx][step_pivot])) - 10'(signed'(exponent[active_bank][step_pivot]));
 
   assign writing_now = result_line[7].valid & (result_line[7].kind == OP_ROTATE);
 
-  // One operation a cycle, in program order
+  // One operation a cycle. Each side keeps its own order, and a result's
+  // operations go without the other side's between them, because both
+  // accumulate in the same registers. Otherwise the build side goes first and
+  // the rotation takes the cycles in which the column steps wait.
+  operand_tag_t build_decided;
+  operand_tag_t rotate_decided;
+  logic         build_issue;
+  logic         build_last;
+  logic         build_norm;
+  logic [7:0]   build_parameter;
+  logic         build_read;
+  logic [7:0]   build_read_addr;
+  logic         build_locked;
+  logic         rotate_issue;
+  logic [1:0]   rotate_slot;
+  logic         rotate_locked;
+  logic         take_build;
+  logic         take_rotate;
+
   always_comb begin
-    issue = 1'b0;
-    decided = '0;
-    decided_last = 1'b0;
-    decided_norm = 1'b0;
-    decided_parameter = '0;
-    decided_slot = '0;
-    read_valid = 1'b0;
-    read_group = '0;
-    read_addr = '0;
-    case (phase)
-      BUILD: begin
-        if (step_second) begin
-          issue = free;
-          decided = '{1'b1, OP_DEDUCT, 1'b0, kept_pivot, 2'd0, 3'd0};
-          decided_last = 1'b1;
-          decided_norm = 1'b1;
-          decided_parameter = sigma[7:0];
-        end else if (step_ready && !starting) begin
-          issue = free & ~gap;
-          if (step_scale) begin
-            decided = '{1'b1, OP_SCALE, 1'b1, step_pivot, 2'd0, 3'd0};
-            decided_last = 1'b1;
-            decided_norm = 1'b1;
-            // Shifts past 31 round m * r1, below 2^30, to zero exactly as 31 does
-            decided_parameter = (scale_shift > 10'sd31) ? 8'd31 : scale_shift[7:0];
-          end else begin
-            decided = '{1'b1, OP_SHIFT, 1'b1, step_target, 2'd0, 3'd0};
-          end
-        end else if (starts_left) begin
-          issue = free_read & ~gap & ~writing_now;
-          decided = '{1'b1, OP_START, start_first, start_column[1:0], start_column[1:0], start_group};
-          decided_last = start_column_end;
-          decided_norm = start_column_end;
-          read_valid = issue;
-          read_group = start_group;
-          read_addr = {active_user, active_pointers[start_group] - 2'd1};
-          if (start_excess) begin
-            decided.kind = OP_EXCESS;
-            read_addr = {active_user, active_pointers[start_group]};
-          end
-        end
-      end
-      ROTATE: begin
-        if (rotate_element == 2'd0) begin
-          issue = free_read & ~writing_now & ~(|column_busy);
-        end else if (rotate_element == 2'd3) begin
-          issue = free & free_write;
+    build_issue = 1'b0;
+    build_decided = '0;
+    build_last = 1'b0;
+    build_norm = 1'b0;
+    build_parameter = '0;
+    build_read = 1'b0;
+    build_read_addr = '0;
+    if (phase == BUILD) begin
+      if (step_second) begin
+        build_issue = free;
+        build_decided = '{1'b1, OP_DEDUCT, 1'b0, active_bank, active_ctx, kept_pivot, 2'd0, 3'd0};
+        build_last = 1'b1;
+        build_norm = 1'b1;
+        build_parameter = sigma[7:0];
+      end else if (step_ready && !starting) begin
+        build_issue = free & ~gap;
+        if (step_scale) begin
+          build_decided = '{1'b1, OP_SCALE, 1'b1, active_bank, active_ctx, step_pivot, 2'd0, 3'd0};
+          build_last = 1'b1;
+          build_norm = 1'b1;
+          // Shifts past 31 round m * r1, below 2^30, to zero exactly as 31 does
+          build_parameter = (scale_shift > 10'sd31) ? 8'd31 : scale_shift[7:0];
         end else begin
-          issue = free;
+          build_decided = '{1'b1, OP_SHIFT, 1'b1, active_bank, active_ctx, step_target, 2'd0, 3'd0};
         end
-        decided = '{1'b1, OP_ROTATE, rotate_element == 2'd0, 2'd0, rotate_element, rotate_group};
-        decided_last = (rotate_element == 2'd3);
-        decided_slot = active_pointers[rotate_group] - 2'(rotate_back);
-        read_valid = issue & (rotate_element == 2'd0);
-        read_group = rotate_group;
-        read_addr = {active_user, decided_slot};
+      end else if (starts_left) begin
+        build_issue = free_read & ~gap & ~writing_now;
+        build_decided = '{1'b1, OP_START, start_first, active_bank, active_ctx, start_column[1:0], start_column[1:0], start_group};
+        build_last = start_column_end;
+        build_norm = start_column_end;
+        build_read = 1'b1;
+        build_read_addr = {active_user, active_pointers[start_group] - 2'd1};
+        if (start_excess) begin
+          build_decided.kind = OP_EXCESS;
+          build_read_addr = {active_user, active_pointers[start_group]};
+        end
       end
-      default: begin
+    end
+  end
+
+  always_comb begin
+    rotate_issue = 1'b0;
+    if (rotating) begin
+      if (rotate_element == 2'd0) begin
+        rotate_issue = free_read & ~gap & ~writing_now & ~(|column_busy[rotate_bank]);
+      end else if (rotate_element == 2'd3) begin
+        rotate_issue = free & free_write;
+      end else begin
+        rotate_issue = free;
       end
-    endcase
+    end
+    rotate_decided = '{1'b1, OP_ROTATE, rotate_element == 2'd0, rotate_bank, rotate_ctx, 2'd0, rotate_element, rotate_group};
+    rotate_slot = rotate_pointers[rotate_group] - 2'(rotate_back);
+  end
+
+  assign build_locked = (phase == BUILD) & (starting | step_second);
+  assign rotate_locked = rotating & (rotate_element != 2'd0);
+  assign take_build = build_issue & ~rotate_locked;
+  assign take_rotate = rotate_issue & ~build_locked & (rotate_locked | ~build_issue);
+  assign issue = take_build | take_rotate;
+
+  always_comb begin
+    decided = take_rotate ? rotate_decided : build_decided;
     decided.valid = issue;
+    decided_last = take_rotate ? (rotate_element == 2'd3) : build_last;
+    decided_norm = take_build & build_norm;
+    decided_parameter = take_rotate ? 8'd0 : build_parameter;
+    decided_slot = take_rotate ? rotate_slot : 2'd0;
+    read_valid = take_rotate ? (rotate_element == 2'd0) : (take_build & build_read);
+    read_group = take_rotate ? rotate_group : start_group;
+    read_addr = take_rotate ? {bank_user[rotate_bank], rotate_slot} : build_read_addr;
   end
 
   // Operand fields of an update, kept from its first operation
@@ -445,7 +509,7 @@ module cpe_history_rotation
 
   always_ff @(posedge clk_update) begin
     if (shift_issue) begin
-      update_exponent <= exponent[step_target];
+      update_exponent <= exponent[active_bank][step_target];
       update_pair_exponent <= projection_exp[active_ctx][step_pair];
       pair_kept <= step_pair;
       kept_pivot <= step_pivot;
@@ -464,39 +528,36 @@ module cpe_history_rotation
     end
   end
 
-  // Program counters
-  // The next rotation starts while the last slots of the one before are still
-  // on their way to the history, and a user stays busy until its last slot is
-  // written. That user is shown in the entry of the context whose rotation
-  // has started, which cannot request again before its column steps are over.
-  logic       slots_due;
-  logic [5:0] write_user;
+  // Slots in flight
+  // A bank's slots are written for the user that the bank was handed over
+  // with, and that user stays busy until its last slot is written. When the
+  // next bank is handed over before that, the user is shown in the entry of
+  // the context whose bank was handed over, which cannot request again so soon.
+  logic [1:0] slots_due;
   logic       written_beside;
 
   always_comb begin
-    slots_due = 1'b0;
+    slots_due = '0;
     for (int i = 0; i < 8; i++) begin
-      slots_due = slots_due | (result_line[i].valid & (result_line[i].kind == OP_ROTATE));
+      if (result_line[i].valid && result_line[i].kind == OP_ROTATE) begin
+        slots_due[result_line[i].bank] = 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == BUILD && issue && decided.kind == OP_SCALE && step_pivot == 2'd3) begin
-      write_user <= active_user;
-    end
-  end
+  assign written_beside = slots_due[~rotate_bank];
+  assign busy[0] = hold[0] | (written_beside & ~rotate_ctx);
+  assign busy[1] = hold[1] | (written_beside & rotate_ctx);
+  assign busy[2] = rotating | slots_due[rotate_bank];
+  assign busy_user[0] = pending[0] ? pending_user[0] : (building & ~active_ctx) ? active_user : bank_user[~rotate_bank];
+  assign busy_user[1] = pending[1] ? pending_user[1] : (building & active_ctx) ? active_user : bank_user[~rotate_bank];
+  assign busy_user[2] = bank_user[rotate_bank];
 
-  assign written_beside = slots_due & (phase == LOAD || phase == BUILD);
-  assign busy[0] = pending[0] | (written_beside & ~active_ctx);
-  assign busy[1] = pending[1] | (written_beside & active_ctx);
-  assign busy[2] = (phase != IDLE) | slots_due;
-  assign busy_user[0] = pending[0] ? pending_user[0] : write_user;
-  assign busy_user[1] = pending[1] ? pending_user[1] : write_user;
-  assign busy_user[2] = (phase == IDLE) ? write_user : active_user;
-
+  // Program counters
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= IDLE;
+      rotating <= 1'b0;
       gap <= 1'b0;
     end else begin
       gap <= issue & decided_norm;
@@ -510,12 +571,12 @@ module cpe_history_rotation
           phase <= BUILD;
         end
         BUILD: begin
-          if (issue && decided.kind == OP_SCALE && step_pivot == 2'd3) begin
-            phase <= ROTATE;
+          if (take_build && decided.kind == OP_SCALE && step_pivot == 2'd3) begin
+            phase <= DONE;
           end
         end
-        ROTATE: begin
-          if (issue && rotate_element == 2'd3 && rotate_group == 3'(GROUPS - 1) && rotate_back == 2'd3) begin
+        DONE: begin
+          if (handover) begin
             phase <= IDLE;
           end
         end
@@ -523,80 +584,80 @@ module cpe_history_rotation
           phase <= IDLE;
         end
       endcase
+      if (handover) begin
+        rotating <= 1'b1;
+      end else if (take_rotate && rotate_element == 2'd3 && rotate_group == 3'(GROUPS - 1) && rotate_back == 2'd3) begin
+        rotating <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    case (phase)
-      LOAD: begin
-        start_column <= 3'd0;
-        start_group <= first_start_group;
-        start_first <= 1'b1;
+    if (phase == LOAD) begin
+      start_column <= 3'd0;
+      start_group <= first_start_group;
+      start_first <= 1'b1;
+      start_excess <= 1'b0;
+      step_second <= 1'b0;
+      updates <= '0;
+      scaled <= '0;
+    end
+    if (take_build && (decided.kind == OP_START || decided.kind == OP_EXCESS)) begin
+      if (!start_excess && active_mask[start_group]) begin
+        start_first <= 1'b0;
+        start_excess <= 1'b1;
+      end else begin
+        start_first <= last_start_group;
         start_excess <= 1'b0;
-        step_second <= 1'b0;
-        updates <= '0;
-        scaled <= '0;
-        rotate_group <= 3'd0;
-        rotate_back <= 2'd1;
-        rotate_element <= 2'd0;
-      end
-      BUILD: begin
-        if (issue && (decided.kind == OP_START || decided.kind == OP_EXCESS)) begin
-          if (!start_excess && active_mask[start_group]) begin
-            start_first <= 1'b0;
-            start_excess <= 1'b1;
-          end else begin
-            start_first <= last_start_group;
-            start_excess <= 1'b0;
-            start_group <= last_start_group ? first_start_group : next_start_group;
-            if (last_start_group) begin
-              start_column <= start_column + 3'd1;
-            end
-          end
-        end
-        if (issue && decided.kind == OP_SHIFT) begin
-          step_second <= 1'b1;
-        end
-        if (issue && decided.kind == OP_DEDUCT) begin
-          step_second <= 1'b0;
-          updates[kept_target] <= updates[kept_target] + 2'd1;
-        end
-        if (issue && decided.kind == OP_SCALE) begin
-          scaled[step_pivot] <= 1'b1;
+        start_group <= last_start_group ? first_start_group : next_start_group;
+        if (last_start_group) begin
+          start_column <= start_column + 3'd1;
         end
       end
-      ROTATE: begin
-        if (issue) begin
-          rotate_element <= rotate_element + 2'd1;
-          if (rotate_element == 2'd3) begin
-            if (rotate_back == 2'd3) begin
-              rotate_back <= 2'd1;
-              rotate_group <= rotate_group + 3'd1;
-            end else begin
-              rotate_back <= rotate_back + 2'd1;
-            end
-          end
+    end
+    if (take_build && decided.kind == OP_SHIFT) begin
+      step_second <= 1'b1;
+    end
+    if (take_build && decided.kind == OP_DEDUCT) begin
+      step_second <= 1'b0;
+      updates[kept_target] <= updates[kept_target] + 2'd1;
+    end
+    if (take_build && decided.kind == OP_SCALE) begin
+      scaled[step_pivot] <= 1'b1;
+    end
+    if (handover) begin
+      rotate_group <= 3'd0;
+      rotate_back <= 2'd1;
+      rotate_element <= 2'd0;
+    end else if (take_rotate) begin
+      rotate_element <= rotate_element + 2'd1;
+      if (rotate_element == 2'd3) begin
+        if (rotate_back == 2'd3) begin
+          rotate_back <= 2'd1;
+          rotate_group <= rotate_group + 3'd1;
+        end else begin
+          rotate_back <= rotate_back + 2'd1;
         end
       end
-      default: begin
-      end
-    endcase
+    end
   end
 
   // Column busy from the decision of a result's last operation to the write of
   // its exponent
-  logic [3:0] column_written;
-  logic [3:0] exponent_written;
+  logic [1:0][3:0] column_written;
+  logic [1:0][3:0] exponent_written;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       column_busy <= '0;
     end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (issue && decided_norm && decided_target == 2'(c)) begin
-          column_busy[c] <= 1'b1;
-        end else if (exponent_written[c]) begin
-          column_busy[c] <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (issue && decided_norm && decided.bank == b[0] && decided_target == 2'(c)) begin
+            column_busy[b][c] <= 1'b1;
+          end else if (exponent_written[b][c]) begin
+            column_busy[b][c] <= 1'b0;
+          end
         end
       end
     end
@@ -630,7 +691,7 @@ module cpe_history_rotation
 
   // A column of the start may end on a d operation, and is normalized as a start
   assign decided_result_kind = (decided.kind == OP_EXCESS) ? OP_START : decided.kind;
-  assign decided_result = '{issue & decided_last, decided_result_kind, decided_target, decided_parameter, decided.group, decided_slot};
+  assign decided_result = '{issue & decided_last, decided_result_kind, decided.bank, decided_target, decided_parameter, decided.group, decided_slot};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -685,7 +746,7 @@ module cpe_history_rotation
   always_comb begin
     chosen_tap = tap_word;
     for (int l = 0; l < 4; l++) begin
-      chosen_x[l] = column[at_choice.column][l];
+      chosen_x[l] = column[at_choice.bank][at_choice.column][l];
     end
     case (at_choice.kind)
       OP_START, OP_EXCESS: begin
@@ -693,7 +754,7 @@ module cpe_history_rotation
         chosen_x = word_element;
       end
       OP_SCALE: begin
-        chosen_tap = {17'd0, root[active_ctx][at_choice.column]};
+        chosen_tap = {17'd0, root[at_choice.ctx][at_choice.column]};
       end
       OP_SHIFT: begin
         chosen_tap = 32'(17'd1 << shift_power);
@@ -703,7 +764,7 @@ module cpe_history_rotation
       end
       default: begin
         for (int k = 0; k < 4; k++) begin
-          chosen_x[k] = {16'(-signed'(column[k][at_choice.element][31:16])), column[k][at_choice.element][15:0]};
+          chosen_x[k] = {16'(-signed'(column[at_choice.bank][k][at_choice.element][31:16])), column[at_choice.bank][k][at_choice.element][15:0]};
         end
       end
     endcase
@@ -738,12 +799,13 @@ module cpe_history_rotation
 
   assign write_valid = writing_now;
   assign write_group = result_line[7].group;
-  assign write_addr = {write_user, result_line[7].slot};
+  assign write_addr = {bank_user[result_line[7].bank], result_line[7].slot};
   assign write_data = rotated;
 
   // N1: the shift of the result
   op_kind_t         normalize_kind;
   logic [1:0]       normalize_column;
+  logic             normalize_bank;
   logic [7:0]       normalize_parameter;
   logic [39:0]      mask_start;
   logic [36:0]      mask_update;
@@ -782,6 +844,7 @@ module cpe_history_rotation
   always_ff @(posedge clk_normalize) begin
     normalize_kind <= result_line[7].kind;
     normalize_column <= result_line[7].column;
+    normalize_bank <= result_line[7].bank;
     normalize_parameter <= result_line[7].parameter_value;
     case (result_line[7].kind)
       OP_START: normalize_shift <= shift_start;
@@ -806,6 +869,7 @@ module cpe_history_rotation
   // cycles later.
   logic              shifted_write;
   logic [1:0]        shifted_column;
+  logic              shifted_bank;
   logic [3:0][31:0]  normalized;
   logic [7:0]        normalized_exponent;
   logic              clk_shifted;
@@ -830,6 +894,7 @@ module cpe_history_rotation
 
   always_ff @(posedge clk_shifted) begin
     shifted_column <= normalize_column;
+    shifted_bank <= normalize_bank;
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_normalized
@@ -864,28 +929,30 @@ module cpe_history_rotation
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_column
-    logic             clk_column;
-    logic             clk_exponent;
-    logic [3:0][31:0] entries;
-    logic [7:0]       entries_exponent;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      logic             clk_column;
+      logic             clk_exponent;
+      logic [3:0][31:0] entries;
+      logic [7:0]       entries_exponent;
 
-    assign column_written[c] = shifted_write & (shifted_column == 2'(c));
-    assign exponent_written[c] = normalize_write & (normalize_column == 2'(c));
+      assign column_written[b][c] = shifted_write & (shifted_bank == b[0]) & (shifted_column == 2'(c));
+      assign exponent_written[b][c] = normalize_write & (normalize_bank == b[0]) & (normalize_column == 2'(c));
 
-    cpe_clock_gate u_gate (.clk(clk), .en(column_written[c] | rst), .test_en(scan_en), .gclk(clk_column));
-    cpe_clock_gate u_gate_exponent (.clk(clk), .en(exponent_written[c] | rst), .test_en(scan_en), .gclk(clk_exponent));
+      cpe_clock_gate u_gate (.clk(clk), .en(column_written[b][c] | rst), .test_en(scan_en), .gclk(clk_column));
+      cpe_clock_gate u_gate_exponent (.clk(clk), .en(exponent_written[b][c] | rst), .test_en(scan_en), .gclk(clk_exponent));
 
-    always_ff @(posedge clk_column) begin
-      entries <= normalized;
+      always_ff @(posedge clk_column) begin
+        entries <= normalized;
+      end
+
+      always_ff @(posedge clk_exponent) begin
+        entries_exponent <= normalized_exponent;
+      end
+
+      assign column[b][c] = entries;
+      assign exponent[b][c] = entries_exponent;
     end
-
-    always_ff @(posedge clk_exponent) begin
-      entries_exponent <= normalized_exponent;
-    end
-
-    assign column[c] = entries;
-    assign exponent[c] = entries_exponent;
   end
 
   // Checks start once the module has seen its reset
@@ -903,8 +970,10 @@ module cpe_history_rotation
         else $error("MGS coefficient of context %0d while the history rotation holds it", coef_ctx);
       assert (!(request[0] && pending[0]) && !(request[1] && pending[1]))
         else $error("history rotation requested twice by one context");
-      assert (!(written_beside && pending[active_ctx]))
-        else $error("context %0d requested a rotation before its column steps were over", active_ctx);
+      assert (!(written_beside && hold[rotate_ctx]))
+        else $error("context %0d requested a rotation while the slots of its last commit were written", rotate_ctx);
+      assert (!(take_build && take_rotate))
+        else $error("both sides of the history rotation issued in one cycle");
       assert (!(issue && decided.kind == OP_SCALE && scale_shift < 0))
         else $error("negative scale shift G - e of %0d", scale_shift);
       assert (!(update_line[0] && (sigma < -10'sd128 || sigma > 10'sd127)))
