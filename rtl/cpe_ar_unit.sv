@@ -46,8 +46,8 @@ module cpe_ar_unit
   input  logic [1:0][GROUPS-1:0]  rotate_groups,
   input  logic [1:0][GROUPS-1:0]  rotate_mask,
   output logic [1:0]              rotation_hold,
-  output logic [2:0]              rotation_busy,
-  output logic [2:0][5:0]         rotation_user
+  output logic [3:0]              rotation_busy,
+  output logic [3:0][5:0]         rotation_user
 );
 
   // The rotation's start sums u c^H over eight groups and the mu term, up to 2^36
@@ -654,7 +654,7 @@ module cpe_ar_unit
         else $error("job and history rotation load the MAC operands in one cycle");
       assert (!(job_history && (rotation_read || rotation_write)) && !(rotation_read && rotation_write))
         else $error("history store requests collide");
-      for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 4; r++) begin
         assert (!(job_start && rotation_busy[r] && job_user == rotation_user[r]))
           else $error("AR job of user %0d while its history waits for or is in a rotation", job_user);
       end

@@ -33,8 +33,8 @@ module cpe_history_rotation
   input  logic [1:0][GROUPS-1:0]      request_groups,
   input  logic [1:0][GROUPS-1:0]      request_mask,
   output logic [1:0]                  hold,
-  output logic [2:0]                  busy,
-  output logic [2:0][5:0]             busy_user,
+  output logic [3:0]                  busy,
+  output logic [3:0][5:0]             busy_user,
 
   // AR unit: cycles free for an operation, for one that also reads the
   // history, and for one that ends a rotated slot; slot pointers of the user
@@ -186,12 +186,14 @@ module cpe_history_rotation
   logic                     handover;
   logic                     rotating;
   logic                     rotate_bank;
-  logic                     rotate_ctx;
   logic [GROUPS-1:0][1:0]   rotate_pointers;
   logic [1:0][5:0]          bank_user;
 
+  logic [1:0] slots_due;
+
+  // A bank is taken again once the last slots of its commit are written
   assign ready = pending & root3_seen;
-  assign begin_rotation = (phase == IDLE) & (|ready);
+  assign begin_rotation = (phase == IDLE) & (|ready) & ~slots_due[active_bank];
   assign begin_ctx = (ready[0] & ready[1]) ? pending_older : ready[1];
   assign handover = (phase == DONE) & ~rotating;
 
@@ -241,10 +243,11 @@ module cpe_history_rotation
     if (phase == LOAD) begin
       active_pointers <= pointers;
     end
+    if (begin_rotation) begin
+      bank_user[active_bank] <= pending_user[begin_ctx];
+    end
     if (handover) begin
-      rotate_ctx <= active_ctx;
       rotate_pointers <= active_pointers;
-      bank_user[active_bank] <= active_user;
     end
   end
 
@@ -259,11 +262,10 @@ module cpe_history_rotation
     end
   end
 
-  // A context keeps its coefficients until its column steps are over and its
-  // bank has passed to the rotation side
+  // A context keeps its coefficients until its column steps are over
   logic building;
 
-  assign building = (phase != IDLE);
+  assign building = (phase == LOAD) | (phase == BUILD);
   assign hold[0] = pending[0] | (building & ~active_ctx);
   assign hold[1] = pending[1] | (building & active_ctx);
 
@@ -463,7 +465,7 @@ module cpe_history_rotation
         rotate_issue = free;
       end
     end
-    rotate_decided = '{1'b1, OP_ROTATE, rotate_element == 2'd0, rotate_bank, rotate_ctx, 2'd0, rotate_element, rotate_group};
+    rotate_decided = '{1'b1, OP_ROTATE, rotate_element == 2'd0, rotate_bank, 1'b0, 2'd0, rotate_element, rotate_group};
     rotate_slot = rotate_pointers[rotate_group] - 2'(rotate_back);
   end
 
@@ -529,12 +531,10 @@ module cpe_history_rotation
   end
 
   // Slots in flight
-  // A bank's slots are written for the user that the bank was handed over
-  // with, and that user stays busy until its last slot is written. When the
-  // next bank is handed over before that, the user is shown in the entry of
-  // the context whose bank was handed over, which cannot request again so soon.
-  logic [1:0] slots_due;
-  logic       written_beside;
+  // A user stays busy from its request until the last slot of its commit is
+  // written: in its context's entry while the request waits, and then in the
+  // entry of the bank that holds its commit.
+  logic [1:0] bank_busy;
 
   always_comb begin
     slots_due = '0;
@@ -545,13 +545,16 @@ module cpe_history_rotation
     end
   end
 
-  assign written_beside = slots_due[~rotate_bank];
-  assign busy[0] = hold[0] | (written_beside & ~rotate_ctx);
-  assign busy[1] = hold[1] | (written_beside & rotate_ctx);
-  assign busy[2] = rotating | slots_due[rotate_bank];
-  assign busy_user[0] = pending[0] ? pending_user[0] : (building & ~active_ctx) ? active_user : bank_user[~rotate_bank];
-  assign busy_user[1] = pending[1] ? pending_user[1] : (building & active_ctx) ? active_user : bank_user[~rotate_bank];
-  assign busy_user[2] = bank_user[rotate_bank];
+  for (genvar b = 0; b < 2; b++) begin : g_bank_busy
+    assign bank_busy[b] = ((phase != IDLE) & (active_bank == b[0])) | (rotating & (rotate_bank == b[0])) | slots_due[b];
+  end
+
+  assign busy[1:0] = pending;
+  assign busy[3:2] = bank_busy;
+  assign busy_user[0] = pending_user[0];
+  assign busy_user[1] = pending_user[1];
+  assign busy_user[2] = bank_user[0];
+  assign busy_user[3] = bank_user[1];
 
   // Program counters
   always_ff @(posedge clk) begin
@@ -970,8 +973,6 @@ module cpe_history_rotation
         else $error("MGS coefficient of context %0d while the history rotation holds it", coef_ctx);
       assert (!(request[0] && pending[0]) && !(request[1] && pending[1]))
         else $error("history rotation requested twice by one context");
-      assert (!(written_beside && hold[rotate_ctx]))
-        else $error("context %0d requested a rotation while the slots of its last commit were written", rotate_ctx);
       assert (!(take_build && take_rotate))
         else $error("both sides of the history rotation issued in one cycle");
       assert (!(issue && decided.kind == OP_SCALE && scale_shift < 0))

@@ -70,8 +70,8 @@ module cpe_sequencer
   output logic [1:0][GROUPS-1:0]  rotate_groups,
   output logic [1:0][GROUPS-1:0]  rotate_mask,
   input  logic [1:0]              rotation_hold,
-  input  logic [2:0]              rotation_busy,
-  input  logic [2:0][5:0]         rotation_user,
+  input  logic [3:0]              rotation_busy,
+  input  logic [3:0][5:0]         rotation_user,
 
   // next command and coefficient, for the slice boundary registers
   output logic                    cmd_valid,
@@ -571,9 +571,9 @@ module cpe_sequencer
   end
 
   // The user has an earlier epoch in the accumulators, the queue or a context
-  logic [2:0] rotation_match;
+  logic [3:0] rotation_match;
 
-  for (genvar r = 0; r < 3; r++) begin : g_rotation_match
+  for (genvar r = 0; r < 4; r++) begin : g_rotation_match
     assign rotation_match[r] = rotation_busy[r] & (rotation_user[r] == candidate_user);
   end
 
@@ -1041,8 +1041,10 @@ module cpe_sequencer
         assert (!(decide && project && rotation_busy[r] && rotation_user[r] == look_candidate_user))
           else $error("projection for user %0d while a history rotation of that user is queued", look_candidate_user);
       end
-      assert (!(decide && project && rotation_busy[2] && rotation_user[2] == look_candidate_user))
-        else $error("projection for user %0d while a history rotation of that user is running", look_candidate_user);
+      for (int r = 2; r < 4; r++) begin
+        assert (!(decide && project && rotation_busy[r] && rotation_user[r] == look_candidate_user))
+          else $error("projection for user %0d while a history rotation of that user is running", look_candidate_user);
+      end
       assert (!(saturation_known && (decide || !plan_acc)))
         else $error("projection result outside the accumulation frame of its snapshot");
     end

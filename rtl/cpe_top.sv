@@ -144,8 +144,8 @@ module cpe_top
   logic [1:0][GROUPS-1:0] rotate_groups;
   logic [1:0][GROUPS-1:0] rotate_mask;
   logic [1:0]             rotation_hold;
-  logic [2:0]             rotation_busy;
-  logic [2:0][5:0]        rotation_user;
+  logic [3:0]             rotation_busy;
+  logic [3:0][5:0]        rotation_user;
   logic             drop_valid;
   logic             drop_ctx;
   logic             drop;

@@ -43,8 +43,8 @@ module cpe_rotation_tb;
   logic [1:0][GROUPS-1:0]  rotate_groups = '0;
   logic [1:0][GROUPS-1:0]  rotate_mask = '0;
   logic [1:0]              rotation_hold;
-  logic [2:0]              rotation_busy;
-  logic [2:0][5:0]         rotation_user;
+  logic [3:0]              rotation_busy;
+  logic [3:0][5:0]         rotation_user;
 
   cpe_ar_unit dut (
     .clk            (clk),
@@ -188,7 +188,7 @@ module cpe_rotation_tb;
   // with nothing behind it runs to the write of its last slot. Its phase is
   // the cycle of its start within the frame, counted from the cycle that
   // carries column 0 of a job. The start is the unit's own begin_rotation,
-  // because back-to-back commits keep rotation_busy[2] high throughout.
+  // because back-to-back commits keep the banks' busy entries high throughout.
   int unsigned rotation_start;
   logic        rotation_seen = 1'b0;
   logic        busy_before = 1'b0;
@@ -212,7 +212,7 @@ module cpe_rotation_tb;
     logic queued;
     logic ended;
     string note;
-    busy_before <= rotation_busy[2];
+    busy_before <= |rotation_busy[3:2];
     ended = 1'b0;
     queued = 1'b0;
     if (!measuring || rst) begin
@@ -225,7 +225,7 @@ module cpe_rotation_tb;
       end
       rotation_start <= cycle + 1;
       rotation_seen <= 1'b1;
-    end else if (!rotation_busy[2] && busy_before && rotation_seen) begin
+    end else if (!(|rotation_busy[3:2]) && busy_before && rotation_seen) begin
       ended = 1'b1;
       duration = int'(cycle - rotation_start);
       rotation_seen <= 1'b0;
