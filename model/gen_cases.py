@@ -2,12 +2,13 @@
 """Write the test cases of tests/cases from the reference model."""
 
 import argparse
+import cmath
 import math
 import os
 import random
 import sys
 
-from channels import Channel
+from channels import Channel, quantize
 from cpe_model import (
     ANTENNAS, BEATS, CANONICAL_ONE, COLUMNS, GROUPS, PRED_BEATS, REG_CONFIG, REG_ID, REG_SNAPSHOTS, REG_STATUS,
     REG_TAP_LOAD, REG_TAP_STAGE, RSQRT_TABLE, SLICE_WIDTH, Engine, canonical_basis, cmulc, column_norm, cround,
@@ -1307,9 +1308,102 @@ measures the rate over rounds 3 to 8.
     return "rotation_queue", text, stimulus
 
 
+# Saturated rotations
+#
+# Training on a rank-1 channel turns column 0 of every basis near the flat
+# direction, so the flat snapshots that follow project past full scale in
+# every group. FLOOR 15 then lets every update commit.
+
+SATURATED_USERS = 64
+SATURATED_TRAINING_ROUNDS = 4
+SATURATED_ROUNDS = 5
+SATURATED_TRAINING_LEVEL = 20000.0
+SATURATED_LEVELS = (40000.0, 46400.0)
+SATURATED_SPREAD = 0.2
+SATURATED_CONFIG = 0xF08
+
+
+def training_snapshot(rng):
+    phi = rng.uniform(0.0, 2.0 * math.pi)
+    h = [SATURATED_TRAINING_LEVEL * cmath.exp(1j * phi)]
+    h += [SATURATED_TRAINING_LEVEL * cmath.exp(1j * (phi + math.pi / 4))] * (ANTENNAS - 1)
+    return quantize(h)
+
+
+def flat_snapshot(rng):
+    level = rng.uniform(*SATURATED_LEVELS)
+    theta = math.pi / 4 + rng.uniform(-SATURATED_SPREAD, SATURATED_SPREAD)
+    return quantize([level * cmath.exp(1j * theta)] * ANTENNAS)
+
+
+def saturated_updates(stimulus, first_epoch):
+    """Run the model on the stimulus and return, for every epoch from
+    first_epoch on, whether it committed and its groups and mask."""
+    engine = Engine()
+    for op in stimulus.ring:
+        apply_ring(engine, op)
+    close = engine.close_epoch
+    found = []
+
+    def recording_close():
+        epoch = engine.epoch
+        close()
+        found.append((engine.events[-1].committed, set(epoch.groups), set(epoch.saturated)))
+
+    engine.close_epoch = recording_close
+    run(stimulus, engine)
+    return found[first_epoch:]
+
+
+def case_rotation_saturated():
+    users = range(SATURATED_USERS)
+    stimulus = Stimulus(152)
+    rng = stimulus.rng
+    for _ in range(SATURATED_TRAINING_ROUNDS):
+        for u in users:
+            for g in range(GROUPS):
+                stimulus.snapshot(u, g, training_snapshot(rng), epoch_end=g == GROUPS - 1, idle=0)
+    training_epochs = SATURATED_TRAINING_ROUNDS * SATURATED_USERS
+
+    # The bench holds the stimulus here until the write has been answered
+    stimulus.ring_op(REG_CONFIG, SATURATED_CONFIG, during=True)
+    for _ in range(SATURATED_ROUNDS):
+        for u in users:
+            groups = rng.sample(range(GROUPS), GROUPS)
+            for i, g in enumerate(groups):
+                stimulus.snapshot(u, g, flat_snapshot(rng), epoch_end=i == GROUPS - 1, idle=0)
+
+    updates = saturated_updates(stimulus, training_epochs)
+    assert len(updates) == SATURATED_ROUNDS * SATURATED_USERS, f"{len(updates)} saturated epochs"
+    for index, (committed, groups, saturated) in enumerate(updates):
+        assert committed, f"saturated epoch {index} dropped"
+        assert len(groups) == GROUPS and saturated == groups, f"saturated epoch {index}: mask {sorted(saturated)}"
+
+    text = f"""
+History rotations of eight saturated groups. Users 0 to 63 in turn first send
+{SATURATED_TRAINING_ROUNDS} rounds of training epochs, groups 0 to 7 in order and closed by
+srs_epoch_end on group 7, at the default CONFIG. Each training snapshot is
+{SATURATED_TRAINING_LEVEL:.0f} e^(j phi) on antenna 0 and {SATURATED_TRAINING_LEVEL:.0f} e^(j (phi + pi/4)) on antennas 1 to 63,
+with phi drawn for every snapshot, so column 0 of every basis turns toward
+that direction.
+
+Once the last training snapshot has been accepted, CONFIG is written with
+MU_BASE 8 and FLOOR 15 (0x{SATURATED_CONFIG:08X}). The bench offers no further beat until the
+write has been answered, so every later epoch opens under the new value.
+Then come {SATURATED_ROUNDS} rounds in which users 0 to 63 in turn each send all eight groups
+in random order, closed by srs_epoch_end on the eighth. Every antenna of such
+a snapshot carries A cos(theta) + j A sin(theta), clipped to 16 bits, with A
+from {SATURATED_LEVELS[0]:,.0f} to {SATURATED_LEVELS[1]:,.0f} and theta = pi/4 +/- {SATURATED_SPREAD}, drawn for every snapshot. The
+generator checks that all {len(updates)} of these epochs commit with every group in the
+mask D of saturated coefficients. No idle cycles. The bench measures the
+rate of each of these rounds and over rounds 2 to 5.
+"""
+    return "rotation_saturated", text, stimulus
+
+
 CASES = [case_workload, case_stalls, case_malformed, case_taps, case_one_user,
          case_short_epochs, case_rank1, case_unequal, case_two_users, case_config, case_corners,
-         case_exponents, case_history_rotation, case_rotation_queue]
+         case_exponents, case_history_rotation, case_rotation_queue, case_rotation_saturated]
 
 
 def main():
