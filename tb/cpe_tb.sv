@@ -360,6 +360,10 @@ module cpe_tb;
   longint snapshot_start_waits [0:SRS_DEPTH / 16];
   longint srs_wait_cycles = 0;
 
+  // Beat after which the driver offers nothing until srs_hold_release
+  int  srs_hold_beat = 0;
+  bit  srs_hold_release = 1'b0;
+
   int  stall_request_delay = 0;
   int  stall_request_length = 0;
 
@@ -442,6 +446,11 @@ module cpe_tb;
         break;
       srs_sent = i;
       @(negedge clk);
+      if (i == srs_hold_beat) begin
+        srs_valid = 1'b0;
+        wait (srs_hold_release || srs_abort);
+        @(negedge clk);
+      end
     end
     srs_valid = 1'b0;
     srs_busy = 1'b0;
@@ -895,6 +904,8 @@ module cpe_tb;
           fail($sformatf("case %s: beat %0d breaks the framing of a prefix", name, i));
     end
     srs_sent = 0;
+    srs_hold_beat = 0;
+    srs_hold_release = 1'b0;
     snapshots_accepted = 0;
     snapshots_started = 0;
     srs_in_snapshot = 1'b0;
@@ -908,13 +919,15 @@ module cpe_tb;
     repeat (8 * FRAME_CYCLES) @(posedge clk);
   endtask
 
+  int counter_settle_cycles = COUNTER_SETTLE_CYCLES;
+
   task automatic finish_case(input bit full);
     if (srs_sent != srs_limit)
       fail($sformatf("case %s: %0d of %0d SRS beats were accepted", case_name, srs_sent, srs_limit));
     wait_predictions();
     // COMMITS and DROPS lag the last prediction by the MGS still running
     if (full)
-      repeat (COUNTER_SETTLE_CYCLES - 8 * FRAME_CYCLES) @(posedge clk);
+      repeat (counter_settle_cycles - 8 * FRAME_CYCLES) @(posedge clk);
     check_counts(case_snapshots, full);
     sb_armed = 1'b0;
     $display("INFO case %s done at %0.1f ns: %0d snapshots, %0d prediction beats checked, %0d predictions from pred_alt.hex",
@@ -1151,6 +1164,79 @@ module cpe_tb;
     $display("FIGURE rotation_queue_cycles %0.2f", figure);
     if (figure > QUEUE_LIMIT_CYCLES)
       fail($sformatf("rounds 3-8 ran at %0.3f cycles a snapshot, at most %0.2f expected", figure, QUEUE_LIMIT_CYCLES));
+  endtask
+
+  // Eight-snapshot epochs of 64 users with every group saturated, after
+  // training epochs and a CONFIG write that lets every update commit.
+  // Measured over rounds 2 to 5.
+  localparam int SATURATED_USERS              = 64;
+  localparam int SATURATED_TRAINING_SNAPSHOTS = 4 * SATURATED_USERS * 8;
+  localparam int SATURATED_ROUND_SNAPSHOTS    = SATURATED_USERS * 8;
+  localparam int SATURATED_ROUNDS             = 5;
+  localparam int SATURATED_EPOCHS             = SATURATED_ROUNDS * SATURATED_USERS;
+  localparam real SATURATED_LIMIT_CYCLES      = 32.0;
+
+  // Rotations queue up behind each other here, so the counters are read
+  // 470 + 310 n cycles after the last prediction, the interface's bound for n
+  // uncounted epochs, with n for a full spill queue and both MGS contexts
+  localparam int SATURATED_SETTLE_CYCLES = 470 + 310 * (cpe_pkg::SPILL_ENTRIES + 2);
+
+  task automatic test_rotation_saturated();
+    int          first [1:SATURATED_ROUNDS];
+    int          last;
+    logic [31:0] trained_commits;
+    logic [31:0] trained_drops;
+    logic [31:0] commits;
+    logic [31:0] drops;
+    real         figure;
+
+    start_case("rotation_saturated", 0);
+    last = SATURATED_TRAINING_SNAPSHOTS + SATURATED_ROUNDS * SATURATED_ROUND_SNAPSHOTS;
+    if (case_snapshots != last || ring_total != 1) begin
+      fail($sformatf("case rotation_saturated holds %0d snapshots and %0d ring operations, %0d and 1 expected",
+                     case_snapshots, ring_total, last));
+      return;
+    end
+
+    // The CONFIG write must land before the first saturated epoch opens,
+    // because an epoch takes FLOOR when it opens. The stream therefore waits
+    // after training, and the counters are read once training has settled.
+    counter_settle_cycles = SATURATED_SETTLE_CYCLES;
+    srs_hold_beat = 16 * SATURATED_TRAINING_SNAPSHOTS;
+    fork
+      drive_srs(1'b0);
+      begin
+        wait (srs_sent >= srs_hold_beat || srs_abort);
+        while (sb_next <= 8 * SATURATED_TRAINING_SNAPSHOTS && sb_armed)
+          @(posedge clk);
+        repeat (counter_settle_cycles) @(posedge clk);
+        ring_read(ADDR_COMMITS, 32'h0, 32'h0, trained_commits);
+        ring_read(ADDR_DROPS, 32'h0, 32'h0, trained_drops);
+        ring_ops_during();
+        srs_hold_release = 1'b1;
+      end
+    join
+    finish_case(1'b1);
+
+    // Every saturated epoch commits
+    ring_read(ADDR_COMMITS, 32'h0, 32'h0, commits);
+    ring_read(ADDR_DROPS, 32'h0, 32'h0, drops);
+    $display("INFO training: %0d commits, %0d drops; saturated rounds: %0d commits, %0d drops",
+             trained_commits, trained_drops, commits - trained_commits, drops - trained_drops);
+    if (commits - trained_commits != 32'(SATURATED_EPOCHS) || drops != trained_drops)
+      fail($sformatf("%0d of %0d saturated epochs committed and %0d dropped",
+                     commits - trained_commits, SATURATED_EPOCHS, drops - trained_drops));
+
+    for (int round = 1; round <= SATURATED_ROUNDS; round++)
+      first[round] = SATURATED_TRAINING_SNAPSHOTS + (round - 1) * SATURATED_ROUND_SNAPSHOTS + 1;
+    void'(start_period("training", 1, SATURATED_TRAINING_SNAPSHOTS));
+    for (int round = 1; round <= SATURATED_ROUNDS; round++)
+      void'(start_period($sformatf("round %0d", round), first[round],
+                         (round < SATURATED_ROUNDS) ? first[round + 1] : last));
+    figure = start_period("rounds 2-5", first[2], last);
+    $display("FIGURE rotation_saturated_cycles %0.2f", figure);
+    if (figure > SATURATED_LIMIT_CYCLES)
+      fail($sformatf("rounds 2-5 ran at %0.3f cycles a snapshot, at most %0.2f expected", figure, SATURATED_LIMIT_CYCLES));
   endtask
 
   task automatic test_two_users();
@@ -1744,6 +1830,7 @@ module cpe_tb;
       "rank1_unequal": test_rank1_unequal();
       "two_users":     test_two_users();
       "rotation_queue": test_rotation_queue();
+      "rotation_saturated": test_rotation_saturated();
       "core_reset":    test_core_reset();
       "ring_reset":    test_ring_reset();
       "both_resets":   test_both_resets();
