@@ -68,10 +68,10 @@ endef
 sim: $(SIM_VERILATOR_BIN)
 	$(call SIM_VERILATOR_RUNS,$(SIM_RUNS))
 
-# The rate after history rotations have queued up, which the interface puts
-# at 32 cycles a snapshot. It is not one of the twelve runs that sign-off
-# allows, so it is a target of its own
-SIM_RATE_RUNS := test=rotation_queue
+# The rate after history rotations have queued up, and with every group of
+# every epoch saturated, each held to 32 cycles a snapshot. Neither is one of
+# the twelve runs that sign-off allows, so they have a target of their own
+SIM_RATE_RUNS := test=rotation_queue test=rotation_saturated
 
 sim-rate: $(SIM_VERILATOR_BIN)
 	$(call SIM_VERILATOR_RUNS,$(SIM_RATE_RUNS))
@@ -115,8 +115,8 @@ sim-xprop: $(SIM_DIR)/files.f
 	[ $$status = 0 ] && [ "$$last" = "BENCH PASS" ]
 
 # History rotation timing of the AR unit alone. The harness prints its table
-# and fails when commits of eight groups start more than 256 cycles apart;
-# SIM_ROTATION_ARGS takes +verbose or +rotations=N
+# and fails when commits of eight groups, saturated or not, start more than
+# 256 cycles apart; SIM_ROTATION_ARGS takes +verbose or +rotations=N
 SIM_ROTATION_TB   := tb/rotation_tb.sv
 SIM_ROTATION_BIN  := $(SIM_DIR)/rotation/Vcpe_rotation_tb
 SIM_ROTATION_ARGS ?=
