@@ -5,8 +5,9 @@ module cpe_rotation_tb;
   localparam int FRAME = 32;
   localparam int CONFIGS = 6;
 
-  // Commits of eight groups without saturation, start to start
+  // Commits of eight groups, start to start, without and with saturation
   localparam int CHECKED = 2;
+  localparam int CHECKED_SATURATED = 5;
   localparam int COMMIT_LIMIT = 256;
 
   // Rotations a run waits for. A run without a lead-in measures all of
@@ -337,6 +338,8 @@ module cpe_rotation_tb;
   endfunction
 
   int                phases;
+  int                spacing;
+  int                limited [2] = '{CHECKED, CHECKED_SATURATED};
   logic              pass;
 
   initial begin
@@ -397,6 +400,8 @@ module cpe_rotation_tb;
     $display("");
     $display("FIGURE rotation_commit_cycles %0d (8 groups, start to start, limit %0d)",
              worst[CHECKED] + 1, COMMIT_LIMIT);
+    $display("FIGURE rotation_saturated_commit_cycles %0d (8 saturated groups, start to start, limit %0d)",
+             worst[CHECKED_SATURATED] + 1, COMMIT_LIMIT);
 
     pass = (short_runs == 0);
     for (int index = 0; index < CONFIGS; index++) begin
@@ -406,11 +411,13 @@ module cpe_rotation_tb;
         pass = 1'b0;
       end
     end
-    if (worst[CHECKED] + 1 > COMMIT_LIMIT || quiet_worst[CHECKED] + 1 > COMMIT_LIMIT) begin
-      $display("ERROR: commits of eight groups start %0d cycles apart, above %0d",
-               ((worst[CHECKED] > quiet_worst[CHECKED]) ? worst[CHECKED] : quiet_worst[CHECKED]) + 1,
-               COMMIT_LIMIT);
-      pass = 1'b0;
+    foreach (limited[i]) begin
+      spacing = ((worst[limited[i]] > quiet_worst[limited[i]]) ? worst[limited[i]] : quiet_worst[limited[i]]) + 1;
+      if (spacing > COMMIT_LIMIT) begin
+        $display("ERROR: commits of eight %0sgroups start %0d cycles apart, above %0d",
+                 config_saturated[limited[i]] ? "saturated " : "", spacing, COMMIT_LIMIT);
+        pass = 1'b0;
+      end
     end
     if (pass) begin
       $display("ROTATION PASS");
