@@ -89,27 +89,36 @@ set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew 25.0
 # pred_ready meets only the enable of the prediction pin registers' gate,
-# which the tree clocks about 120 ps before them. Placement repair sizes that
-# gate for its 269 registers (ICGx8DC, 66 ps of setup at SS); behind the tree
-# it drives two buffers, so it takes the SLVT ICGx5 (about 40 ps).
+# which is clocked ahead of them by the depth behind it. Placement repair
+# sizes that gate for its 268 registers (ICGx6p67DC); behind the tree it
+# drives five buffers, so it takes the SLVT ICGx5 (about 40 ps of setup at
+# SS).
 set fast_clock_gates {u_pred_out.u_pin_gate.u_icg ICGx5_ASAP7_75t_SL}
-# That gate's clock pin also gets two tree buffers of its own, about 30 ps at
-# SS, which move the gate and its registers later together: the enable gains
-# that much, and the registers' output paths give it up. With one buffer the
-# enable missed by 10.7 ps at 0.709 ns, where the ECO can't reach it, since
-# the tree is frozen there. Pairs of pin and buffer cell, the second buffer
-# going between the first and the pin.
-set clock_pin_delays {u_pred_out.u_pin_gate.u_icg/CLK BUFx12_ASAP7_75t_SL u_pred_out.u_pin_gate.u_icg/CLK BUFx4_ASAP7_75t_R}
+# The tree builder gives the gate three levels (gate and two buffers, about
+# 110 ps at SS). The gate's clock then had to come so early that its enable
+# missed at 0.709 ns, and delaying it moved the registers 62 ps past the
+# mean arrival, over the port registers' limit of 5% of the period. The
+# registers now hang on five BUFx24 right behind the gate, grouped by x, and
+# the gate stands at the groups' centre (share 0 of the way to pred_ready).
+# Pulled toward the pin, the gate's clock wire grew and its enable needed a
+# hold buffer at FF.
+set gated_trees {u_pred_out.u_pin_gate.u_icg 5 BUFx24_ASAP7_75t_SL pred_ready 0.0}
 set cts_cluster_size 32
 set cts_buffer_distance 60.0
-# The setup margins leave the 1.41 GHz ECO less to do. With 10 ps and 5 ps
-# the reduction's carry chains kept 9.8 ps at 0.740 ns, and the ECO's rounds
-# left them 7 ps short of 0.709 ns. With these they keep 13.4 ps, and the
-# rounds close them (our own extraction).
-set setup_margin 20.0
+# Useful skew: pairs of clock pin pattern and buffer cell, one buffer ahead of
+# each matching pin. The reduction's renormalizing shift (renorm2, five
+# registers) is the end of its longest chain, from the aligned partials
+# through the four-way sum and the leading-bit count, and the 1.41 GHz ECO
+# could not close it (4 to 16 ps short in five layouts). Its own paths, into
+# the rounding of the projection coefficients, had 23 ps to spare.
+set clock_pin_delays {u_reduce.renorm2*/CLK BUFx2_ASAP7_75t_SL}
+# The setup margins leave the 1.41 GHz ECO less to do. With 20 ps and 15 ps
+# the reduction's chains kept 15 ps at 0.740 ns, and the rounds left them up
+# to 16 ps short of 0.709 ns.
+set setup_margin 30.0
 set hold_margin 5.0
 # on extracted wires: sign-off reads hold inside a block a few ps worse in flat timing
-set routed_setup_margin 15.0
+set routed_setup_margin 25.0
 set routed_hold_margin 5.0
 
 # shift mode, for hold repair of the chains
