@@ -255,8 +255,8 @@ plan, with a bit-level model written from the plan.
    * - 38
      - At four lanes the unit needs about 243 and 248 cycles for six- and seven-snapshot epochs that last 192 and 224 cycles, so those traffic mixes fall to about 40 and 35 cycles a snapshot.
      - moderate
-     - Rates restated: one snapshot every 32 cycles needs eight-snapshot epochs on average. The unit now issues column steps between the starts of later columns and starts a commit beside the last writes of the one before (*History rotation unit*), so commits start at most 240 and 239 cycles apart for six and seven groups, and such traffic takes at most 40 and 34.1 cycles a snapshot (bounds).
-     - ``test=workload`` gives 32 cycles a snapshot for eight-snapshot epochs, ``test=rotation_queue`` 32 after a round of six-snapshot epochs; ``make sim-rotation`` gives the cycles a commit
+     - Rates restated: one snapshot every 32 cycles needs eight-snapshot epochs on average. The unit issues column steps between the starts of later columns, and builds the next commit in a second bank of column registers while the one before rotates (*History rotation unit*), so commits of six, seven and eight groups start at most 201, 205 and 213 cycles apart, and 233, 242 and 251 when every group saturates. Six-snapshot epochs take at most 33.5 cycles a snapshot, seven-snapshot epochs 34.6 when every group saturates (bounds).
+     - ``test=workload`` gives 32 cycles a snapshot for eight-snapshot epochs, ``test=rotation_queue`` 32 after a round of six-snapshot epochs, ``test=rotation_saturated`` 32 with every group saturated; ``make sim-rotation`` gives the cycles a commit and fails above 256 for eight groups
    * - 39
      - Each user's turnaround grows by about 235 cycles, so three users with eight-snapshot epochs miss the projection decision about once in 25 frames, and two users run at about 50 cycles a snapshot.
      - moderate
@@ -265,7 +265,7 @@ plan, with a bit-level model written from the plan.
    * - 40
      - At eight lanes the rate of one snapshot every 16 cycles is no longer met (at least 27 cycles a snapshot).
      - moderate
-     - The rotation limits the lane count to four, as stated in the plan and the interface. A second multiplier set would lift it.
+     - The rotation limits the lane count to four, as stated in the plan and the interface. An eight-lane build takes the workload at 25.31 cycles a snapshot, faster than the rotation unit's commits, so its rotations queue up and its counters fall behind.
      - none; only four lanes are built
    * - 41
      - The scoreboard may compare a new epoch's user only with the running rotation, not with a queued request.

@@ -423,9 +423,10 @@ start a user's epochs closer than the full rate needs and lose frame
 decisions too (*implementation plan*, section *Rate*, and *Design review*,
 findings 20 and 39). The sign-off's pending list carries this item.
 
-**Short epochs.** Traffic of six- and seven-snapshot epochs runs slower than
-one snapshot every 32 cycles, because the history rotation unit takes longer
-for a commit than such an epoch lasts. The plan bounds both rates
+**Short epochs.** Traffic of six-snapshot epochs, and of seven-snapshot
+epochs whose coefficients saturate in every group, runs slower than one
+snapshot every 32 cycles, because the history rotation unit takes longer for
+a commit than such an epoch lasts. The plan bounds these rates
 (*implementation plan*, section *Rate*). ``srs_ready`` absorbs the difference
 in every case.
 

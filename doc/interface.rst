@@ -106,11 +106,10 @@ configuration. It takes one snapshot every 32 cycles when ``pred_ready`` keeps
 up, epochs hold eight snapshots on average, and each user's epochs start at
 least 26 frames (832 cycles) apart, for example with four or more users in
 rotation. That holds too once shorter epochs have left history rotations
-waiting, since the rotations of eight-snapshot epochs catch up. Epochs in
-which coefficients saturate in every group run slower (table). Other traffic
-runs slower, and ``srs_ready`` absorbs the difference.
-Figures marked as bounds are derived in *Siliguri-CPE implementation plan*,
-section *Rate*:
+waiting, since the rotations of eight-snapshot epochs catch up, and when
+coefficients saturate in every group. Other traffic runs slower (table), and
+``srs_ready`` absorbs the difference. Figures marked as bounds are derived in
+*Siliguri-CPE implementation plan*, section *Rate*:
 
 .. list-table::
    :header-rows: 1
@@ -122,24 +121,26 @@ section *Rate*:
    * - 64 users, one round of six-snapshot epochs, then eight-snapshot epochs
        (``rotation_queue`` run)
      - 32 from the third round of eight-snapshot epochs, measured
+   * - 64 users, every group of every epoch saturated
+       (``rotation_saturated`` run)
+     - 32 from the second round, measured
    * - three users in rotation
      - at most 34.67 (bound)
    * - two users in rotation (``two_users`` run)
      - 48, measured
    * - four or more users, epochs of seven or six snapshots
-     - at most 34.1 or 40, and 39.1 or 43.5 when every group saturates (bounds)
-   * - four or more users, every group of every epoch saturated
-     - at most 35.3 (bound)
+     - at most 32 or 33.5, and 34.6 or 38.8 when every group saturates (bounds)
 
 A user's next epoch waits for the MGS of its previous one and, after a commit,
 for the rotation of the user's AR history onto the new basis. The rotation
-unit serves one commit at a time and starts the next while the last slots of
-the one before are written. For eight groups without saturated coefficients,
-commits that wait for each other start at most 241 cycles apart in sustained
-traffic, within the 256 cycles of an eight-snapshot epoch, and 194 to 196
-apart with no other traffic. Epochs shorter than eight snapshots end faster
-than the unit can rotate them. The same unit would hold an eight-lane build
-below the four-lane rate.
+unit builds the next commit's columns while it rotates the history of the
+one before. For eight groups, commits that wait for each other start at most
+213 cycles apart in sustained traffic, and 251 when every group saturates,
+within the 256 cycles of an eight-snapshot epoch. Epochs shorter than eight
+snapshots can end faster than the unit rotates them. Built with eight lanes,
+the block ends eight-snapshot epochs about every 202 cycles, faster than the
+unit's commits, so rotations queue up and the counters fall behind
+(*Siliguri-CPE implementation plan*, section *Rate*).
 
 **Malformed snapshots.** A snapshot is malformed when ``srs_last`` is high on a
 beat other than 15, or low on beat 15, or when the user or group of a beat

@@ -1999,14 +1999,16 @@ in the workload run a context takes 256 cycles (eight frames) from its first
 *Siliguri-CPE interface* (section *Registers*) bounds when ``COMMITS`` and
 ``DROPS`` count an epoch from the last beat of the epoch's last prediction,
 after which no snapshot of the user holds up a commit. At any time at most two
-rotations are outstanding, one running and one waiting, and a context with an
-outstanding rotation is held until the column steps end, at most 162 cycles
-after the rotation starts. Commits start at most 282 cycles apart (*Rate*),
+commits are in the rotation unit, one building and one rotating, and a
+context with an
+outstanding rotation is held until its column steps have been issued, at
+most 163 cycles after its build starts. Commits start at most 251 cycles apart
+(*Rate*),
 and an update's MGS takes at most 300 cycles once its context is free.
 Epochs closed later never hold an epoch up, because the older context goes
 first, entries are taken in order and only earlier rotations free a context.
-The first epoch not yet counted therefore finishes within 162 + 300 cycles,
-and each further one within another 282.
+The first epoch not yet counted therefore finishes within 163 + 300 cycles,
+and each further one within another 251.
 
 History rotation unit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2014,9 +2016,9 @@ History rotation unit
 The rotation of *History rotation* runs in the AR unit, beside the history
 SRAMs, on the AR unit's four complex multipliers. An AR job uses them for
 four cycles a snapshot, so at four lanes they are free in 28 cycles of 32.
-The unit owns four more complex accumulators, a set of column registers
-(``m`` or ``v`` with ``e``, 16 complex entries and four exponents) and, for
-each MGS context, the coefficients of its update. Its accumulators share the
+The unit owns four more complex accumulators, two banks of column registers
+(each ``m`` or ``v`` with ``e``, 16 complex entries and four exponents) and,
+for each MGS context, the coefficients of its update. Its accumulators share the
 AR filters' adders, because an AR job and the rotation never accumulate in
 the same cycle. The shared accumulators are 37 bits wide, because the sums
 of the start can pass ``2^35``.
@@ -2026,7 +2028,7 @@ slices is also captured for its context: ``r1`` and ``G`` of each
 normalization, and ``rm`` and ``ER`` of each projection, whose pivot is the
 column that the context normalized last. That is 332 bits a context. A
 context that has committed keeps its coefficients until the column steps of
-its rotation have read them, and takes no new spill entry before.
+its rotation have been issued, and takes no new spill entry before.
 
 **Excess and mask.** The reduction rounds each projection to ``u`` in 17
 bits, in the stage that forms ``c``. It sends ``c = sat16(u)`` to the slices
@@ -2064,8 +2066,8 @@ frame, or after a context could have taken the entry.
 **Request.** When the floor test of column 3 passes, the context hands its
 user, the epoch's ``MU``, its set of groups and its mask to the unit, which
 starts once ``r1`` of column 3 has arrived, five cycles later. A second
-request waits until the unit has issued the last operation of the first. A
-dropped update makes no request.
+request waits until the column steps of the first have been issued and a
+bank is free. A dropped update makes no request.
 
 **Operations.** The unit issues at most one operation a cycle, each one cycle
 of the four multipliers. Multiplier ``i`` forms entry ``i`` of the result:
@@ -2148,16 +2150,26 @@ seven (``v[0]``, ``m[1]``, ``v[1]``, ``m[2]``, ``v[2]``, ``m[3]``,
 Between the starts of two columns, which run without a break, it issues the
 next step of the lowest column whose operands are ready, and it starts the
 next column only when no step is ready. A column's own operations keep their
-order, so the results are those of the plain order bit for bit. After
-``v[3]`` come the 96 operations of the rotated slots. The next commit's
-start may follow the last of them at once, while the last slots are still
-on their way to the history: the slots are written for the user of the
-commit that issued them, and that user stays busy until its last slot is
-written.
+order, so the results are those of the plain order bit for bit.
 
-**Cycles.** The rotation starts seven cycles after the floor test. The table
+The start and the column steps of a commit (its build) run in one bank of
+column registers. After ``v[3]`` the bank passes to the rotation side, which
+issues the 96 operations of the rotated slots from it, and the next request
+builds in the other bank meanwhile. Both sides use the multipliers and the
+accumulators, so the operations of one result (a column's start, a step, a
+rotated slot) are never split by the other side. Apart from that the build
+goes first, and the rotated slots take the cycles in which the column steps
+wait on each other's results. Without the second bank those cycles stayed
+empty and a commit of eight saturated groups took longer than an
+eight-snapshot epoch. A bank is built again only once its last slot has been
+written, and the slots are written for the user of their bank. A user stays
+busy for the scoreboard from its request until its last slot is written,
+first in its context's entry and then in its bank's.
+
+**Cycles.** The build starts seven cycles after the floor test. The table
 gives the cycles measured in the testbench for eight-group epochs at four
-lanes, from the start to the last slot's write.
+lanes, from the start to the last slot's write, when no other commit is
+built beside the rotation.
 
 .. list-table::
    :header-rows: 1
@@ -2168,30 +2180,34 @@ lanes, from the start to the last slot's write.
      - Cycles, one snapshot every 32 cycles (``workload``)
    * - start and column steps
      - 48
-     - 77 to 88
-     - 88 to 97
+     - 78 to 89
+     - 89 to 98
    * - rotation, to the last write
      - 96
      - 113
      - 113 to 145
    * - total
      - 144
-     - 190 to 201
-     - 201 to 242
+     - 191 to 202
+     - 202 to 243
 
-Commits that queue up start one after the other, and what sets the rate is
-how far apart they start. The timing harness of the AR unit alone (``make
-sim-rotation``), with an AR job in every frame at every phase and every
-commit queued behind another, measures at most 241 cycles from one start to
-the next for eight unsaturated groups, 194 to 196 without AR jobs, so a
-queue of requests drains in eight-snapshot traffic.
+Commits that queue up overlap, one building while the one before rotates,
+and what sets the rate is how far apart their builds start. The timing
+harness of the AR unit alone (``make sim-rotation``), with an AR job in every
+frame at every phase and every commit queued behind another, measures at
+most 213 cycles from one start to the next for eight unsaturated groups, so
+a queue of requests drains in eight-snapshot traffic. While the next commit
+builds beside it, a rotation's last slot is written up to 492 cycles after
+its own build started (harness, eight saturated groups), against 243 with
+nothing beside it.
 
 An epoch with saturated coefficients adds four operations to the start for
 each group in ``D``, up to 32 for eight groups, or 176 operations a commit
-in all. The harness measures at most 282 cycles from start to start when all
-eight groups saturate. A coefficient saturates only for a channel near full
-scale that lies along one basis column, so ordinary traffic, the workload
-included, adds nothing. In the ``history_rotation`` run six commits rotate
+in all. The harness measures at most 251 cycles from start to start when all
+eight groups saturate, so such traffic keeps up with eight-snapshot epochs
+too. A coefficient saturates only for a channel near full scale that lies
+along one basis column, so ordinary traffic, the workload included, adds
+nothing. In the ``history_rotation`` run six commits rotate
 an epoch with saturated coefficients, with two of its three groups in ``D``
 or with its one group in ``D``.
 
@@ -2206,10 +2222,12 @@ Rate
 ~~~~
 
 The block runs at four lanes, and eight lanes are not a supported
-configuration. At eight lanes an eight-snapshot epoch lasts 128 cycles,
-while the history rotation unit needs at least 194 cycles a commit, so that
-build would run slower than four lanes. Lifting the limit would take a
-second set of multipliers in the unit.
+configuration. Built with ``LANES`` = 8 and nothing else changed, the block
+takes the workload at 25.31 cycles a snapshot, so an eight-snapshot epoch
+lasts about 202 cycles, less than the history rotation unit's 213 a commit.
+Rotations then queue up, and that run fails its counter check: ``COMMITS``
+reads 126 of 128 when the bench reads it, 1,000 cycles after the last
+prediction.
 
 One snapshot every 32 cycles is absorbed when three things hold: the
 prediction output takes one prediction a frame, epochs hold eight snapshots
@@ -2218,35 +2236,38 @@ The workload run (64 users, eight-snapshot epochs) measures 32 cycles a
 snapshot. The figures below marked as bounds assume ``pred_ready`` high and
 no tap loads during the traffic.
 
-The epoch length matters because the history rotation unit serves one
-commit at a time. Its timing harness (``make sim-rotation``: the AR unit
-alone, an AR job in every frame at every phase, each commit queued behind
-another) measures commits of six, seven and eight groups starting at most
-240, 239 and 241 cycles apart, and 261, 274 and 282 apart when every group
-saturated. An eight-snapshot epoch lasts 256 cycles, so in eight-snapshot
-traffic the unit keeps up with 15 cycles to spare, and a queue of requests
-left by shorter epochs drains (``rotation_queue`` run: 32 cycles a snapshot
-from the third round of eight-snapshot epochs on). Epochs of six and seven
-snapshots last 192 and 224 cycles, so the unit sets the pace, and with four
-or more users the block takes at most 240 / 6 = 40 and 239 / 7 = 34.1
-cycles a snapshot (bounds), or 43.5 and 39.1 when every group saturates.
-Eight-snapshot epochs in which every group saturates take at most 282 / 8 =
-35.3.
+The epoch length matters because the history rotation unit must keep up with
+the commits. Its timing harness (``make sim-rotation``: the AR unit alone, an
+AR job in every frame at every phase, each commit queued behind another)
+measures commits of six, seven and eight groups starting at most 201, 205 and
+213 cycles apart, and 233, 242 and 251 apart when every group saturated. An
+eight-snapshot epoch lasts 256 cycles, so in eight-snapshot traffic the unit
+keeps up, saturated or not, and a queue of requests left by shorter epochs
+drains (``rotation_queue`` run: 32 cycles a snapshot from the third round of
+eight-snapshot epochs on; ``rotation_saturated`` run, every group of every
+epoch saturated: 32 from the second round on). Epochs of seven snapshots last
+224 cycles, so the unit sets their pace only when every group saturates, at
+most 242 / 7 = 34.6 cycles a snapshot with four or more users (bound).
+Epochs of six snapshots last 192 cycles, and the block takes at most 201 / 6
+= 33.5 cycles a snapshot, or 233 / 6 = 38.8 when every group saturates
+(bounds).
 
 The spacing matters because a user's next epoch waits for the MGS of its
 previous one and then for that update's history rotation. An eight-snapshot
 epoch requests its rotation 272 cycles after the start of the frame that
-accumulates its last snapshot, the rotation starts seven cycles later when the
-unit is free, and its last slot is written at most 248 cycles after that.
-The next epoch of the user is then projected in the first frame that starts at least six cycles after
+accumulates its last snapshot, the build starts seven cycles later when the
+unit is free, and with no commit built beside it the last slot is written
+at most 243 cycles after that (``workload`` run). The next epoch of the user
+is then projected in the first frame that starts at least six cycles after
 that write, so a user's epochs start at most 26 frames apart while the
-request waits no more than 43 cycles. Four or more users in rotation keep
-that spacing at the full rate. Two users with eight-snapshot epochs take 48
-cycles a snapshot (``two_users`` run). Three users start a user's epochs 24
-frames apart, closer than that spacing, and take at most 32 x 26 / 24 =
-34.67 cycles a snapshot on average (bound). Three users' commits, at most
-241 cycles apart, fit in a round of three epochs (768 cycles) with 45 cycles
-to spare, so waits do not build up from one round to the next.
+request waits no more than 48 cycles. Four or more users in rotation keep
+that spacing at the full rate. Two users with
+eight-snapshot epochs take 48 cycles a snapshot (``two_users`` run). Three
+users start a user's epochs 24 frames apart, closer than that spacing, and
+take at most 32 x 26 / 24 = 34.67 cycles a snapshot on average (bound).
+Three users' commits, at most 213 cycles apart, fit in a round of three
+epochs (768 cycles) with 129 cycles to spare, so waits do not build up from
+one round to the next.
 
 Shorter epochs and a single user are slower still, and back-pressure absorbs
 the difference: the projection waits, ``H_next`` and the ring fill, the
