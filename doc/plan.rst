@@ -976,7 +976,7 @@ RTL leaves open (the AR history rotation and the two-user rate) is listed
 with the sign-off figures in the README; its size stands corrected under
 *Size*.
 
-Three changes followed the freeze. The top's first full sign-off run missed
+Four changes followed the freeze. The top's first full sign-off run missed
 setup by 33.6 ps at SS on 287 paths, most of them from ``pred_ready`` to the
 prediction pin registers: synthesis had folded the registers' select into an
 enable with ``pred_valid``, which put an OR gate and a three-level select
@@ -1002,10 +1002,20 @@ and the ``rotation_queue`` bench run). It changes that unit alone, at commit
 prediction pin gate's clock delayed further and wider setup margins in the
 top's repairs. The slice's RTL, netlist and layout are unchanged.
 
+The fourth is the history rotation unit's second bank of column registers,
+so that commits of eight groups keep up with eight-snapshot epochs also when
+every group saturates (*History rotation unit*, *Rate*, and the
+``rotation_saturated`` bench run). It changes that unit and the busy entries
+that it gives the sequencer and the AR unit, at commits 7475614 and c723e21.
+The top was laid out again from it at commit a1444b8, with the prediction pin
+gate's registers one level behind the gate and useful skew on the
+reduction's ``renorm2`` registers. The slice's RTL, netlist and layout are
+unchanged.
+
 Both levels' netlists are frozen for the ECO: the top's as the flow of
-commit 3a73e4e builds it, with the history rotation and its pace, the AR
-bay and the resets that take effect at the ports on assertion, and the
-slice's as it has stood since commit 6c7a6ae. From then on the base
+commit a1444b8 builds it, with the history rotation, its pace and its second
+bank, the AR bay and the resets that take effect at the ports on assertion,
+and the slice's as it has stood since commit 6c7a6ae. From then on the base
 revision changes neither, and the 1.41 GHz revision only resizes, swaps
 threshold voltages, buffers or moves cells on the base layouts
 (``flow/eco.mk``).
