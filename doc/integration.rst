@@ -13,7 +13,7 @@ The block is delivered in two revisions. The base revision runs ``clk`` at
 0.740 ns (1.35 GHz). The ECO revision is the same layout after a timing ECO
 that only swaps threshold voltages, resizes, buffers or moves cells, and runs
 ``clk`` at 0.709 ns (1.41 GHz). Both netlists were frozen for the ECO as
-the flow of commit 3a73e4e builds them (*implementation plan*, section *RTL
+the flow of commit a1444b8 builds them (*implementation plan*, section *RTL
 freeze*), so the two
 revisions have the same function, pins, outline, macros and clock tree. We
 deliver both because the SoC's clock plan at 1.41 GHz is not approved yet.
@@ -63,12 +63,12 @@ sit at the foot of the spine.
      - 68
      - M5
      - x 287.39 to 321.39
-     - x 304.8 to 316.9
+     - x 302.1 to 314.1
 
 On the south edge ``clk`` is at x = 266.36 um, ``rst_n`` at 285.18 um,
 ``ring_rst_n`` at 285.28 um and ``ring_clk`` at 285.37 um. The placed ranges
 are read from the routed abstract of the ECO revision on the base of commit
-3a73e4e, in the build of that commit. The ECO freezes pins, pin order and
+a1444b8, in the build of that commit. The ECO freezes pins, pin order and
 outline, and the base abstract of that build has the same 564 pins with the
 same shapes (compared shape by shape; sign-off's ``frozen`` check of the
 ECO top has not been run on this layout).
@@ -99,26 +99,27 @@ the SoC needs no timing relation between them. Every path is timed with 5%
 derates, early and late, and the SRAM cells with 10%.
 
 The insertion delay below is the mean clock arrival at the top's own
-registers, from the clock pin, on the base top of commit 3a73e4e with
+registers, from the clock pin, on the base top of commit a1444b8 with
 sign-off's parasitics: SS and FF from the clock record (``make check-clock``,
 arrivals midway between early and late), TT from the clock check of the
-base's sign-off run (*Tenth sign-off*). The slices' registers are left out
+base's sign-off run (*Eleventh sign-off*). The slices' registers are left out
 of that mean, and the Liberty views carry their arcs. The ECO keeps the
 base's clock tree.
 
 =======  ===========  ================
 Corner   ``clk``      ``ring_clk``
 =======  ===========  ================
-SS       0.588 ns     0.147 ns
-TT       0.466 ns     not taken
-FF       0.401 ns     0.096 ns
+SS       0.536 ns     0.140 ns
+TT       0.425 ns     not taken
+FF       0.367 ns     0.093 ns
 =======  ===========  ================
 
 The registers on ``clk`` port paths should stand within 5% of the period of
-that mean (sign-off's limit). On this layout the prediction pin and info
-registers, behind the pin gate, stand up to 62.2 ps after it at SS, and the
-other port registers from 12.8 ps before it. That is the open item of the
-README. The ``ring_clk`` port registers stand within 1.9 ps of their mean.
+that mean (sign-off's limit). On this layout they stand from 8.1 ps before
+it to 16.5 ps after it at SS in the base revision (the prediction pin
+registers, one buffer behind their clock gate, are the latest), and from
+8.2 ps before to 13.0 ps after it in the ECO revision. The ``ring_clk``
+port registers stand within 2.0 ps of their mean.
 SS is the slow corner at 0.63 V and 100 C (*Runs*), TT is 0.70 V.
 
 Port budgets
@@ -225,8 +226,9 @@ ECO, 1.41 GHz      611.9 mW                  874 mA                     *Ninth s
 =================  ========================  =========================  ==================================
 
 These figures are of the top laid out before commit 3a73e4e, on the same
-grid. The base run of the new top (*Tenth sign-off*) gives 592.4 mW and
-1.65% VDD (11.5 mV), 1.62% VSS, close to the base figures of the table. Of
+grid. The base run of the top laid out at commit a1444b8 (*Eleventh
+sign-off*) gives 591.4 mW and 1.65% VDD (11.5 mV), 1.63% VSS, close to the
+base figures of the table; its ECO revision has had no power run. Of
 the base figure, 488.8 mW are the four slices at the 122.2 mW of the
 slice's own sign-off run. The ECO figure, summed by instance from its
 run's power report, is 505.8 mW in the four slices (126.5 mW each), 64.5 mW
@@ -340,7 +342,7 @@ synchronizers stay plain, and so do the reset synchronizers and the two port
 registers with an asynchronous clear (``srs_ready`` and ``pred_valid``),
 since the kit has no scan flop with an asynchronous clear.
 
-.. list-table:: Scan chains (lengths from the scan shift simulation of the netlists built at commit 3a73e4e)
+.. list-table:: Scan chains (lengths from the scan shift simulation of the netlists built at commit a1444b8)
    :header-rows: 1
 
    * - Ports
@@ -356,12 +358,12 @@ since the kit has no scan flop with an asynchronous clear.
    * - 32, 33, 35 and 37
      - four of the top's seven core chains
      - ``clk``
-     - 3,092
+     - 3,176
      - no
    * - 34, 36 and 38
      - the top's other three core chains
      - ``clk``
-     - 3,093
+     - 3,177
      - yes
    * - 39
      - the top's ring chain
@@ -375,7 +377,7 @@ program must take each chain's polarity from the table above, or from the
 chain table that the scan simulation writes. The ECO adds only
 non-inverting buffers ahead of ``SI`` pins and keeps every flop, so the
 chains keep their lengths and polarity. The scan simulation passed on the
-routed netlists of both revisions (*Tenth sign-off*).
+routed netlists of both revisions (*Eleventh sign-off*).
 
 Shift runs both clocks at 10 ns from separate tester pins, with 40% of the
 period outside at every port (``sdc/cpe_top_shift.sdc``). The longest chain
@@ -417,7 +419,7 @@ Known limits
 
 **Two users.** Two users in rotation with eight-snapshot epochs run at 48
 cycles a snapshot at four lanes, against 32 (``two_users`` bench run, also
-in the sign-off runs of *Tenth sign-off*). A user's next epoch waits for the MGS
+in the sign-off runs of *Eleventh sign-off*). A user's next epoch waits for the MGS
 of its previous one and then for that update's history rotation. Three users
 start a user's epochs closer than the full rate needs and lose frame
 decisions too (*implementation plan*, section *Rate*, and *Design review*,
@@ -456,7 +458,7 @@ Sign-off state
 
 The README states that the design is not signed off as a delivery, since
 release 1.0 has not been made. Per revision and level, on the slice's
-layouts (unchanged since *Eighth sign-off*) and the top's of commit 3a73e4e:
+layouts (unchanged since *Eighth sign-off*) and the top's of commit a1444b8:
 
 .. list-table::
    :header-rows: 1
@@ -465,14 +467,14 @@ layouts (unchanged since *Eighth sign-off*) and the top's of commit 3a73e4e:
      - State
      - Source
    * - base, ``cpe_slice``
-     - ``SIGNOFF PASS`` from commit 837fc4f: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
-     - *Tenth sign-off*
+     - ``SIGNOFF PASS`` from commit 47e36e1: setup +19.8 ps at SS, hold +6.0 ps at FF, 122.2 mW, IR 0.32%
+     - *Eleventh sign-off*
    * - base, ``cpe_top``
-     - not signed off: the run from commit 837fc4f fails the clock check's port skew (62.2 ps at SS against 37 ps) and passes setup (+16.8 ps at SS) and hold (+7.1 ps at FF)
-     - *Tenth sign-off*
+     - ``SIGNOFF PASS`` from commit 802c4ad: setup +20.1 ps at SS, hold +7.9 ps at FF, port registers within 16.6 ps of the mean at SS, 591.4 mW, IR 1.65%
+     - *Eleventh sign-off*
    * - ECO, ``cpe_slice``
-     - ``SIGNOFF PASS`` from commit 837fc4f: setup +8.5 ps at SS, hold +5.4 ps at FF, 126.4 mW, IR 0.34%; 882 instances touched (0.59%)
-     - *Tenth sign-off*
+     - ``SIGNOFF PASS`` from commit 47e36e1: setup +8.5 ps at SS, hold +5.4 ps at FF, 126.4 mW, IR 0.34%; 882 instances touched (0.59%)
+     - *Eleventh sign-off*
    * - ECO, ``cpe_top``
-     - not signed off: no full run; sign-off's slack check alone passes (+8.5 ps at SS, hold +5.0 ps at FF), and the base's port skew carries over, since the ECO keeps the tree; 1,466 instances touched (1.22%)
-     - *Tenth sign-off*
+     - not signed off: no full run; sign-off's slack and clock checks alone pass (setup +4.2 ps at SS, hold +4.9 ps at FF, port registers within 13.0 ps of the mean at SS); 1,399 instances touched (1.17%)
+     - *Eleventh sign-off*

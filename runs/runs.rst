@@ -60,6 +60,21 @@ BUFx12, BUFx4 RVT      cpe_top    output paths     -11.9     n/a         n/a    
 margins 30 / 25        cpe_top    output paths     -17.0     n/a         n/a       n/a       n/a    n/a             signoff_10.rst
 margins 20 / 15        cpe_top    detailed route   +4.9      0.0         n/a       n/a       n/a    n/a             signoff_10.rst
 ECO, margins 20 / 15   cpe_top    ECO round 4      +2.0      0.0         n/a       n/a       n/a    n/a             signoff_10.rst
+rotation banks         cpe_top    detailed route   -14.7     n/a         n/a       n/a       n/a    n/a             signoff_11.rst
+gate tree, 4 groups    cpe_top    detailed route   +6.8      0.0         n/a       n/a       n/a    n/a             signoff_11.rst
+ECO, 4 groups          cpe_top    output paths     -15.8     -73.9       n/a       n/a       n/a    n/a             signoff_11.rst
+4 groups, no delay     cpe_top    detailed route   +14.5     0.0         n/a       n/a       n/a    n/a             signoff_11.rst
+ECO, no delay          cpe_top    output paths     -15.1     -598.6      n/a       n/a       n/a    n/a             signoff_11.rst
+no delay, 30 / 25      cpe_top    detailed route   +5.4      0.0         n/a       n/a       n/a    n/a             signoff_11.rst
+ECO, 30 / 25           cpe_top    output paths     -9.2      -525.2      n/a       n/a       n/a    n/a             signoff_11.rst
+gate at centre         cpe_top    detailed route   +14.1     0.0         n/a       n/a       n/a    n/a             signoff_11.rst
+ECO, gate at centre    cpe_top    output paths     +0.2      0.0         n/a       n/a       n/a    n/a             signoff_11.rst
+centre and BUFx12      cpe_top    detailed route   +9.4      0.0         n/a       n/a       n/a    n/a             signoff_11.rst
+ECO, BUFx12            cpe_top    output paths     -13.5     -144.6      n/a       n/a       n/a    n/a             signoff_11.rst
+5 groups, renorm2      cpe_top    detailed route   +13.6     0.0         n/a       n/a       n/a    187,389         signoff_11.rst
+ECO, 5 groups          cpe_top    output paths     -4.1      -17.7       n/a       n/a       n/a    n/a             signoff_11.rst
+5 groups, 40 / 35      cpe_top    detailed route   +12.8     0.0         n/a       n/a       n/a    n/a             signoff_11.rst
+ECO, 40 / 35           cpe_top    output paths     -5.3      -35.0       n/a       n/a       n/a    n/a             signoff_11.rst
 =====================  =========  ===============  ========  ==========  ========  ========  =====  ==============  =============
 
 Area is the placed standard cells and macros (slices included at the top),
@@ -94,4 +109,7 @@ moving far prediction registers, and the runs and checks on that layout
 are in ``signoff_8.rst``. The full runs of the ECO revision on that layout,
 and flat timing of both revisions in the timer that sign-off uses, with the
 readings that showed why the layout tool's timer missed, are in
-``signoff_9.rst``.
+``signoff_9.rst``. The rotation unit's second bank, the top laid out again
+at commit a1444b8 with the pin gate's tree rebuilt and its trials, and the
+sign-off runs on it are in ``signoff_11.rst``; the first two of its rows
+were built from commit 7475614, the others from the RTL of c723e21.

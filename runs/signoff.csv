@@ -32,20 +32,20 @@ cpe_slice_eco,wire_length_um,1.13746e+06
 cpe_top,bench_lanes,4
 cpe_top,bench_snapshot_cycles,32
 cpe_top,bench_two_user_cycles,48
-cpe_top,cell_area_um2,16507.9
+cpe_top,cell_area_um2,16615.9
 cpe_top,core_area_um2,246661
 cpe_top,die_area_um2,248832
 cpe_top,excepted_endpoints,964
 cpe_top,exceptions,20
-cpe_top,hold_slack_ns,0.007092
+cpe_top,hold_slack_ns,0.007947
 cpe_top,max_delays_ns,0.74
 cpe_top,period_ns,0.74
-cpe_top,power_mw,592.387
-cpe_top,setup_slack_ns,0.016779
+cpe_top,power_mw,591.431
+cpe_top,setup_slack_ns,0.020064
 cpe_top,snapshot_lane_cycles,128
-cpe_top,synth_cells,78360
-cpe_top,timed_endpoints,92122
-cpe_top,wire_length_um,974836
+cpe_top,synth_cells,76152
+cpe_top,timed_endpoints,94490
+cpe_top,wire_length_um,1.00339e+06
 cpe_top_eco,bench_lanes,4
 cpe_top_eco,bench_snapshot_cycles,32
 cpe_top_eco,bench_two_user_cycles,48

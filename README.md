@@ -12,57 +12,59 @@ slices `cpe_slice` (16 antennas each) and 57 SRAMs.
 <img src="runs/cpe_top_routed.png" width="600" alt="Routed top level: four slices round the spine, SRAM row on the north edge">
 
 The design is **not signed off** as a delivery: release 1.0 has not been
-made. The history rotation unit now keeps pace with eight-snapshot epochs:
-commits that queue up start at most 241 cycles apart, so a queue left by
-shorter epochs drains and the block returns to 32 cycles a snapshot (the
-bench's `rotation_queue` run and the AR unit's rotation timing harness,
-both in CI). The top was laid out again from that RTL at commit 3a73e4e,
-with the prediction pin gate's clock delayed further and wider setup
-margins in the top's repairs, and the 1.41 GHz ECO rounds were run again on
-it. The slice's layouts are unchanged (`runs/signoff_10.rst`).
-Both slice configurations end in `SIGNOFF PASS` on this RTL (commit
-837fc4f). The new top is **not signed off** in either revision. Its base
-run passes every timing check (setup +16.8 ps at SS, hold +7.1 ps at FF),
-and the ECO revision's slack check passes (+8.5 ps setup at SS, +5.0 ps hold
-at FF), but the extra clock delay that closes `pred_ready` into the
-prediction pin gate also moves the prediction pin registers about 60 ps
-behind the tree's mean at SS, where sign-off's clock check allows 5% of the
-period (37 ps): the top's base run fails that check with 62.2 ps at SS.
-The ECO revision's full run has not been made (see *Open*).
+made. The history rotation unit builds one commit while it rotates the
+history of the one before, in two banks of column registers, so commits
+that queue up start at most 213 cycles apart, or 251 when every group
+saturates, within the 256 cycles of an eight-snapshot epoch: the block takes
+32 cycles a snapshot once shorter epochs have queued up rotations and when
+coefficients saturate in every group (the bench's `rotation_queue` and
+`rotation_saturated` runs and the AR unit's rotation timing harness, all in
+CI). The top was laid out again from that RTL at commit a1444b8, with the
+prediction pin gate's registers one level behind the gate and useful skew on
+the reduction's `renorm2` registers, and the 1.41 GHz ECO rounds were run
+again on it. The slice's layouts are unchanged (`runs/signoff_11.rst`).
+The base top is signed off: `cpe_top` ends in `SIGNOFF PASS` from commit
+802c4ad, with the prediction pin registers within 16.6 ps of the clock
+tree's mean at SS (the limit is 37 ps), and `cpe_slice` in `SIGNOFF PASS`
+from 47e36e1. `cpe_slice_eco` ends in `SIGNOFF PASS` from 47e36e1 too. The ECO top has had no full run, so the
+1.41 GHz revision is **not signed off**; sign-off's slack and clock checks
+alone pass on it (+4.2 ps setup at SS, +4.9 ps hold at FF, port registers
+within 13.0 ps of the mean against 35.45 ps).
 Flat timing of the four slices in the top is **open**: no timer on this
-machine reads the whole design flat correctly (`runs/signoff_9.rst`), and
-it has not been run on the new top layout.
+machine reads the whole design flat correctly (`runs/signoff_9.rst`). On
+this layout it passed in three of its four sessions of the base revision
+(setup +19.8 ps at SS, hold +3.4 ps at FF across a slice's edge), the
+fourth (shift mode at SS) was stopped by the kernel for memory, and the ECO
+revision was not run.
 The RTL carries the AR history rotation (design review, finding 21), and the
-netlists are frozen for the ECO as the flow of 3a73e4e builds them (see
+netlists are frozen for the ECO as the flow of a1444b8 builds them (see
 *RTL freeze* in `doc/plan.rst`). The outlines are fixed: slice 243.32 x
 163.08 um, top 572.78 x 434.43 um.
 
 The figures below come from the sign-off runs and the project's own checks
-of commit 837fc4f on the layouts of `runs/signoff_10.rst` (the top's of
-commit 3a73e4e), with rows in `runs/signoff.csv`, where the table does not
-name another record. Later commits change documents and the pictures only.
-The `cpe_top_eco` rows of `runs/signoff.csv` are still those of
-`runs/signoff_9.rst`. The
-SRAM views are typical only, so every slack and power figure is an
-estimate. `doc/integration.rst` describes how the block is placed in an SoC
-and which views go with which revision.
+of commits 47e36e1 (slices) and 802c4ad (top) on the layouts of `runs/signoff_11.rst` (the top's of commit
+a1444b8), with rows in `runs/signoff.csv`, where the table does not name
+another record. Later commits change documents and records only. The SRAM
+views are typical only, so every slack and power figure is an estimate.
+`doc/integration.rst` describes how the block is placed in an SoC and which
+views go with which revision.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, base revision | 1.35 GHz (0.740 ns) | slice `SIGNOFF PASS` (837fc4f): +19.8 ps setup at SS, +6.0 ps hold at FF; top not signed off: its run (837fc4f) passes setup at +16.8 ps at SS and hold at +7.1 ps at FF but fails the clock check's port skew (62.2 ps against 37 ps, see *Open*); flat timing of the four slices in the top **open** (not run on the new top; see *Open*) | `runs/signoff_10.rst` |
-| core clock after the ECO | 1.41 GHz (0.709 ns) | slice `SIGNOFF PASS` (837fc4f): +8.5 ps setup at SS, +5.4 ps hold at FF; top not signed off: sign-off's slack check alone (837fc4f) passes at +8.5 ps setup at SS and +5.0 ps hold at FF, with the clock check's port skew open (see *Open*); flat timing **open** as for the base. The rounds touch 882 slice instances (0.59%) and 1,466 top instances (1.22%) | `runs/signoff_10.rst`, `runs/eco_1.rst` to `runs/eco_3.rst` |
-| throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128, and 32 cycles a snapshot once shorter epochs have queued up history rotations, from the third round of eight-snapshot epochs on | bench runs `test=workload`, `test=rotation_queue` (`make sim-rate`) |
+| core clock, base revision | 1.35 GHz (0.740 ns) | slice `SIGNOFF PASS` (47e36e1): +19.8 ps setup at SS, +6.0 ps hold at FF; top `SIGNOFF PASS` (802c4ad): +20.1 ps setup at SS, +7.9 ps hold at FF, port registers within 16.6 ps of the clock mean (limit 37 ps); flat timing of the four slices in the top **open** (three of four sessions pass; see *Open*) | `runs/signoff_11.rst` |
+| core clock after the ECO | 1.41 GHz (0.709 ns) | slice `SIGNOFF PASS` (47e36e1): +8.5 ps setup at SS, +5.4 ps hold at FF; top not signed off: its full run has not been made, and sign-off's slack and clock checks alone (802c4ad) pass at +4.2 ps setup at SS and +4.9 ps hold at FF, with the port registers within 13.0 ps of the mean (limit 35.45 ps); flat timing **open** (not run on this revision). The rounds touch 882 slice instances (0.59%) and 1,399 top instances (1.17%) | `runs/signoff_11.rst`, `runs/eco_1.rst` to `runs/eco_3.rst` |
+| throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128; 32 cycles a snapshot once shorter epochs have queued up history rotations (from the third round of eight-snapshot epochs on) and with every group of every epoch saturated (from the second round on) | bench runs `test=workload`, `test=rotation_queue`, `test=rotation_saturated` (`make sim-rate`) |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
-| size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 78,360 (104,636) with the history rotation, its pace and the reset repairs, 558,376 synthesized in all; cells and area by unit in *Size*, whose top table predates the rotation | `doc/plan.rst`, `runs/signoff_10.rst` |
-| SLVT share | at most 28% of cells at every level | base: slice 24.8%, top 11.3%; ECO: slice 25.0%, top 11.8% (`make check-vt`) | `runs/signoff_10.rst` |
+| size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 76,165 (103,827 routed) with the history rotation, its second bank and the reset repairs, 556,181 synthesized in all; cells and area by unit in *Size*, whose top table predates the rotation | `doc/plan.rst`, `runs/signoff_11.rst` |
+| SLVT share | at most 28% of cells at every level | base: slice 24.8%, top 15.7%; ECO: slice 25.0%, top 16.3% (`make check-vt`) | `runs/signoff_11.rst` |
 | outlines | top about 1.3:1, slices 1.5:1 at 62% starting utilization, channels at most 12 um | top 1.32:1, slice 1.49:1 at 61.9%, channel 12 um, fixed at RTL freeze | `doc/plan.rst` |
-| routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; both slice configurations and the base top pass sign-off's routing check | `runs/signoff_10.rst` |
-| static IR drop | at most 3% per rail (top 2.5%, slice 0.5%) | base: slice 0.32%, top 1.65% worst (11.5 mV) at 592.4 mW with each slice's 122.2 mW; ECO: slice 0.34% at each slice's 126.4 mW, top not run | `runs/signoff_10.rst` |
-| DRC, LVS | clean | both pass in both slice configurations (DRC on 85 of 425 windows) and in the base top's run (DRC on 511 of 2,552 windows, LVS); the ECO top's run has not been made | `runs/signoff_10.rst` |
-| scan | 8 chains a slice, 8 at the top | all 8 slice chains and all 40 top chains shift correctly on the routed netlists of both revisions; the flops with an asynchronous clear (reset synchronizers, `srs_ready`, `pred_valid`) are off the chains | `make scan-sim`, `runs/signoff_10.rst` |
-| equivalence | last netlist equal to the RTL | the four routed netlists proved by `make equiv equiv-cpe_slice_eco equiv-cpe_top_eco`, and by sign-off's `equiv` in the three runs made (`cpe_slice`, `cpe_slice_eco`, `cpe_top`) | `runs/signoff_10.rst` |
+| routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; both slice configurations and the base top pass sign-off's routing check | `runs/signoff_11.rst` |
+| static IR drop | at most 3% per rail (top 2.5%, slice 0.5%) | base: slice 0.32%, top 1.65% worst (11.5 mV) at 591.4 mW with each slice's 122.2 mW; ECO: slice 0.34% at each slice's 126.4 mW, top not run | `runs/signoff_11.rst` |
+| DRC, LVS | clean | both pass in both slice configurations (DRC on 85 of 425 windows) and in the base top's run (DRC on 511 of 2,552 windows, LVS); the ECO top's full run has not been made | `runs/signoff_11.rst` |
+| scan | 8 chains a slice, 8 at the top | all 8 slice chains and all 40 top chains shift correctly on the routed netlists of both revisions; the flops with an asynchronous clear (reset synchronizers, `srs_ready`, `pred_valid`) are off the chains | `make scan-sim`, `runs/signoff_11.rst` |
+| equivalence | last netlist equal to the RTL | the four routed netlists proved by `make equiv equiv-cpe_slice_eco equiv-cpe_top_eco`, and by sign-off's `equiv` in the full runs made (`cpe_slice`, `cpe_slice_eco`, `cpe_top`) | `runs/signoff_11.rst` |
 
 ## What is closed and what is open
 
@@ -74,15 +76,17 @@ Closed:
   cases (`tests/cases/`, rebuilt by `make model`);
 - the RTL of both levels at full size, which passes all runs of the
   self-checking testbench (`tb/`) and the sign-off coverage check, with a test for each of the three
-  reset faults at the ports and one for the rate after queued history
-  rotations (`rotation_queue`), each of which fails on the RTL before its
-  repair;
-- the rate: 32 cycles a snapshot in the workload and, once shorter epochs
-  have queued up rotations, from the third round of eight-snapshot epochs
-  on (`make sim-rate`); the rotation timing harness of the AR unit (`make
-  sim-rotation`) puts commits of eight groups at most 241 cycles apart at
-  every phase of the AR jobs, against the 256 of an epoch, and gives the
-  bounds of *Rate* in `doc/plan.rst`;
+  reset faults at the ports, one for the rate after queued history
+  rotations (`rotation_queue`) and one for the rate with every group
+  saturated (`rotation_saturated`), each of which fails on the RTL before
+  its repair;
+- the rate: 32 cycles a snapshot in the workload, once shorter epochs have
+  queued up rotations (from the third round of eight-snapshot epochs on) and
+  with every group saturated (from the second round on) (`make sim-rate`);
+  the rotation timing harness of the AR unit (`make sim-rotation`) puts
+  commits of eight groups at most 213 cycles apart at every phase of the AR
+  jobs, or 251 when every group saturates, against the 256 of an epoch, and
+  gives the bounds of *Rate* in `doc/plan.rst`;
 - the flow of both levels from synthesis to GDS, driven by make: floorplan,
   grid, scan swap and stitching, placement, clock trees, hold repair in both
   modes, routing, fillers, GDS merge, the slice's abstract for the top, the
@@ -92,50 +96,45 @@ Closed:
   drop* in `doc/plan.rst`), and its bump array (`make bumps`);
 - the size: the planned size is corrected to the measured one, with cells
   and area by unit for both levels (*Size* in `doc/plan.rst`);
-- the sign-off of the slice in both revisions on this RTL: `SIGNOFF PASS`
-  of `cpe_slice` and `cpe_slice_eco` from commit 837fc4f
-  (`runs/signoff_10.rst`);
+- the sign-off of the slice in both revisions and of the base top on this
+  RTL: `SIGNOFF PASS` of `cpe_slice` and `cpe_slice_eco` from commit
+  47e36e1 and of `cpe_top` from 802c4ad (`runs/signoff_11.rst`);
 - the project's own checks on the layouts of both revisions
-  (`runs/signoff_10.rst`): scan shift simulation, four-state reset
+  (`runs/signoff_11.rst`): scan shift simulation, four-state reset
   simulation on the RTL and on the top's netlists, SLVT share, floorplan and
-  scan targets, the ECO count (0.59% of the slice's instances, 1.22% of the
+  scan targets, the ECO count (0.59% of the slice's instances, 1.17% of the
   top's) and the macro comparison, equivalence of the four routed netlists,
-  the hand-off views (`make handoff`), and the clock tree record of the
-  slice in both revisions and of the base top; flat timing is open (below).
+  the hand-off views (`make handoff`), and the clock tree record of the top
+  in both revisions with sign-off's parasitics (port registers from -8.1 to +16.5 ps of
+  the mean at SS in the base revision, -8.2 to +13.0 ps in the ECO
+  revision); flat timing is open (below).
 
 Open (each with its figure in `signoff/pending` where sign-off has a check for it):
-- the top's sign-off on the layout of 3a73e4e. The prediction pin gate
-  (`u_pred_out.u_pin_gate`) takes `pred_ready` as its enable and is clocked
-  early in the tree; at 0.709 ns that enable missed by 10.7 ps with one
-  buffer ahead of the gate's clock, and the ECO may not move the tree. Two
-  buffers (about 30 ps more) close the enable in both revisions, but move
-  the gate's 269 pin registers with it, to about +60 ps from the `clk` mean
-  at SS (`make check-clock`), against sign-off's port skew limit of 5% of
-  the period. The next layout must delay the gate's clock without its
-  registers (a faster tree behind the gate, or the gate placed deeper in the
-  tree), then run both top configurations in full (`runs/signoff_10.rst`);
-- flat timing, which has not been run on the top laid out at 3a73e4e. On
-  the layouts before (`runs/signoff_9.rst`) it ran in OpenROAD's timer: it
-  reads the port
-  budgets as sign-off does, and setup passes (base +7.6 ps, ECO +0.3 ps at
-  SS), but it annotates a net that crosses a slice's edge from one level's
-  SPEF only. A slice's output net so loses its top wire (11.5 fF read as 0.6
-  fF on `u_slice1/part_exp[5]` to `part_exp_q[13]`), and hold misses at FF
-  by 3.7 ps in the base and 3.6 ps in the ECO revision. The layout tool's
-  timer reads those nets whole (hold +6.0 and +5.1 ps at FF), but takes an
-  output budget's reference pin at its early arrival with a common-path
-  credit, where sign-off's timer takes its late arrival, and reads
-  `pred_data[4]` at
-  -11.2 ps (base) and -19.6 ps (ECO), 46.6 and 47.5 ps worse than sign-off.
-  The flow's reports and ECO rounds keep that stricter reading, and an SoC
-  timer that reads reference pins that way would see these misses. The
-  register of `pred_data[4]` stands 195 um inside the east edge, and four
-  trials of moving far registers made timing worse. A SPEF of the whole
-  design, stitched at the slice pins, would let one timer read both right
-  (`runs/signoff_8.rst`, `runs/signoff_9.rst`, `tools/README.rst`);
+- the ECO top's full sign-off run (`cpe_top_eco`). It needs the slice
+  ECO's report, and two top runs do not fit this machine's memory side by
+  side; its slack and clock checks alone pass (`runs/signoff_11.rst`). The
+  ECO's worst path, `part_exp_q[24]` into the reduction's aligned partials,
+  keeps 4.2 ps at SS, which our own extraction reads at -4.1 ps;
+- flat timing: on the base of a1444b8 the func sessions at SS and FF and the shift session at FF pass (setup +19.8 ps, hold +3.4 ps at FF on `u_slice1/part_exp[3]` into `part_exp_q[11]`), the shift session at SS was stopped by the kernel for memory beside a sign-off run, so `make flat-timing` failed, and the ECO revision was not run. On the layouts of `runs/signoff_9.rst` it ran
+  in OpenROAD's timer: it reads the port budgets as sign-off does, and setup
+  passed, but it annotates a net that crosses a slice's edge from one
+  level's SPEF only. A slice's output net so loses its top wire (11.5 fF
+  read as 0.6 fF on `u_slice1/part_exp[5]` to `part_exp_q[13]`), and hold
+  missed at FF by 3.7 ps in the base and 3.6 ps in the ECO revision. The
+  layout tool's timer reads those nets whole, but takes an output budget's
+  reference pin at its early arrival with a common-path credit, where
+  sign-off's timer takes its late arrival, and read `pred_data[4]` about
+  47 ps worse than sign-off. The flow's reports and ECO rounds keep that
+  stricter reading. A SPEF of the whole design, stitched at the slice pins,
+  would let one timer read both right (`runs/signoff_8.rst`,
+  `runs/signoff_9.rst`, `tools/README.rst`);
 - the bench reads the counters 1,000 cycles after the last prediction,
   which the settle bound in the interface covers only while at most one
-  epoch is uncounted; the runs pass on the ring reads' own delay. The
+  epoch is uncounted; the runs pass on the ring reads' own delay
+  (`rotation_saturated` waits the bound for ten epochs). The bench cannot
+  see an epoch's saturation mask, so that every epoch of
+  `rotation_saturated` saturates in all eight groups is checked only by the
+  case generator, through the model. The
   model's self-test still checks the rotation bound without the basis term
   that the plan now gives (*implementation plan*, section *History
   rotation*);
@@ -143,7 +142,8 @@ Open (each with its figure in `signoff/pending` where sign-off has a check for i
   configurations, the own checks and `--release` on each) has not been run
   whole, so no release commit is named. The full runs take about one hour
   for a slice and 2 h 40 min for a top, and each run's own process holds
-  up to 15 GB, so at most two fit this machine at once;
+  up to 17 GB, so at most two fit this machine at once, and two beside a
+  slice ECO run at `-j 8` did not (the kernel stopped the slice ECO's run);
 - two users in rotation run at 48 cycles a snapshot against 32 (design
   review, findings 20 and 39);
 - the model's self-test lists one miss: for a static channel, taps (2, -1)
@@ -157,9 +157,10 @@ Open (each with its figure in `signoff/pending` where sign-off has a check for i
 - CI's time on an idle machine has not been taken: a clean clone of 08a7fb4
   took 7,483 s on a machine that also ran three sign-off runs.
 
-Eight lanes (`cpe_pkg::LANES` = 8) are not a supported configuration,
-because the history rotation holds that build below the four-lane rate
-(*Siliguri-CPE implementation plan*, section *Rate*).
+Eight lanes (`cpe_pkg::LANES` = 8) are not a supported configuration: such
+a build takes the workload at 25.31 cycles a snapshot, faster than the
+history rotation unit's commits, so its rotations queue up and its counters
+fall behind (*Siliguri-CPE implementation plan*, section *Rate*).
 
 ## Running it
 
@@ -169,8 +170,9 @@ The test command, which CI runs, is
 
 It runs the model's self-test, `signoff run --only lock,design,bench` and
 `--only mutants` at each level, `--only coverage` on the top's bench, the
-bench's `rotation_queue` run (the rate once history rotations have queued
-up, `make sim-rate`) and the rotation timing harness of the AR unit (`make
+bench's `rotation_queue` and `rotation_saturated` runs (the rate once
+history rotations have queued up, and with every group saturated, `make
+sim-rate`) and the rotation timing harness of the AR unit (`make
 sim-rotation`), the
 flow at full size to GDS at each level, `signoff run --early` on each placed
 design, the floorplan and scan target check, `signoff run --only
