@@ -57,7 +57,7 @@ views go with which revision.
 | core clock after the ECO | 1.41 GHz (0.709 ns) | slice `SIGNOFF PASS` (47e36e1): +8.5 ps setup at SS, +5.4 ps hold at FF; top not signed off: its full run has not been made, and sign-off's slack and clock checks alone (802c4ad) pass at +4.2 ps setup at SS and +4.9 ps hold at FF, with the port registers within 13.0 ps of the mean (limit 35.45 ps); flat timing **open** (not run on this revision). The rounds touch 882 slice instances (0.59%) and 1,399 top instances (1.17%) | `runs/signoff_11.rst`, `runs/eco_1.rst` to `runs/eco_3.rst` |
 | throughput | `snapshot_cycles` x `lanes` at most 128 | 32 x 4 = 128; 32 cycles a snapshot once shorter epochs have queued up history rotations (from the third round of eight-snapshot epochs on) and with every group of every epoch saturated (from the second round on) | bench runs `test=workload`, `test=rotation_queue`, `test=rotation_saturated` (`make sim-rate`) |
 | MGS step latency | projection at most 20, normalization at most 28 cycles | 20 and 28 cycles (RTL assertions in every bench run) | `doc/plan.rst` |
-| size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 76,165 (103,827 routed) with the history rotation, its second bank and the reset repairs, 556,181 synthesized in all; cells and area by unit in *Size*, whose top table predates the rotation | `doc/plan.rst`, `runs/signoff_11.rst` |
+| size | about 310,000 cells, 68,000 a slice, 35,000 top (the estimate) | planned size corrected to the measured one: slice 120,004 synthesized (144,050 routed), top 76,152 (103,827 routed) with the history rotation, its second bank and the reset repairs, 556,168 synthesized in all; cells and area by unit in *Size*, whose top table predates the rotation | `doc/plan.rst`, `runs/signoff_11.rst` |
 | SLVT share | at most 28% of cells at every level | base: slice 24.8%, top 15.7%; ECO: slice 25.0%, top 16.3% (`make check-vt`) | `runs/signoff_11.rst` |
 | outlines | top about 1.3:1, slices 1.5:1 at 62% starting utilization, channels at most 12 um | top 1.32:1, slice 1.49:1 at 61.9%, channel 12 um, fixed at RTL freeze | `doc/plan.rst` |
 | routing layers | slices M1-M6, top M1-M7, M8-M9 power | as required; both slice configurations and the base top pass sign-off's routing check | `runs/signoff_11.rst` |
