@@ -2010,11 +2010,11 @@ in the workload run a context takes 256 cycles (eight frames) from its first
 ``DROPS`` count an epoch from the last beat of the epoch's last prediction,
 after which no snapshot of the user holds up a commit. At any time at most two
 commits are in the rotation unit, one building and one rotating, and a
-context with an
-outstanding rotation is held until its column steps have been issued, at
-most 163 cycles after its build starts. Commits start at most 251 cycles apart
-(*Rate*),
-and an update's MGS takes at most 300 cycles once its context is free.
+context with an outstanding rotation is held until its column steps have been
+issued, at most 163 cycles after its build starts (a probe of the unit's
+events in the timing harness). Commits start at most 251 cycles apart
+(*Rate*), and an update's MGS takes at most 300 cycles once its context is
+free.
 Epochs closed later never hold an epoch up, because the older context goes
 first, entries are taken in order and only earlier rotations free a context.
 The first epoch not yet counted therefore finishes within 163 + 300 cycles,
@@ -2028,8 +2028,8 @@ SRAMs, on the AR unit's four complex multipliers. An AR job uses them for
 four cycles a snapshot, so at four lanes they are free in 28 cycles of 32.
 The unit owns four more complex accumulators, two banks of column registers
 (each ``m`` or ``v`` with ``e``, 16 complex entries and four exponents) and,
-for each MGS context, the coefficients of its update. Its accumulators share the
-AR filters' adders, because an AR job and the rotation never accumulate in
+for each MGS context, the coefficients of its update. Its accumulators share
+the AR filters' adders, because an AR job and the rotation never accumulate in
 the same cycle. The shared accumulators are 37 bits wide, because the sums
 of the start can pass ``2^35``.
 
@@ -2179,7 +2179,8 @@ first in its context's entry and then in its bank's.
 **Cycles.** The build starts seven cycles after the floor test. The table
 gives the cycles measured in the testbench for eight-group epochs at four
 lanes, from the start to the last slot's write, when no other commit is
-built beside the rotation.
+built beside the rotation. They were read from a probe of the unit's events
+added to a copy of the RTL, since the bench prints no such figure.
 
 .. list-table::
    :header-rows: 1
@@ -2208,8 +2209,8 @@ frame at every phase and every commit queued behind another, measures at
 most 213 cycles from one start to the next for eight unsaturated groups, so
 a queue of requests drains in eight-snapshot traffic. While the next commit
 builds beside it, a rotation's last slot is written up to 492 cycles after
-its own build started (harness, eight saturated groups), against 243 with
-nothing beside it.
+its own build started (the same probe in the harness, eight saturated
+groups), against 243 with nothing beside it.
 
 An epoch with saturated coefficients adds four operations to the start for
 each group in ``D``, up to 32 for eight groups, or 176 operations a commit
@@ -2271,13 +2272,12 @@ at most 243 cycles after that (``workload`` run). The next epoch of the user
 is then projected in the first frame that starts at least six cycles after
 that write, so a user's epochs start at most 26 frames apart while the
 request waits no more than 48 cycles. Four or more users in rotation keep
-that spacing at the full rate. Two users with
-eight-snapshot epochs take 48 cycles a snapshot (``two_users`` run). Three
-users start a user's epochs 24 frames apart, closer than that spacing, and
-take at most 32 x 26 / 24 = 34.67 cycles a snapshot on average (bound).
-Three users' commits, at most 213 cycles apart, fit in a round of three
-epochs (768 cycles) with 129 cycles to spare, so waits do not build up from
-one round to the next.
+that spacing at the full rate. Two users with eight-snapshot epochs take 48
+cycles a snapshot (``two_users`` run). Three users start a user's epochs 24
+frames apart, closer than that spacing, and take at most 32 x 26 / 24 =
+34.67 cycles a snapshot on average (bound). Three users' commits, at most
+213 cycles apart, fit in a round of three epochs (768 cycles) with 129
+cycles to spare, so waits do not build up from one round to the next.
 
 Shorter epochs and a single user are slower still, and back-pressure absorbs
 the difference: the projection waits, ``H_next`` and the ring fill, the
